@@ -1,0 +1,240 @@
+.. ======================================================================
+..  plan.rst
+..  Resolver specification, floorplan and clocking
+.. ======================================================================
+
+======================================
+Gadfly-FPR resolver specification
+======================================
+
+1. Design
+=========
+
+The resolver ``fpr`` evaluates compiled loop and latch groups of an emulated
+design until no loop net changes. Each group instance holds 128 loop nets and
+128 boundary inputs, and runs a program of 128 four-input lookup lanes, one
+lane for each loop net. Sixty-four instances live in the value store, and
+sixteen programs in the program store. Up to ten instances of one program
+circulate on a round wheel through eight identical tiles, and each tile
+evaluates sixteen lanes in every cycle. An instance retires when a round
+changes no loop net, or with the oscillation flag when it reaches its round
+limit. Its values are then compared with its previous converged values, and a
+result packet returns them with the change events.
+
+The design is built in the ASAP7 kit at 1.125 GHz (0.8888 ns) and has two
+levels. The tile ``fpr_tile`` is hardened once and placed eight times
+(``u_tile0`` to ``u_tile7``). The top ``fpr`` holds the tiles, eleven SRAM
+macros, the scheduler, the host port, the memory BIST and the TAP. Host
+packets, registers and ordering rules are given in the interface
+specification (``doc/interface.rst``).
+
+2. Units
+========
+
+The top is divided into the units below, each in its own file under ``rtl/``.
+
+=========================  ============================================================
+Unit                       Function
+=========================  ============================================================
+``fpr_host_in``            input parser, holds packets whose effect must wait
+``fpr_scheduler``          request queue, round wheel, banks, admission, decision
+``fpr_value_store``        four 64x64 register files, window registers, write-back
+``fpr_program_store``      six 64x256 macros and the configuration loader
+``fpr_result_engine``      result entries, previous-value store, change events
+``fpr_host_out``           result and status packets
+``fpr_tile``               16 lanes, two configuration banks (hardened)
+``fpr_mbist``              March C- on all eleven macros
+``fpr_tap``                IEEE 1149.1 TAP with IDCODE, BYPASS, MBIST and SCAN
+``fpr_reset_sync``         core reset synchronizer with test-mode bypass
+``fpr_sync``               two-stage synchronizer
+``fpr_clock_gate``         clock gate on ``ICGx1``
+=========================  ============================================================
+
+3. Round pipeline
+=================
+
+A wheel of ten slots issues one slot in each cycle. Slot *s* issues in every
+cycle whose number is *s* modulo 10, so a lone instance completes a round
+every ten cycles and ten instances complete 128 evaluations in every cycle.
+The stages of one round are listed below.
+
+=====  ============================================  =========================
+Cycle  Stage                                         Place
+=====  ============================================  =========================
+0      slot issue, instance address at the read port  band centre
+1      value store read into the window registers    band centre
+2      window, tag and bank to the tiles' inputs     band and input channels
+3      gather, first stage                           tile
+4      gather second stage, truth table, compare     tile
+5      values and change bits to the collect register  output channels, band
+6      decision, round count, write-back             band centre
+7-9    reserve                                       --
+=====  ============================================  =========================
+
+The write-back of cycle 6 lands four cycles before the same instance is read
+again, so no bypass is needed. Two instances on the wheel are never the same
+instance. The tile's latency of three cycles never varies, and the top takes
+the write-back address and the slot from the tag that returns with the
+results. The three reserve cycles are kept for repeater registers if routed
+timing needs them. The round loop cannot be pipelined further, because a
+round needs the previous round's values.
+
+4. Memories
+===========
+
+All eleven macros are kit macros behind wrappers that add the BIST
+multiplexers and compare. Their Liberty views are typical only, so they carry
+a 10% derate, and every figure that rests on them is an estimate.
+
+=======================  =====================  =====  ===============================================
+Store                    Macro                  Count  Organisation
+=======================  =====================  =====  ===============================================
+value store              ``fakeregfile_64x64``  4      word *i* is instance *i*; RAM 0-1 loop nets,
+                                                       RAM 2-3 boundary inputs
+previous-value store     ``fakeram7_128x64``    1      words 2 *i* and 2 *i* + 1 hold instance *i*
+program store            ``fakeram7_64x256``    6      program *p* in words 4 *p* to 4 *p* + 3 of each
+=======================  =====================  =====  ===============================================
+
+The value store's read port serves the round issue in every cycle. The write
+port of RAM 0 and 1 serves the round write-back and the host's loop-net
+writes, for which the scheduler leaves one issue cycle empty. The write port
+of RAM 2 and 3 serves the host's boundary writes. The program store's single
+port serves host writes and the configuration loader, which reads one word in
+each cycle and sends its halves on the west and east configuration buses, so
+that a program loads in 24 cycles.
+
+5. Sizing
+=========
+
+``LANES`` is 16. A lane's configuration is 48 bits, so a program is 128 x 48 =
+6,144 bits and sixteen programs fill the six 64x256 macros exactly. More lanes
+would not fit sixteen programs, and fewer would evaluate fewer than the 128
+loop nets of an instance and miss 128 evaluations per cycle, so 16 is the
+only value in the accepted range (12 to 18) that keeps every target.
+
+The planned sizes are given below with the count of the first synthesis.
+
+=============  ===========  ====================
+Level          Estimate     First synthesis
+=============  ===========  ====================
+``fpr_tile``   26,000       see section 11
+``fpr`` own    14,000       see section 11
+all levels     222,000      see section 11
+=============  ===========  ====================
+
+6. Clocks
+=========
+
+Every register except the TAP's runs on ``clk``. The TAP runs on ``tck``,
+which is asynchronous. The start of the BIST crosses from ``tck`` to ``clk``
+through a two-stage synchronizer and an edge detector, both reset to 1, so
+that only a new rising edge of the start bit starts a run. The BIST status
+crosses back as held data, qualified by its done bit after a two-stage
+synchronizer in ``tck``. Test mode is a static TAP register.
+
+The top's clock tree starts at the ``clk`` pin on the south edge, runs up the
+channel between columns 1 and 2 to the band centre, and branches to the input
+channels and the top's registers. Each tile's clock pin is reached earlier
+than the top's registers by the tile's own insertion delay, so that the skew
+across both levels stays within 100 ps. The SRAM clock pins hang on the
+register tree. Port budgets count from the mean clock arrival at the top's
+registers, to which the chip's tree is balanced.
+
+7. Resets
+=========
+
+``rst_n`` is asserted asynchronously, and its minimum length is 16 cycles of
+``clk``. The reset synchronizer clears its two stages asynchronously and
+releases them synchronously, and one more register then drives the core
+reset, so every register of the core enters and leaves reset at one edge.
+This keeps a falling ``rst_n`` from changing a memory's address while its
+write enable is still set. The core enters reset within three cycles of the
+falling edge and leaves it three cycles after the rising edge. Each tile takes
+the reset through one register stage of its own. Sixteen cycles cover the
+synchronizer (three), the tile stage (one), the tile pipeline (three) and the
+longest packet in the host output register (three), with margin.
+
+``trst_n`` resets the TAP asynchronously, and its minimum length is two cycles
+of ``tck``. The effects of each reset alone are given in the interface
+specification, section 6.
+
+8. Modes
+========
+
+The four modes of the top are listed below. The tile has the first three.
+
+=========  =========  ===============================================================
+Mode       ``clk``    Conditions
+=========  =========  ===============================================================
+func       0.8888 ns  ``scan_en`` 0, test mode 0
+shift      5.0 ns     ``scan_en`` 1, test mode 1
+capture    0.8888 ns  ``scan_en`` 0, test mode 1
+mbist      0.8888 ns  ``scan_en`` 0, test mode 0, BIST owns the macros
+=========  =========  ===============================================================
+
+9. Test
+=======
+
+There are 64 scan chains. Each tile has eight chains of equal length. Chain
+*k* runs from ``scan_in[k]`` through a lockup latch into chain *k* mod 8 of
+tile *k* div 8, and from the tile through a second lockup latch into top
+segment *k*, which ends at ``scan_out[k]``. Both lockup latches (``DLLx1``)
+are placed at the top beside the tile's pins, so every scan port at either
+level is driven or received by a flip-flop. The top segments are sized so
+that all 64 chains are within 2% of each other. The TAP's registers and the
+reset synchronizer stay off the chains. Clock gates take ``scan_en`` on their
+test enable.
+
+The memory BIST runs March C- (10 *N*) at the core clock on all eleven macros
+in parallel, with one sequencer over 128 addresses. The 64-word macros skip
+the upper half.
+
+10. Floorplan
+=============
+
+The tile is twice as tall as wide. Its window pins lie along the west edge in
+bit order, so each 64-bit quarter enters beside its own band of first-stage
+selectors. The configuration pins follow above them. Results leave on the
+east edge, and clock, reset, scan and index pins are on the south edge.
+
+The top places the tiles in two rows of four, with a band between them for
+the memories and the top's logic. Tile *c* of the north row and tile *c* + 4
+of the south row form column *c*.
+
+=============  ====  ====  ====  ====  =====  ====  =====  ====
+Tile           0     1     2     3     4      5     6      7
+=============  ====  ====  ====  ====  =====  ====  =====  ====
+Orientation    MY    R0    MY    R0    R180   MX    R180   MX
+=============  ====  ====  ====  ====  =====  ====  =====  ====
+
+Columns 0 and 1 face each other across the west input channel, and columns 2
+and 3 across the east one. Each input channel carries its own copy of the
+window register and its own configuration bus to four tiles. The results of
+columns 1 and 2 leave into the channel between them, which also brings the
+test port and ``clk`` up from the south edge. The results of columns 0 and 3
+leave into the die's west and east margins. Within the band the value store
+sits at the centre with the scheduler and the write-back, three program
+macros lie west and three east, and the previous-value store and the result
+engine lie east of centre. Host input pins are on the west edge at the band's
+height, and output pins on the east edge.
+
+11. Sizes and margins
+=====================
+
+This section is completed from the trial runs; each figure names its run in
+``runs/``.
+
+12. Power
+=========
+
+Bumps at 50 um pitch, alternating VDD and VSS, cover the die and land on M9.
+M9 and M8 form the mesh under them, M7 straps run over the tiles and the band,
+and each tile's grid ends in M6 straps that the top reaches with M7 vias.
+Tiles route signals on M1 to M6 and the top on M2 to M7.
+
+The static drop must stay under 3% per rail at 1.25 times the peak load,
+which is 2.4% at the peak load of the power workload (every tile evaluating
+in each cycle, half the window toggling, each SRAM at 5 mW). The drops of the
+levels add, so the top is given 1.8% and the tile 0.5%, 2.3% in all, or
+2.875% at 1.25 times the load. The tile's analysis is fed at the sites of the
+top's M7 vias, so that the drop along its straps between vias is counted.
