@@ -1,0 +1,123 @@
+# ======================================================================
+#  Makefile
+#  Build targets of the resolver
+# ======================================================================
+
+THREADS ?= 4
+VT_LIST ?= RVT LVT
+export THREADS VT_LIST
+
+BUILD        := build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Slow corner Liberty of the flavours in use, RVT first
+slow_liberty := $(foreach vt,$(VT_LIST),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+                  INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+                  SEQ_$(vt)_SS_nldm_220123.lib))
+
+include tools/tools.mk
+
+.PHONY: tile-synth tile-floorplan tile-place tile-views tile-eq tile-check FORCE
+FORCE:
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage depends on a stamp that holds the checksums of its inputs, the
+# tool versions and its settings. The stamp is rewritten only when that
+# text changes, so a stage reruns on a change of content, never of date.
+# $(call stamp,INPUTS,SETTINGS)
+define stamp
+	@mkdir -p $(dir $@)
+	@{ $(tool_versions); echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------
+
+TILE     := $(BUILD)/fpr_tile
+TILE_RTL ?= rtl/fpr_clock_gate.sv $(sort $(wildcard rtl/fpr_tile*.sv))
+TILE_SDC := $(wildcard constraints/fpr_tile/*.sdc)
+CORNERS  := SS TT FF
+
+tile-synth: $(TILE)/synth.v
+tile-floorplan: $(TILE)/2_pdn.odb
+tile-place: $(TILE)/3_place.odb
+tile-views: $(TILE)/views/fpr_tile.lef
+tile-eq: $(TILE)/eq/passed
+
+# Synthesis
+$(TILE)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TILE_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TILE)/stamps/synth: $(TILE)/files.f $(TILE_RTL) $(TILE_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(slow_liberty))
+
+$(TILE)/synth.v: $(TILE)/stamps/synth
+	@mkdir -p $(TILE)/logs
+	rm -rf $(TILE)/synth_stages
+	@$(call synthesize,fpr_tile,$(TILE)/files.f,constraints/fpr_tile/func.sdc,$(TILE),$(TILE)/logs/0_synth.log)
+
+# Floorplan and power grid
+$(TILE)/stamps/floorplan: $(TILE)/synth.v flow/tile/floorplan.tcl flow/common/libraries.tcl \
+                          flow/common/scan_swap.tcl $(TILE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(TILE)/1_floorplan.odb: $(TILE)/stamps/floorplan
+	@$(call layout,flow/tile/floorplan.tcl,$(TILE)/logs/1_floorplan.log)
+
+$(TILE)/stamps/pdn: $(TILE)/1_floorplan.odb flow/tile/pdn.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TILE)/2_pdn.odb: $(TILE)/stamps/pdn
+	@$(call layout,flow/tile/pdn.tcl,$(TILE)/logs/2_pdn.log)
+
+# Placement, scan stitch and placed timing
+$(TILE)/stamps/place: $(TILE)/2_pdn.odb flow/tile/place.tcl flow/common/libraries.tcl \
+                      flow/common/scan_stitch.tcl $(TILE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(TILE)/3_place.odb: $(TILE)/stamps/place
+	@$(call layout,flow/tile/place.tcl,$(TILE)/logs/3_place.log)
+
+# Abstract and timing views, one session a corner
+$(TILE)/stamps/views: $(TILE)/3_place.odb flow/tile/views.tcl flow/common/libraries.tcl $(TILE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(TILE)/views/fpr_tile.lef: $(TILE)/stamps/views
+	@for corner in $(CORNERS); do \
+	    export CORNER=$$corner; $(call layout,flow/tile/views.tcl,$(TILE)/logs/4_views_$$corner.log); \
+	done
+
+# Equivalence of the synthesized netlist with the RTL
+TILE_EQ := $(abspath $(shell realpath -m $(TILE)))/eq
+
+$(TILE)/stamps/eq: $(TILE)/synth.v $(TILE)/files.f $(TILE_RTL) tools/eqcheck_job.yaml.in FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(slow_liberty))
+
+$(TILE)/eq/passed: $(TILE)/stamps/eq
+	rm -rf $(TILE_EQ) && mkdir -p $(TILE_EQ)/in
+	cp $(TILE)/synth.v $(TILE_EQ)/in/netlist.v
+	cp -r $(TILE)/synth_stages $(TILE_EQ)/in/stages
+	@$(call eq_reference,fpr_tile,$(TILE_EQ)/in/reference.v,$(TILE_RTL),$(TILE_EQ)/reference.log)
+	@$(call eq_job,fpr_tile,$(TILE_EQ))
+	@$(call eq_run,$(TILE_EQ))
+	touch $@
+
+# Floorplan and scan targets of the placed tile
+# CHECK_PLACED, CHECK_FLOORPLAN and CHECK_FLOW may name other layouts or
+# scripts to be judged.
+CHECK_PLACED    ?= $(TILE)/3_place.odb
+CHECK_FLOORPLAN ?= $(TILE)/1_floorplan.def
+CHECK_FLOW      ?= flow/tile
+
+tile-check: $(if $(filter $(TILE)/3_place.odb,$(CHECK_PLACED)),$(TILE)/3_place.odb)
+	@mkdir -p $(TILE)/reports
+	@export CHECK_PLACED=$(CHECK_PLACED) CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) CHECK_FLOW=$(CHECK_FLOW); $(call layout,scripts/check_floorplan.tcl,$(TILE)/reports/check_floorplan.rpt)
+	@grep -E '^(PASS|FAIL|check_floorplan)' $(TILE)/reports/check_floorplan.rpt
