@@ -1,0 +1,127 @@
+// ======================================================================
+//  fpr_status.sv
+//  Round limit, counters and status beats
+// ======================================================================
+
+module fpr_status
+  import fpr_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Register write
+  input  logic                 limit_write,
+  input  logic [7:0]           limit_value,
+  input  logic                 counters_clear,
+  input  logic                 error_increment,
+  output logic [7:0]           round_limit,
+
+  // Rounds
+  input  logic                 round_complete,
+
+  // State shown in the status packet
+  input  logic [4:0]           queue_count,
+  input  logic [SLOTS-1:0]     slot_occupied,
+  input  logic                 loader_busy,
+  input  logic                 bist_request,
+  input  logic [1:0][3:0]      bank_program,
+  input  logic [1:0]           bank_valid,
+  input  logic [INSTANCES-1:0] previous_valid,
+
+  // Status beats
+  output logic [127:0]         status_header,
+  output logic [127:0]         status_detail
+);
+
+  // ====================================================================
+  //  Round limit
+  // ====================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_limit <= DEFAULT_ROUND_LIMIT;
+    end else if (limit_write) begin
+      round_limit <= limit_value;
+    end
+  end
+
+  // ====================================================================
+  //  Counters
+  // ====================================================================
+
+  // Each counter is kept in two halves. A flag registered one count ahead
+  // tells that the low half is at its last value, so the high half steps
+  // in the same cycle as the low half wraps without a 32-bit carry chain.
+  logic [31:0] cycle_count;
+  logic [31:0] round_count;
+  logic [15:0] error_count;
+  logic        cycle_low_full;
+  logic        round_low_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_count    <= 32'd0;
+      cycle_low_full <= 1'b0;
+    end else if (counters_clear) begin
+      cycle_count    <= 32'd0;
+      cycle_low_full <= 1'b0;
+    end else begin
+      cycle_count[15:0] <= cycle_count[15:0] + 16'd1;
+      cycle_low_full    <= cycle_count[15:0] == 16'hFFFE;
+      if (cycle_low_full) begin
+        cycle_count[31:16] <= cycle_count[31:16] + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_count    <= 32'd0;
+      round_low_full <= 1'b0;
+    end else if (counters_clear) begin
+      round_count    <= 32'd0;
+      round_low_full <= 1'b0;
+    end else if (round_complete) begin
+      round_count[15:0] <= round_count[15:0] + 16'd1;
+      round_low_full    <= round_count[15:0] == 16'hFFFE;
+      if (round_low_full) begin
+        round_count[31:16] <= round_count[31:16] + 16'd1;
+      end
+    end
+  end
+
+  // Saturates, and only a reset clears it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_count <= 16'd0;
+    end else if (error_increment & (error_count != 16'hFFFF)) begin
+      error_count <= error_count + 16'd1;
+    end
+  end
+
+  // ====================================================================
+  //  Status beats
+  // ====================================================================
+
+  assign status_header = {
+    TYPE_STATUS,
+    60'd0,
+    error_count,
+    3'd0,
+    bank_valid[1],
+    bank_program[1],
+    3'd0,
+    bank_valid[0],
+    bank_program[0],
+    4'd0,
+    bist_request,
+    loader_busy,
+    slot_occupied,
+    3'd0,
+    queue_count,
+    round_limit
+  };
+
+  assign status_detail = {previous_valid, round_count, cycle_count};
+
+endmodule
