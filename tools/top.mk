@@ -45,8 +45,7 @@ $(TOP)/synth.v: $(TOP)/stamps/synth
 	$(call synthesize_top,$(TOP)/logs/0_synth.log)
 
 # Floorplan, power grid and placement
-$(TOP)/stamps/floorplan: $(TOP)/synth.v flow/top/floorplan.tcl $(TOP_FLOW) $(TOP_SDC) \
-                         $(TILE_VIEWS)/fpr_tile.lef FORCE
+$(TOP)/stamps/floorplan: $(TOP)/synth.v flow/top/floorplan.tcl $(TOP_FLOW) $(TILE_VIEWS)/fpr_tile.lef FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/1_floorplan.odb: $(TOP)/stamps/floorplan
@@ -58,7 +57,8 @@ $(TOP)/stamps/pdn: $(TOP)/1_floorplan.odb flow/top/pdn.tcl flow/top/bumps.tcl FO
 $(TOP)/2_pdn.odb: $(TOP)/stamps/pdn
 	$(call layout,flow/top/pdn.tcl,$(TOP)/logs/2_pdn.log)
 
-$(TOP)/stamps/place: $(TOP)/2_pdn.odb flow/top/place.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
+$(TOP)/stamps/place: $(TOP)/2_pdn.odb flow/top/place.tcl $(TOP_FLOW) $(TOP_SDC) \
+                     $(TILE_VIEWS)/fpr_tile_ss.lib FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
