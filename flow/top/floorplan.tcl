@@ -1,0 +1,270 @@
+# ======================================================================
+#  floorplan.tcl
+#  Top die, tile and SRAM placement, taps and pins
+# ======================================================================
+
+set corner SS
+set vt_list [expr {[info exists ::env(VT_LIST)] ? $::env(VT_LIST) : "RVT LVT"}]
+set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/fpr"}]
+source flow/common/libraries.tcl
+source flow/top/macros.tcl
+
+read_verilog $top_build/synth.v
+link_design fpr
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Macros by name
+# ----------------------------------------------------------------------
+
+# Returns the one instance whose name matches the pattern, at any level.
+proc find_macro {pattern} {
+    set found [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[regexp "^${pattern}\$" [$inst getName]] ? $inst : [continue]}
+    }]
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] instances match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+set separator {[./]}
+for {set t 0} {$t < 8} {incr t} {
+    set tile($t) [find_macro u_tile$t]
+}
+for {set k 0} {$k < 4} {incr k} {
+    set value_ram($k) [find_macro "u_values${separator}u_ram_$k${separator}u_macro"]
+}
+for {set k 0} {$k < 6} {incr k} {
+    set program_ram($k) [find_macro "u_programs${separator}u_ram_$k${separator}u_macro"]
+}
+set previous_ram [find_macro "u_results${separator}u_previous${separator}u_macro"]
+
+# ----------------------------------------------------------------------
+# Die
+# ----------------------------------------------------------------------
+
+# All sizes are whole sites (0.054 um) across and whole rows (0.27 um) up,
+# so that every macro's origin lies on the placement grid.
+set site_width 0.054
+set row_height 0.27
+proc sites {width} { global site_width; return [expr {int(ceil($width / $site_width - 1e-6))}] }
+proc rows  {height} { global row_height; return [expr {int(ceil($height / $row_height - 1e-6))}] }
+proc across {count} { global site_width; return [expr {$count * $site_width}] }
+proc up     {count} { global row_height; return [expr {$count * $row_height}] }
+proc master_size {inst} {
+    global dbu
+    set master [$inst getMaster]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+lassign [master_size $tile(0)]         tile_width tile_height
+lassign [master_size $program_ram(0)]  program_width program_height
+lassign [master_size $value_ram(0)]    value_width value_height
+lassign [master_size $previous_ram]    previous_width previous_height
+
+# Channels between tile columns are the widest whole number of sites
+# within the specification's 12 um. The west and east margins, which
+# carry the results of columns 0 and 3, are as wide as a channel.
+set channel_sites [expr {int(12.0 / $site_width)}]
+set channel       [across $channel_sites]
+set side_margin   $channel
+set edge_margin   [up 20]
+
+# Band
+# From south to north: a gap to the south tile row, the program macros,
+# a strip for the logic between the macro rows, the row of value store
+# and previous-value store, and a gap to the north tile row.
+set tile_gap_rows  8
+set logic_gap_rows 24
+set band_rows [expr {2 * $tile_gap_rows + [rows $program_height] + $logic_gap_rows + [rows $value_height]}]
+set band_height [up $band_rows]
+
+set die_width  [across [expr {2 * [sites $side_margin] + 4 * [sites $tile_width] + 3 * $channel_sites}]]
+set die_height [expr {2 * $edge_margin + 2 * [up [rows $tile_height]] + $band_height}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Routing layers
+# Signals use M2 to M7, and M8 and M9 carry only the supply mesh. Clock nets
+# stay on M4 and up, where the wires are wider.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ----------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------
+
+# Column c holds tile c in the north row and tile c + 4 in the south row.
+# Columns 0 and 2 are mirrored so that each input channel has window pins
+# on both sides, and the south row is turned so that every tile's south
+# edge faces the band.
+set orientations {MY R0 MY R0 R180 MX R180 MX}
+set column_pitch [expr {[sites $tile_width] + $channel_sites}]
+set south_row_y  $edge_margin
+set north_row_y  [expr {$edge_margin + [up [rows $tile_height]] + $band_height}]
+for {set t 0} {$t < 8} {incr t} {
+    set column [expr {$t % 4}]
+    set x [expr {$side_margin + [across [expr {$column * $column_pitch}]]}]
+    set y [expr {$t < 4 ? $north_row_y : $south_row_y}]
+    place_macro -macro_name [$tile($t) getName] -location [list $x $y] \
+        -orientation [lindex $orientations $t] -exact
+}
+
+# ----------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------
+
+# Every macro has its pins on its west edge (M4), and each is turned so
+# that they face the logic that uses them. Program and value store macros
+# west of the die's centre are mirrored, so that their pins face the
+# loader, the value store logic and the scheduler at the centre. A gap of
+# 100 sites beside a pin edge leaves M5 tracks for the pins to rise over
+# the neighbour.
+set pin_gap    [across 100]
+set centre_x   [across [expr {[sites $die_width] / 2}]]
+set program_y  [expr {$south_row_y + [up [rows $tile_height]] + [up $tile_gap_rows]}]
+set value_y    [expr {$program_y + [up [rows $program_height]] + [up $logic_gap_rows]}]
+
+# Program store
+# Three macros on each side, the outer ones flush with the die edge, so
+# that the loader between the inner ones gets the widest gap.
+set program_step [expr {[sites $program_width] + [sites $pin_gap]}]
+for {set k 0} {$k < 3} {incr k} {
+    place_macro -macro_name [$program_ram($k) getName] -orientation MY -exact \
+        -location [list [across [expr {$k * $program_step}]] $program_y]
+    set east_x [expr {$die_width - [across [expr {(3 - $k) * $program_step - [sites $pin_gap]}]]}]
+    place_macro -macro_name [$program_ram([expr {$k + 3}]) getName] -orientation R0 -exact \
+        -location [list $east_x $program_y]
+}
+set centre_gap [expr {[lindex [[$program_ram(3) getBBox] xMin] 0] / double($dbu) - \
+                      [lindex [[$program_ram(2) getBBox] xMax] 0] / double($dbu)}]
+
+# Value store
+# RAM 0 and 1 face each other across a spine of 200 sites at the centre,
+# which holds the read address, write-back and window fan-out. RAM 2 and
+# 3 sit outside them with a pin gap each.
+set spine [across 200]
+set value_step [expr {[sites $value_width] + [sites $pin_gap]}]
+set spine_west [expr {$centre_x - $spine / 2}]
+set spine_east [expr {$centre_x + $spine / 2}]
+place_macro -macro_name [$value_ram(0) getName] -orientation MY -exact \
+    -location [list [across [expr {[sites $spine_west] - [sites $value_width]}]] $value_y]
+place_macro -macro_name [$value_ram(2) getName] -orientation MY -exact \
+    -location [list [across [expr {[sites $spine_west] - [sites $value_width] - $value_step}]] $value_y]
+place_macro -macro_name [$value_ram(1) getName] -orientation R0 -exact \
+    -location [list [across [sites $spine_east]] $value_y]
+place_macro -macro_name [$value_ram(3) getName] -orientation R0 -exact \
+    -location [list [across [expr {[sites $spine_east] + $value_step}]] $value_y]
+
+# Previous-value store
+# East of the value store, back to back with RAM 3, with its pins facing
+# the result engine and the host output logic towards the east edge.
+set previous_x [across [expr {[sites $spine_east] + $value_step + [sites $value_width] + [sites $pin_gap]}]]
+place_macro -macro_name [$previous_ram getName] -orientation MY -exact \
+    -location [list $previous_x $value_y]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus LOCKED }
+}
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+# Rows are cut 2.16 um beside and 1.08 um above and below every macro,
+# which keeps cells off the SRAM pins. In a pin gap this leaves a strip
+# of 1.08 um, where the BIST compare gates of the macro's read data can
+# sit right beside its pins.
+set halo_x 2.16
+set halo_y 1.08
+tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -distance 25 -halo_width_x $halo_x -halo_width_y $halo_y
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+# Places ports evenly over a stretch of one edge, in the order given.
+proc place_along {ports edge layer from to} {
+    global die_width die_height
+    set count [llength $ports]
+    set step [expr {($to - $from) / $count}]
+    set at [expr {$from + $step / 2}]
+    foreach port $ports {
+        switch $edge {
+            west  { set location [list 0 $at] }
+            east  { set location [list $die_width $at] }
+            south { set location [list $at 0] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        set at [expr {$at + $step}]
+    }
+}
+
+proc bus_bits {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
+    return $bits
+}
+
+# Host streams
+# Both streams enter at the height of the logic strip and the value
+# store row, above the program macros, which block M4 at the edges.
+set stream_bottom [expr {$program_y + $program_height + 1.0}]
+set stream_top    [expr {$north_row_y - 1.0}]
+place_along [concat host_in_valid host_in_ready [bus_bits host_in_data 128]] \
+    west M4 $stream_bottom $stream_top
+place_along [concat host_out_valid host_out_ready [bus_bits host_out_data 128]] \
+    east M4 $stream_bottom $stream_top
+
+# Test port, clock and reset
+# All enter from the south edge within the channel between columns 1 and
+# 2, which carries them up to the band. Scan inputs and the slow controls
+# take M5, scan outputs and the clock M7, whose wider wires the clock
+# trunk keeps up the channel.
+set channel_west [expr {[lindex [[$tile(1) getBBox] xMax] 0] / double($dbu)}]
+set channel_east [expr {[lindex [[$tile(2) getBBox] xMin] 0] / double($dbu)}]
+set pin_margin 0.5
+place_along [concat [bus_bits scan_in 64] tck tms tdi trst_n rst_n scan_en] south M5 \
+    [expr {$channel_west + $pin_margin}] [expr {$channel_east - $pin_margin}]
+set scan_outputs [bus_bits scan_out 64]
+place_along [concat [lrange $scan_outputs 0 31] clk tdo [lrange $scan_outputs 32 end]] south M7 \
+    [expr {$channel_west + $pin_margin}] [expr {$channel_east - $pin_margin}]
+
+set unplaced [lmap bterm [$block getBTerms] {
+    expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}
+}]
+if {[llength $unplaced]} {
+    error "floorplan: ports without a place: $unplaced"
+}
+
+# ----------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------
+
+file mkdir $top_build/reports
+set record [open $top_build/reports/floorplan.rpt w]
+puts $record [format "%-26s %9.3f x %.3f um" die $die_width $die_height]
+puts $record [format "%-26s %9.3f x %.3f um" tile $tile_width $tile_height]
+puts $record [format "%-26s %9.3f um" channel $channel]
+puts $record [format "%-26s %9.3f um" "west and east margin" $side_margin]
+puts $record [format "%-26s %9.3f um" "north and south margin" $edge_margin]
+puts $record [format "%-26s %9.3f um" band $band_height]
+puts $record [format "%-26s %9.3f um" "program centre gap" $centre_gap]
+puts $record [format "%-26s %9.3f um" "value store spine" $spine]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                  [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]] {
+    set box [$inst getBBox]
+    puts $record [format "%-32s %-18s %-5s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+        [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+close $record
+
+write_db $top_build/1_floorplan.odb
+write_def $top_build/1_floorplan.def
