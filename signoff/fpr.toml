@@ -1,0 +1,118 @@
+# ======================================================================
+#  fpr.toml
+#  Sign-off configuration of the resolver top level
+# ======================================================================
+
+include = ["signoff/fpr.limits.toml", "signoff/fpr_bumps.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/fpr/synth.v"
+def   = "build/fpr/final.def"
+gds   = "build/fpr/final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fpr/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fpr/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/fpr/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/fpr/mbist.sdc"]
+
+# ----------------------------------------------------------------------
+# Port drivers, loads and budgets outside the specification's modes
+# ----------------------------------------------------------------------
+
+# The router beside the west edge drives the input stream with a BUFx4.
+[[timing.port]]
+name   = ["host_in_data*", "host_in_valid"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# The output ready and the clock come from strong chip-level buffers.
+[[timing.port]]
+name   = ["host_out_ready", "clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+# Test pins come from the chip's test controller over short wires.
+[[timing.port]]
+name   = ["tck", "tms", "tdi", "trst_n", "rst_n", "scan_en", "scan_in*"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# The input ready returns to the adjacent router.
+[[timing.port]]
+name    = "host_in_ready"
+load_ff = 3.0
+
+# The output stream crosses a channel to the router on the far side.
+[[timing.port]]
+name    = ["host_out_data*", "host_out_valid"]
+load_ff = 12.0
+
+[[timing.port]]
+name    = ["tdo", "scan_out*"]
+load_ff = 10.0
+
+# In shift the host stream keeps its functional budget.
+[[timing.port]]
+name      = "host_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.445]
+
+# Outside shift the scan ports are held to the host stream's budget.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "capture", "mbist"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.445]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/fpr_sram_faults_pkg.sv", "tb/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/fpr_sram_faults_pkg.sv", "tb/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/fpr_sram_faults_pkg.sv", "tb/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fpr_tile"
+lef  = "build/fpr_tile/views/fpr_tile.lef"
+gds  = "build/fpr_tile/final.gds"
+lib  = { slow = "build/fpr_tile/views/fpr_tile_SS.lib", typical = "build/fpr_tile/views/fpr_tile_TT.lib", fast = "build/fpr_tile/views/fpr_tile_FF.lib" }
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and lockup latches are added after the floorplan and stitched by placement"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
