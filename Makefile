@@ -18,7 +18,8 @@ slow_liberty := $(foreach vt,$(VT_LIST),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asa
 
 include tools/tools.mk
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views tile-eq tile-check FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-timing tile-views tile-eq \
+        tile-check tile-feed-points FORCE
 FORCE:
 
 # ----------------------------------------------------------------------
@@ -43,10 +44,15 @@ TILE     := $(BUILD)/fpr_tile
 TILE_RTL ?= rtl/fpr_clock_gate.sv $(sort $(wildcard rtl/fpr_tile*.sv))
 TILE_SDC := $(wildcard constraints/fpr_tile/*.sdc)
 CORNERS  := SS TT FF
+TILE_MODES := func shift capture
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/2_pdn.odb
 tile-place: $(TILE)/3_place.odb
+tile-cts: $(TILE)/4_cts.odb
+tile-route: $(TILE)/5_route.odb
+tile-finish: $(TILE)/final.gds
+tile-timing: $(foreach mode,$(TILE_MODES),$(TILE)/reports/final_timing_$(mode).rpt)
 tile-views: $(TILE)/views/fpr_tile.lef
 tile-eq: $(TILE)/eq/passed
 
@@ -86,14 +92,53 @@ $(TILE)/stamps/place: $(TILE)/2_pdn.odb flow/tile/place.tcl flow/common/librarie
 $(TILE)/3_place.odb: $(TILE)/stamps/place
 	@$(call layout,flow/tile/place.tcl,$(TILE)/logs/3_place.log)
 
-# Abstract and timing views, one session a corner
-$(TILE)/stamps/views: $(TILE)/3_place.odb flow/tile/views.tcl flow/common/libraries.tcl $(TILE_SDC) FORCE
+# Clock tree and timing repair at every corner
+$(TILE)/stamps/cts: $(TILE)/3_place.odb flow/tile/cts.tcl flow/tile/clock_report.tcl flow/common/corners.tcl \
+                    $(TILE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(TILE)/4_cts.odb: $(TILE)/stamps/cts
+	@$(call layout,flow/tile/cts.tcl,$(TILE)/logs/4_cts.log)
+
+# Global and detailed routing, repair on extracted wires
+$(TILE)/stamps/route: $(TILE)/4_cts.odb flow/tile/route.tcl flow/common/corners.tcl $(TILE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(TILE)/5_route.odb: $(TILE)/stamps/route
+	@$(call layout,flow/tile/route.tcl,$(TILE)/logs/5_route.log)
+
+# Fill, final database, netlist, GDS and parasitics
+$(TILE)/stamps/finish: $(TILE)/5_route.odb flow/tile/finish.tcl flow/tile/clock_report.tcl \
+                       flow/common/corners.tcl $(TILE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.gds $(TILE)/final.spef &: $(TILE)/stamps/finish
+	@$(call layout,flow/tile/finish.tcl,$(TILE)/logs/6_finish.log)
+
+# Routed timing, one session a mode
+$(TILE)/stamps/timing: $(TILE)/final.odb $(TILE)/final.spef flow/tile/timing.tcl flow/common/corners.tcl \
+                       $(TILE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(TILE)/reports/final_timing_%.rpt: $(TILE)/stamps/timing
+	@export MODE=$*; $(call layout,flow/tile/timing.tcl,$(TILE)/logs/7_timing_$*.log)
+
+# Abstract and timing views of the routed tile, one session a corner
+$(TILE)/stamps/views: $(TILE)/final.odb $(TILE)/final.spef flow/tile/views.tcl flow/common/libraries.tcl \
+                      $(TILE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TILE)/views/fpr_tile.lef: $(TILE)/stamps/views
 	@for corner in $(CORNERS); do \
-	    export CORNER=$$corner; $(call layout,flow/tile/views.tcl,$(TILE)/logs/4_views_$$corner.log); \
+	    export CORNER=$$corner; $(call layout,flow/tile/views.tcl,$(TILE)/logs/8_views_$$corner.log); \
 	done
+
+# Feed points of the tile's drop analysis at the top's M7 vias, written
+# into the [power] table of the sign-off configuration
+tile-feed-points: $(TILE)/final.odb scripts/tile_feed_points.tcl flow/top/pdn.tcl flow/top/floorplan.tcl
+	@mkdir -p $(TILE)/reports
+	@$(call layout,scripts/tile_feed_points.tcl,$(TILE)/reports/feed_points.log)
+	@tail -1 $(TILE)/reports/feed_points.log
 
 # Equivalence of the synthesized netlist with the RTL
 TILE_EQ := $(abspath $(shell realpath -m $(TILE)))/eq

@@ -1,11 +1,11 @@
 # ======================================================================
 #  views.tcl
-#  Abstract and timing view of the placed tile
+#  Abstract and timing view of the routed tile
 # ======================================================================
 
 # One corner a session: with several loaded, every view would take the
 # slow corner's clock to output.
-read_db build/fpr_tile/3_place.odb
+read_db build/fpr_tile/final.odb
 set corner $::env(CORNER)
 set vt_list [expr {[info exists ::env(VT_LIST)] ? $::env(VT_LIST) : "RVT LVT"}]
 set skip_lef 1
@@ -15,9 +15,10 @@ source flow/common/libraries.tcl
 # would otherwise count twice. Scan enable is left free, so that the view
 # holds the scan arcs for shift as well as the functional ones.
 set ::sdc_without_drivers 1
+set ::clock_tree_built 1
 read_sdc constraints/fpr_tile/func.sdc
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
+read_spef build/fpr_tile/final.spef
 
 file mkdir build/fpr_tile/views
 set corner_name [string tolower $corner]
