@@ -187,7 +187,9 @@ are.
 ----------
 
 The status packet shows the state in the cycle in which its header is loaded
-for output.
+into the output register. Under output backpressure that cycle can come long
+before the host takes the header, and a later packet can change the state
+meanwhile. The header is loaded as soon as the packet in progress has left.
 
 =====  ==========  ==============================================================
 Beat   Bits        Field
@@ -219,9 +221,13 @@ count. Both counters wrap at 2^32.
 
 Input packets take effect in the order in which they are accepted. The input
 parser handles one packet at a time. A packet whose effect must wait, as listed
-below, holds the parser, and ``host_in_ready`` stays low until it has taken
-effect. A resolve request therefore sees every value and program write
-accepted before it, and none accepted after it.
+below, holds the parser. The input buffer can still take one more beat after
+the held packet's last beat, because ``host_in_ready`` comes from a register,
+and ``host_in_ready`` then stays low until the held packet has taken effect.
+The buffered beat takes effect after the held packet, in order. A resolve
+request therefore sees every value and program write accepted before it, and
+none accepted after it. A host that needs to know that a write has landed
+sends a status request behind it and waits for the status packet.
 
 An instance is busy from the acceptance of a resolve request naming it until
 the result engine has sent the last beat of its result and finished its

@@ -1,0 +1,1663 @@
+// ======================================================================
+//  fpr_tb.sv
+//  Self-checking testbench of the resolver
+// ======================================================================
+
+`timescale 1ns / 1ps
+
+module fpr_tb;
+
+  import fpr_model_pkg::*;
+  import fpr_tb_pkg::*;
+  import fpr_sram_faults_pkg::*;
+
+  // ====================================================================
+  //  Clocks, ports and design
+  // ====================================================================
+
+  localparam real TCK_PERIOD = 40.0;
+
+  real           period_ns;
+  logic          clk;
+  logic          rst_n;
+  logic [127:0]  host_in_data;
+  logic          host_in_valid;
+  wire           host_in_ready;
+  wire  [127:0]  host_out_data;
+  wire           host_out_valid;
+  logic          host_out_ready;
+  logic          tck;
+  logic          tms;
+  logic          tdi;
+  wire           tdo;
+  logic          trst_n;
+  logic          scan_en;
+  logic [63:0]   scan_in;
+  wire  [63:0]   scan_out;
+
+  fpr dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .host_in_data   (host_in_data),
+    .host_in_valid  (host_in_valid),
+    .host_in_ready  (host_in_ready),
+    .host_out_data  (host_out_data),
+    .host_out_valid (host_out_valid),
+    .host_out_ready (host_out_ready),
+    .tck            (tck),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .trst_n         (trst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  initial begin
+    period_ns = 0.8888;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    tck = 1'b0;
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      tck = ~tck;
+    end
+  end
+
+  // ====================================================================
+  //  Bench state
+  // ====================================================================
+
+  fpr_model      model;
+  fpr_random     random;
+  string         test_name;
+  int            seed;
+  int            cycle;
+  int            errors;
+  string         trace [$];
+
+  // Input stream
+  fpr_packet     send_queue [$];
+  fpr_packet     current;
+  int            beat_index;
+  int            in_gap_percent;
+  bit            in_abort;
+  int            packets_accepted;
+  int            resolves_accepted;
+  int            header_accept_cycle;
+  int            resolve_accept_cycle [64];
+  int            ready_fall_cycle;
+  int            ready_rise_cycle;
+  bit            last_ready;
+
+  // Output stream
+  beat_t         out_beats [$];
+  int            out_header_cycle;
+  int            out_ready_percent;
+  bit            out_hold;
+  bit            last_out_valid;
+  bit            last_out_ready;
+  beat_t         last_out_data;
+  int            results_received;
+  int            statuses_received;
+  int            result_arrival_cycle [64];
+  beat_t         result_header [64];
+  beat_t         status_header;
+  beat_t         status_counters;
+
+  // Resets
+  int            low_edges;
+  int            high_edges;
+  bit            reset_acted;
+  int            fall_cycle;
+  int            release_cycle;
+  bit            access_waiting;
+  int            access_latency;
+  int            reset_entry_edges;
+  int            reset_exit_edges;
+
+  // Memory BIST and TAP
+  bit            start_bit;
+  bit            bist_running;
+  bit            capture_in_run;
+  int            update_cycle;
+  program_image_t images [16];
+
+  // ====================================================================
+  //  Reporting
+  // ====================================================================
+
+  function automatic void note(string text);
+    trace.push_back($sformatf("%0d: %s", cycle, text));
+    if (trace.size() > 40)
+      void'(trace.pop_front());
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR: cycle %0d: %s", cycle, text);
+    if (errors <= 2) begin
+      $display("  packet trace, oldest first:");
+      foreach (trace[i])
+        $display("    %s", trace[i]);
+    end
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    if (!condition)
+      fail(text);
+  endfunction
+
+  // ====================================================================
+  //  Streams, once per clock edge
+  // ====================================================================
+
+  always @(posedge clk) begin
+    string text;
+    bit    reset_zone;
+    beat_t header;
+
+    cycle++;
+
+    // Reset window: the core is in reset from the third edge after rst_n falls
+    // to the third edge after it rises
+    if (rst_n === 1'b0) begin
+      if (high_edges != 0)
+        low_edges = 0;
+      low_edges++;
+      high_edges = 0;
+      if (low_edges >= reset_entry_edges)
+        reset_acted = 1'b1;
+    end else begin
+      high_edges++;
+      if (high_edges == 1)
+        release_cycle = cycle;
+    end
+    reset_zone = (rst_n === 1'b0) || (high_edges <= 3);
+    if (reset_acted && low_edges >= reset_entry_edges && (rst_n === 1'b0 || high_edges <= reset_exit_edges)) begin
+      check(host_in_ready === 1'b0, "host_in_ready is not low while the core is in reset");
+      check(host_out_valid === 1'b0, "host_out_valid is not low while the core is in reset");
+    end
+    if (reset_acted && !reset_zone) begin
+      check(!$isunknown(host_in_ready), "host_in_ready is unknown");
+      check(!$isunknown(host_out_valid), "host_out_valid is unknown");
+    end
+
+    // Input ready edges
+    if (reset_acted && !$isunknown(host_in_ready) && host_in_ready !== last_ready) begin
+      if (host_in_ready === 1'b1)
+        ready_rise_cycle = cycle;
+      else
+        ready_fall_cycle = cycle;
+      last_ready = host_in_ready;
+    end
+
+    // Input beat taken
+    if (host_in_valid === 1'b1 && host_in_ready === 1'b1 && current != null) begin
+      if (beat_index == 0) begin
+        header_accept_cycle = cycle;
+
+        // A value write to a busy instance holds the port until the instance is done
+        if (model.held_instance >= 0) begin
+          check(model.pending[model.held_instance] == 0,
+                $sformatf("beat taken while a value write to busy instance %0d was still held",
+                          model.held_instance));
+          model.held_instance = -1;
+        end
+      end
+      beat_index++;
+      if (access_waiting) begin
+        access_latency = cycle - release_cycle;
+        access_waiting = 1'b0;
+      end
+      if (beat_index == current.beats.size()) begin
+        header = current.beats[0];
+        text   = model.accept(current.beats, cycle);
+        note({"in  ", text});
+        packets_accepted++;
+        if (header[127:124] == TYPE_RESOLVE) begin
+          resolves_accepted++;
+          resolve_accept_cycle[header[5:0]] = cycle;
+        end
+        current = null;
+      end
+    end
+
+    // Next input beat; valid and data hold until taken
+    if (in_abort) begin
+      current       = null;
+      in_abort      = 1'b0;
+      host_in_valid <= 1'b0;
+    end else if (!(host_in_valid === 1'b1 && host_in_ready !== 1'b1 && current != null)) begin
+      if (current == null && send_queue.size() != 0) begin
+        current    = send_queue.pop_front();
+        beat_index = 0;
+      end
+      if (current != null && !random.chance(in_gap_percent)) begin
+        host_in_valid <= 1'b1;
+        host_in_data  <= current.beats[beat_index];
+      end else begin
+        host_in_valid <= 1'b0;
+        host_in_data  <= random.beat();
+      end
+    end
+
+    // Output handshake rules
+    if (reset_acted && !reset_zone && last_out_valid && !last_out_ready)
+      check(host_out_valid === 1'b1 && host_out_data === last_out_data,
+            "output beat withdrawn or changed before it was taken");
+    if (reset_acted && !reset_zone && host_out_valid === 1'b1)
+      check(!$isunknown(host_out_data), "host_out_data is unknown while valid");
+    last_out_valid = (host_out_valid === 1'b1) && !reset_zone;
+    last_out_ready = (host_out_ready === 1'b1);
+    last_out_data  = host_out_data;
+
+    // Output beat taken
+    if (reset_acted && host_out_valid === 1'b1 && host_out_ready === 1'b1) begin
+      if (out_beats.size() == 0)
+        out_header_cycle = cycle;
+      out_beats.push_back(host_out_data);
+      take_output();
+    end
+
+    host_out_ready <= !out_hold && random.chance(out_ready_percent);
+  end
+
+  function automatic void take_output();
+    beat_t header;
+    string text;
+    int    id;
+    header = out_beats[0];
+    case (header[127:124])
+      OUT_RESULT: begin
+        if (out_beats.size() < 3)
+          return;
+        id   = header[5:0];
+        text = model.check_result(out_beats[0], out_beats[1], out_beats[2], cycle);
+        note($sformatf("out result instance %0d program %0d rounds %0d %s", id, header[11:8], header[23:16],
+                       header[24] ? "oscillating" : "converged"));
+        if (text != "")
+          fail({$sformatf("result of instance %0d:", id), text});
+        results_received++;
+        result_arrival_cycle[id] = out_header_cycle;
+        result_header[id]        = header;
+      end
+      OUT_STATUS: begin
+        if (out_beats.size() < 2)
+          return;
+        text = model.check_status(out_beats[0], out_beats[1], out_header_cycle);
+        note($sformatf("out status limit %0d queued %0d slots %03h errors %0d", header[7:0], header[12:8],
+                       header[25:16], header[63:48]));
+        if (text != "")
+          fail({"status packet:", text});
+        statuses_received++;
+        status_header   = out_beats[0];
+        status_counters = out_beats[1];
+      end
+      default:
+        fail($sformatf("output packet of unknown type %0h (%032h)", header[127:124], header));
+    endcase
+    out_beats.delete();
+  endfunction
+
+  // ====================================================================
+  //  Host steps
+  // ====================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  function automatic void send(fpr_packet packet);
+    send_queue.push_back(packet);
+  endfunction
+
+  function automatic void send_all(fpr_packet packets [$]);
+    foreach (packets[i])
+      send_queue.push_back(packets[i]);
+  endfunction
+
+  task automatic wait_sent();
+    while (send_queue.size() != 0 || current != null)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_results();
+    while (model.pending_total != 0 || model.statuses.size() != 0 || out_beats.size() != 0)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_quiet();
+    wait_sent();
+    wait_results();
+  endtask
+
+  // Starts exactly at a cycle of the given phase when the port is idle
+  task automatic send_at_phase(fpr_packet packet, int phase);
+    wait_sent();
+    while ((cycle + 1 - release_cycle) % 10 != phase)
+      @(posedge clk);
+    #(period_ns / 4.0);
+    send(packet);
+  endtask
+
+  task automatic write_program(int program_number, program_kind_t kind);
+    fpr_packet packets [$];
+    images[program_number] = make_program(kind, random);
+    program_packets(program_number, images[program_number], packets);
+    send_all(packets);
+  endtask
+
+  function automatic void write_values(int id, beat_t loop, beat_t inputs);
+    send(value_write(id, 1'b0, loop));
+    send(value_write(id, 1'b1, inputs));
+  endfunction
+
+  task automatic get_status(output beat_t header, output beat_t counters);
+    int earlier;
+    earlier = statuses_received;
+    send(status_request());
+    while (statuses_received == earlier)
+      @(posedge clk);
+    header   = status_header;
+    counters = status_counters;
+  endtask
+
+  // Rewrites the words of the first instances and of the given programs that the model
+  // no longer knows, with the model's own contents
+  function automatic void repair_memories(int instances, int programs [$]);
+    for (int i = 0; i < instances; i++) begin
+      if (!model.loop_known[i])
+        send(value_write(i, 1'b0, model.loop_values[i]));
+      if (!model.boundary_known[i])
+        send(value_write(i, 1'b1, model.boundary[i]));
+    end
+    foreach (programs[p])
+      for (int m = 0; m < PROGRAM_RAMS; m++)
+        for (int w = 0; w < 4; w++)
+          if (!model.word_known[m][4 * programs[p] + w])
+            send(program_write(programs[p], m, w, model.program_word[m][4 * programs[p] + w]));
+  endfunction
+
+  // Repairs what a resolve would read, then sends it
+  function automatic void safe_resolve(int id, int program_number);
+    if (!model.loop_known[id])
+      send(value_write(id, 1'b0, model.loop_values[id]));
+    if (!model.boundary_known[id])
+      send(value_write(id, 1'b1, model.boundary[id]));
+    for (int m = 0; m < PROGRAM_RAMS; m++)
+      for (int w = 0; w < 4; w++)
+        if (!model.word_known[m][4 * program_number + w])
+          send(program_write(program_number, m, w, model.program_word[m][4 * program_number + w]));
+    send(resolve(id, program_number));
+  endfunction
+
+  // ====================================================================
+  //  Resets
+  // ====================================================================
+
+  // rst_n low for the given cycles from an asynchronous point; the access
+  // packet goes out in the first cycle after the release
+  task automatic core_reset(int low_cycles, fpr_packet access);
+    @(posedge clk);
+    #(period_ns * (0.15 + 0.007 * random.below(100)));
+    rst_n         = 1'b0;
+    in_abort      = 1'b1;
+    fall_cycle    = cycle;
+    send_queue.delete();
+    note("rst_n falls");
+    #(period_ns * low_cycles);
+    rst_n = 1'b1;
+    note({"rst_n rises; unknown now:", model.core_reset(fall_cycle, cycle, bist_running)});
+    bist_running = 1'b0;
+    out_beats.delete();
+    if (access != null) begin
+      access_waiting = 1'b1;
+      access_latency = -1;
+      send(access);
+    end
+  endtask
+
+  task automatic tap_reset_pulse();
+    @(negedge tck);
+    #(TCK_PERIOD * (0.1 + 0.003 * random.below(100)));
+    trst_n = 1'b0;
+    start_bit = 1'b0;
+    note("trst_n falls");
+    #(2.0 * TCK_PERIOD);
+    trst_n = 1'b1;
+    note("trst_n rises");
+  endtask
+
+  // ====================================================================
+  //  Test access port
+  // ====================================================================
+
+  task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_move(bit tms_value);
+    bit unused;
+    tap_step(tms_value, 1'b0, unused);
+  endtask
+
+  task automatic tap_to_idle();
+    repeat (5)
+      tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle
+  task automatic tap_ir(bit [3:0] code, output bit [3:0] captured);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int k = 0; k < 4; k++) begin
+      tap_step(k == 3, code[k], captured[k]);
+      check(!$isunknown(tdo), "tdo is unknown while shifting the instruction");
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+    check(captured == 4'b0101, $sformatf("instruction register captured %04b, expected 0101", captured));
+  endtask
+
+  // Notes whether the capture fell inside a BIST run and when Update-DR happened
+  task automatic tap_dr(int length, bit [127:0] data_in, output bit [127:0] data_out);
+    data_out = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    capture_in_run = bist_running && ready_rise_cycle < ready_fall_cycle;
+    for (int k = 0; k < length; k++) begin
+      tap_step(k == length - 1, data_in[k], data_out[k]);
+      check(!$isunknown(tdo), "tdo is unknown while shifting data");
+    end
+    tap_move(1'b1);
+    @(negedge tck);
+    update_cycle = cycle;
+    tms = 1'b0;
+    @(posedge tck);
+  endtask
+
+  task automatic read_idcode(string when);
+    bit [127:0] data_out;
+    tap_dr(32, 128'(random.next()), data_out);
+    check(data_out[31:0] == 32'h1FB1_0001, $sformatf("IDCODE %08h %s, expected 1fb10001", data_out[31:0], when));
+  endtask
+
+  // A one-bit register shows the captured 0 and then tdi one step late
+  task automatic check_one_bit(bit [3:0] code, string name);
+    bit [3:0]   captured;
+    bit [127:0] data_in;
+    bit [127:0] data_out;
+    tap_ir(code, captured);
+    data_in = {random.next(), random.next()};
+    tap_dr(16, data_in, data_out);
+    check(data_out[0] == 1'b0 && data_out[15:1] == data_in[14:0],
+          $sformatf("%s (code %04b) shifted %04h for %04h, not a one-bit register", name, code, data_out[15:0],
+                    data_in[15:0]));
+  endtask
+
+  // MBIST register access; the bits above the start bit are random because they are ignored
+  task automatic mbist_access(bit start, output bit [98:0] status);
+    bit [3:0]   captured;
+    bit [127:0] data_in;
+    bit [127:0] data_out;
+    tap_ir(4'b1000, captured);
+    data_in    = {random.next(), random.next()};
+    data_in[0] = start;
+    tap_dr(99, data_in, data_out);
+    status    = data_out[98:0];
+    start_bit = start;
+  endtask
+
+  function automatic string macro_name(int m);
+    if (m < 4)
+      return $sformatf("u_values.u_ram_%0d.u_macro", m);
+    if (m == 4)
+      return "u_results.u_previous.u_macro";
+    return $sformatf("u_programs.u_ram_%0d.u_macro", m - 5);
+  endfunction
+
+  // Runs the BIST from the TAP with the host port idle; returns the status read after the run
+  task automatic bist_run(output bit [98:0] status, input bit clean);
+    bit [98:0] during;
+    int        start_cycle;
+    int        end_cycle;
+
+    capture_in_run = 1'b0;
+    wait_sent();
+    if (start_bit)
+      mbist_access(1'b0, during);
+    mbist_access(1'b1, during);
+    start_cycle = update_cycle;
+    model.bist_started();
+    bist_running = 1'b1;
+    note("BIST start");
+
+    // Ready falls from the request and rises when the run has ended
+    while (ready_fall_cycle < start_cycle && cycle - start_cycle < 400)
+      @(posedge clk);
+    check(ready_fall_cycle >= start_cycle, "host_in_ready did not fall after the BIST start");
+
+    // A capture in the run reads zero
+    mbist_access(1'b1, during);
+    if (capture_in_run)
+      check(during == '0, $sformatf("BIST status %025h during the run, expected 0", during));
+    while (ready_rise_cycle < ready_fall_cycle)
+      @(posedge clk);
+    end_cycle    = ready_rise_cycle;
+    bist_running = 1'b0;
+    check(end_cycle - ready_fall_cycle >= 1280,
+          $sformatf("BIST held the port for only %0d cycles", end_cycle - ready_fall_cycle));
+    check(model.pending_total == 0, "results still outstanding after the BIST run");
+    model.bist_finished(clean);
+    note($sformatf("BIST end after %0d cycles", end_cycle - ready_fall_cycle));
+
+    mbist_access(1'b1, status);
+    $display("BIST run: port held %0d cycles, status %025h", end_cycle - ready_fall_cycle, status);
+  endtask
+
+  function automatic void check_bist_status(bit [98:0] status, bit [10:0] failing, int addresses [11]);
+    for (int m = 0; m < 11; m++) begin
+      check(status[9 * m] == 1'b1, $sformatf("BIST macro %0d not done", m));
+      check(status[9 * m + 1] == failing[m], $sformatf("BIST macro %0d fail %0d, expected %0d", m,
+                                                       status[9 * m + 1], failing[m]));
+      if (failing[m])
+        check(status[9 * m + 2 +: 7] == addresses[m], $sformatf("BIST macro %0d first failing address %0d, expected %0d",
+                                                              m, status[9 * m + 2 +: 7], addresses[m]));
+    end
+  endfunction
+
+  // ====================================================================
+  //  Random traffic
+  // ====================================================================
+
+  int            traffic_instances;
+  int            traffic_programs [$];
+  int            traffic_limit_max;
+  bit            traffic_stop;
+  bit            test_go = 1'b0;
+  bit            test_done = 1'b0;
+  bit            traffic_running;
+  bit            tap_busy;
+  bit            tap_abort;
+
+  function automatic void random_packet();
+    int        choice;
+    int        id;
+    int        program_number;
+    int        m;
+    int        w;
+    beat_t     payload;
+    bit [3:0]  kind;
+    program_image_t image;
+
+    choice = random.below(100);
+    id     = random.below(traffic_instances);
+    if (choice < 24) begin
+      send(value_write(id, random.below(2), random.beat()));
+    end else if (choice < 56) begin
+      program_number = traffic_programs[random.below(traffic_programs.size())];
+      safe_resolve(id, program_number);
+    end else if (choice < 64) begin
+      // New word for a program in use, from a fresh image of some kind
+      program_number = traffic_programs[random.below(traffic_programs.size())];
+      image = make_program(program_kind_t'(random.below(7)), random);
+      m = random.below(PROGRAM_RAMS);
+      w = random.below(4);
+      send(program_write(program_number, m, w, image_word(image, m, w)));
+    end else if (choice < 72) begin
+      send(register_write(random.range(1, traffic_limit_max), random.chance(15)));
+    end else if (choice < 80) begin
+      send(status_request());
+    end else if (choice < 85) begin
+      // Unknown types
+      kind = random.chance(30) ? 4'h0 : 4'(random.range(6, 15));
+      send(unknown_packet(kind, random.beat()));
+    end else if (choice < 89) begin
+      send(program_write(random.below(16), random.range(6, 7), random.below(4), {random.beat(), random.beat()}));
+    end else if (choice < 92) begin
+      payload = '0;
+      payload[8] = random.below(2);
+      payload[127:124] = TYPE_REGISTER;
+      payload[123:9] = random.chance(50) ? '0 : 115'(random.beat());
+      send(unknown_packet(TYPE_REGISTER, payload));
+    end else if (choice < 96) begin
+      program_number = traffic_programs[random.below(traffic_programs.size())];
+      safe_resolve(id, program_number);
+    end else begin
+      send(value_write(id, random.below(2), random.beat()));
+      send(resolve(id, traffic_programs[random.below(traffic_programs.size())]));
+    end
+  endfunction
+
+  // Stall settings change every phase
+  task automatic random_phase(int packets);
+    int first;
+    in_gap_percent    = random.chance(40) ? 0 : random.range(5, 70);
+    out_ready_percent = random.chance(30) ? 100 : random.range(5, 95);
+    for (int n = 0; n < packets && !traffic_stop; n++) begin
+      while (send_queue.size() > 3)
+        @(posedge clk);
+      first = send_queue.size();
+      random_packet();
+
+      // Reserved header bits are ignored on receipt
+      for (int i = first; i < send_queue.size(); i++)
+        if (random.chance(20))
+          scramble_reserved(send_queue[i], random);
+      if (random.chance(2)) begin
+        out_hold = 1'b1;
+        wait_cycles(random.range(50, 600));
+        out_hold = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic start_traffic();
+    traffic_stop    = 1'b0;
+    traffic_running = 1'b1;
+    fork
+      begin
+        random_phase(1000);
+        traffic_running = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    while (traffic_running)
+      @(posedge clk);
+    in_gap_percent    = 0;
+    out_ready_percent = 100;
+  endtask
+
+  task automatic quiet_status();
+    beat_t header;
+    beat_t counters;
+    wait_quiet();
+    wait_cycles(SETTLE_CYCLES + 2);
+    get_status(header, counters);
+  endtask
+
+  // ====================================================================
+  //  Runs
+  // ====================================================================
+
+  // Ten instances of one program; half the window toggles in every cycle
+  task automatic test_workload();
+    beat_t     pattern;
+    beat_t     first_header;
+    beat_t     first_counters;
+    beat_t     last_header;
+    beat_t     last_counters;
+    real       first_ns;
+    real       last_ns;
+    real       rate;
+    longint    round_delta;
+    longint    cycle_delta;
+
+    write_program(0, PROGRAM_INVERT);
+    pattern = random.beat();
+    for (int i = 0; i < 10; i++)
+      write_values(i, (i % 2) ? ~pattern : pattern, random.beat());
+    send(register_write(255, 1'b1));
+    wait_quiet();
+    for (int i = 0; i < 10; i++)
+      send(resolve(i, 0));
+    wait_sent();
+    wait_cycles(200);
+
+    first_ns = $realtime;
+    get_status(first_header, first_counters);
+    wait_cycles(2100);
+    last_ns = $realtime;
+    get_status(last_header, last_counters);
+
+    check(first_header[25:16] == 10'h3FF && last_header[25:16] == 10'h3FF,
+          $sformatf("slots %03h and %03h in the window, expected all ten", first_header[25:16],
+                    last_header[25:16]));
+    round_delta = longint'(last_counters[63:32]) - longint'(first_counters[63:32]);
+    cycle_delta = longint'(last_counters[31:0]) - longint'(first_counters[31:0]);
+    check(cycle_delta >= 2000, $sformatf("window of only %0d cycles", cycle_delta));
+    rate = 128.0 * real'(round_delta) / real'(cycle_delta);
+    $display("FIGURE evaluations_per_cycle %0.3f", rate);
+    $display("FIGURE workload_from_ns %0.1f", first_ns);
+    $display("FIGURE workload_to_ns %0.1f", last_ns);
+    $display("workload: %0d rounds in %0d cycles", round_delta, cycle_delta);
+    check(rate >= 128.0 * (1.0 - 2.0 / real'(cycle_delta)), $sformatf("%0.3f evaluations per cycle, expected 128",
+                                                                     rate));
+    wait_quiet();
+  endtask
+
+  // Lone instance; single-instance cases R6 and c2
+  task automatic test_lone();
+    int  latency [2];
+    int  limits [2] = '{20, 120};
+    real cycles_per_round;
+    int  count;
+
+    write_program(1, PROGRAM_INVERT);
+    write_program(2, PROGRAM_COPY);
+    write_program(3, PROGRAM_COPY);
+    for (int i = 0; i < 8; i++)
+      write_values(i, random.beat(), random.beat());
+    wait_quiet();
+
+    // Two limits at the same wheel phase, with the program already in a bank
+    send(register_write(1, 1'b0));
+    send(resolve(0, 1));
+    wait_quiet();
+    for (int n = 0; n < 2; n++) begin
+      send(register_write(limits[n], 1'b0));
+      wait_quiet();
+      send_at_phase(resolve(0, 1), 3);
+      wait_quiet();
+      latency[n] = result_arrival_cycle[0] - resolve_accept_cycle[0];
+      $display("lone: limit %0d, %0d cycles from request to result", limits[n], latency[n]);
+    end
+    cycles_per_round = real'(latency[1] - latency[0]) / real'(limits[1] - limits[0]);
+    $display("FIGURE lone_round_cycles %0.2f", cycles_per_round);
+    check(cycles_per_round > 9.9 && cycles_per_round < 10.1,
+          $sformatf("lone instance takes %0.2f cycles per round, expected 10", cycles_per_round));
+
+    // R6: converge, oscillate, converge
+    send(register_write(50, 1'b0));
+    send(resolve(3, 2));
+    send(register_write(3, 1'b0));
+    send(resolve(3, 1));
+    send(register_write(50, 1'b0));
+    send(resolve(3, 2));
+    wait_sent();
+    check(model.expected[3].size() == 3, "R6 sequence not outstanding");
+    if (model.expected[3].size() == 3)
+      check(!model.expected[3][0].oscillating && model.expected[3][1].oscillating &&
+            !model.expected[3][2].oscillating && model.expected[3][2].changes == '0 &&
+            model.expected[3][2].previous_valid, "R6 sequence does not converge, oscillate and converge");
+    wait_quiet();
+
+    // c2: a limit write while one resolve runs and another is queued
+    send(register_write(60, 1'b0));
+    send(resolve(4, 1));
+    send(resolve(4, 3));
+    send(resolve(4, 1));
+    wait_sent();
+    wait_cycles(100);
+    send(register_write(5, 1'b0));
+    send(register_write(0, 1'b1));
+    send(resolve(5, 1));
+    wait_sent();
+    count = 0;
+    for (int k = 0; k < model.expected[4].size(); k++)
+      if (model.expected[4][k].rounds == 60)
+        count++;
+    check(count >= 2, "c2 resolves before the limit write do not keep limit 60");
+    check(model.expected[5].size() == 1 && model.expected[5][0].rounds == 5, "c2 resolve after the write is not at 5");
+    wait_quiet();
+    quiet_status();
+  endtask
+
+  // Mixed traffic with stalls and malformed packets
+  task automatic test_random(int phases);
+    traffic_instances = 14;
+    traffic_limit_max = 20;
+    traffic_programs  = '{0, 5, 9, 14};
+    write_program(0, PROGRAM_SETTLE);
+    write_program(5, PROGRAM_MIXED);
+    write_program(9, PROGRAM_COPY);
+    write_program(14, PROGRAM_RANDOM);
+    for (int i = 0; i < traffic_instances; i++)
+      write_values(i, random.beat(), random.beat());
+    send(register_write(12, 1'b1));
+    wait_quiet();
+    for (int p = 0; p < phases; p++) begin
+      random_phase(random.range(40, 90));
+      if (p % 4 == 3) begin
+        in_gap_percent    = 0;
+        out_ready_percent = 100;
+        quiet_status();
+      end
+    end
+    in_gap_percent    = 0;
+    out_ready_percent = 100;
+    quiet_status();
+
+    // The error count saturates
+    for (int n = 0; n < 66000; n++) begin
+      if (send_queue.size() > 64)
+        wait_sent();
+      send(unknown_packet(4'(random.range(6, 15)), random.beat()));
+    end
+    quiet_status();
+    check(status_header[63:48] == 16'hFFFF, $sformatf("error count %0d after 66,000 unknown packets",
+                                                      status_header[63:48]));
+  endtask
+
+  // R1 chains that change one tile per round, and R4 program changes
+  task automatic test_programs();
+    beat_t inputs;
+
+    // R4: first resolve after reset, no wait for the load
+    write_program(4, PROGRAM_RANDOM);
+    write_values(0, random.beat(), random.beat());
+    send(register_write(6, 1'b0));
+    send(resolve(0, 4));
+    wait_quiet();
+
+    // R4: alternating one-round programs
+    write_program(5, PROGRAM_RANDOM);
+    write_program(6, PROGRAM_MIXED);
+    for (int i = 1; i < 12; i++)
+      write_values(i, random.beat(), random.beat());
+    send(register_write(1, 1'b0));
+    wait_quiet();
+    for (int n = 0; n < 24; n++)
+      send(resolve(1 + n % 11, (n % 3 == 2) ? 6 : 4 + n % 2));
+    send(register_write(2, 1'b0));
+    for (int n = 0; n < 12; n++)
+      send(resolve(1 + n % 11, 4 + n % 2));
+    wait_quiet();
+
+    // R4: a core reset and a resolve in the first cycle after it
+    core_reset(16, resolve(2, 5));
+    wait_quiet();
+    check(access_latency >= 0 && access_latency <= 16,
+          $sformatf("first request after the core reset taken after %0d cycles", access_latency));
+
+    // R1: one lane, so one tile, changes in each round
+    write_program(7, PROGRAM_CHAIN_UP);
+    write_program(8, PROGRAM_CHAIN_DOWN);
+    send(register_write(255, 1'b0));
+    for (int i = 20; i < 30; i++) begin
+      inputs = random.beat();
+      inputs[0] = 1'b1;
+      inputs[127] = 1'b1;
+      write_values(i, '0, inputs);
+    end
+    for (int i = 20; i < 25; i++)
+      send(resolve(i, 7));
+    wait_quiet();
+    for (int i = 20; i < 25; i++)
+      check(result_header[i][23:16] == 129 && !result_header[i][24],
+            $sformatf("chain on instance %0d took %0d rounds, expected 129", i, result_header[i][23:16]));
+    for (int i = 25; i < 30; i++)
+      send(resolve(i, 8));
+    wait_quiet();
+
+    // Random start values: changes in several tiles at once
+    for (int i = 20; i < 30; i++)
+      write_values(i, random.beat(), random.beat());
+    for (int i = 20; i < 30; i++)
+      send(resolve(i, 7 + i % 2));
+    wait_quiet();
+    quiet_status();
+  endtask
+
+  // R2: a value write and at once a resolve of the same instance, at every phase, under full load
+  task automatic test_write_resolve();
+    bit [9:0] phases;
+    int       pairs;
+    int       id;
+    int       start;
+
+    write_program(9, PROGRAM_INVERT);
+    for (int i = 0; i < 40; i++)
+      write_values(i, random.beat(), random.beat());
+    send(register_write(255, 1'b0));
+    wait_quiet();
+    for (int i = 30; i < 39; i++)
+      send(resolve(i, 9));
+    send(register_write(3, 1'b0));
+    wait_sent();
+    start  = cycle;
+    wait_cycles(30);
+
+    phases = '0;
+    pairs  = 0;
+    while ((pairs < 24 || phases != 10'h3FF) && pairs < 60 && cycle - start < 2300) begin
+      id = pairs % 30;
+      wait_cycles(pairs % 10 + random.below(3));
+      send(value_write(id, pairs % 3 == 2, random.beat()));
+      send(resolve(id, 9));
+      wait_sent();
+      phases[(resolve_accept_cycle[id] - release_cycle) % 10] = 1'b1;
+      while (model.pending[id] != 0)
+        @(posedge clk);
+      pairs++;
+    end
+    check(model.pending_total == 9, $sformatf("%0d resolves outstanding, expected the nine long ones",
+                                              model.pending_total));
+    check(phases == 10'h3FF, $sformatf("write-and-resolve pairs covered phases %010b only", phases));
+    $display("R2: %0d pairs, phases %010b", pairs, phases);
+    wait_quiet();
+
+    // Same with a full input queue behind the pair
+    send(register_write(3, 1'b0));
+    for (int n = 0; n < 40; n++) begin
+      send(value_write(n % 40, n % 2, random.beat()));
+      send(resolve(n % 40, 9));
+    end
+    wait_quiet();
+    quiet_status();
+  endtask
+
+  // R3 at limits 1 and 255 with c1
+  task automatic test_backpressure();
+    int earlier;
+    int limits [2] = '{1, 255};
+
+    write_program(10, PROGRAM_INVERT);
+    write_program(11, PROGRAM_COPY);
+    write_program(12, PROGRAM_SETTLE);
+    for (int i = 0; i < 64; i++)
+      write_values(i, random.beat(), random.beat());
+    wait_quiet();
+
+    for (int n = 0; n < 2; n++) begin
+      send(register_write(limits[n], 1'b0));
+      wait_sent();
+      if (limits[n] == 1)
+        out_hold = 1'b1;
+      for (int i = 0; i < 10; i++)
+        send(resolve(10 + i, 10));
+      wait_sent();
+      if (limits[n] == 255) begin
+        wait_cycles(2400);
+        out_hold = 1'b1;
+        send(register_write(1, 1'b0));
+      end
+
+      // Sixteen queue entries behind the held slots; the seventeenth waits
+      earlier = resolves_accepted;
+      for (int i = 0; i < 17; i++)
+        send(resolve(30 + i, 10));
+      wait_cycles(700);
+      check(resolves_accepted - earlier == 16,
+            $sformatf("%0d resolves taken behind ten held slots, expected 16", resolves_accepted - earlier));
+      wait_cycles(300);
+      out_hold = 1'b0;
+      wait_quiet();
+    end
+
+    // c1: instance 5 retires under backpressure and is requested again
+    send(register_write(40, 1'b0));
+    wait_sent();
+    out_hold = 1'b1;
+    send(resolve(5, 11));
+    wait_sent();
+    wait_cycles(100);
+    send(resolve(5, 12));
+    send(resolve(6, 12));
+    wait_sent();
+    wait_cycles(200);
+    out_hold = 1'b0;
+    wait_quiet();
+    check(model.expected[5].size() == 0, "c1 results of instance 5 missing");
+    quiet_status();
+
+    // Random backpressure over many short resolves
+    out_ready_percent = 20;
+    send(register_write(4, 1'b0));
+    for (int n = 0; n < 60; n++)
+      send(resolve(n, 10 + n % 3));
+    wait_quiet();
+    out_ready_percent = 100;
+    quiet_status();
+  endtask
+
+  // R5: a program rewritten during its own load and during its run
+  task automatic test_rewrite();
+    fpr_packet      packets [$];
+    program_image_t image;
+    int             delays [5] = '{0, 3, 8, 15, 22};
+
+    for (int p = 0; p < 4; p++)
+      write_program(p, PROGRAM_RANDOM);
+    write_program(4, PROGRAM_SETTLE);
+    for (int i = 0; i < 20; i++)
+      write_values(i, random.beat(), random.beat());
+    send(register_write(8, 1'b0));
+    wait_quiet();
+
+    // During its own load: program 1 is in no bank when its resolve arrives
+    for (int n = 0; n < 5; n++) begin
+      send(resolve(0, 4));
+      wait_quiet();
+      send(resolve(1 + n, 1 + n % 3));
+      wait_sent();
+      wait_cycles(delays[n]);
+      image = make_program(PROGRAM_RANDOM, random);
+      packets.delete();
+      program_packets(1 + n % 3, image, packets);
+      if (n % 2 == 1)
+        send(packets[random.below(24)]);
+      else
+        send_all(packets);
+      send(resolve(6 + n, 1 + n % 3));
+      wait_quiet();
+    end
+
+    // During its run
+    send(register_write(60, 1'b0));
+    send(resolve(10, 2));
+    send(resolve(11, 2));
+    wait_sent();
+    wait_cycles(150);
+    image = make_program(PROGRAM_RANDOM, random);
+    send(program_write(2, 3, 1, image_word(image, 3, 1)));
+    send(resolve(12, 2));
+    wait_quiet();
+
+    // Single words of the running program, one after another
+    send(register_write(20, 1'b0));
+    for (int n = 0; n < 6; n++) begin
+      send(resolve(13 + n % 3, 3));
+      image = make_program(PROGRAM_RANDOM, random);
+      send(program_write(3, n, n % 4, image_word(image, n, n % 4)));
+    end
+    send(resolve(19, 3));
+    wait_quiet();
+    quiet_status();
+  endtask
+
+  // TAP basics, R7, c3 and a clean BIST run
+  task automatic test_bist();
+    bit [3:0]  captured;
+    bit [98:0] status;
+    int        addresses [11];
+    int        start;
+    beat_t     header;
+    beat_t     counters;
+
+    // TAP after reset
+    tap_to_idle();
+    read_idcode("after TAP reset");
+    check_one_bit(4'b1111, "BYPASS");
+    for (int code = 0; code < 16; code++)
+      if (code != 4'b0001 && code != 4'b1000 && code != 4'b1001 && code != 4'b1111)
+        check_one_bit(code[3:0], "unused code");
+    check_one_bit(4'b1001, "SCAN");
+    tap_ir(4'b0001, captured);
+    read_idcode("after IDCODE instruction");
+    tap_ir(4'b1111, captured);
+    tap_to_idle();
+    read_idcode("after Test-Logic-Reset by tms");
+
+    // R7: instance 7 converges, BIST, and again without reloading
+    write_program(2, PROGRAM_COPY);
+    write_values(7, random.beat(), random.beat());
+    send(register_write(30, 1'b0));
+    send(resolve(7, 2));
+    wait_sent();
+    bist_run(status, 1'b1);
+    check_bist_status(status, '0, addresses);
+    send(resolve(7, 2));
+    wait_quiet();
+    check(result_header[7][25] == 1'b0, "previous values still valid after the BIST");
+    write_program(2, PROGRAM_COPY);
+    write_values(7, random.beat(), random.beat());
+    send(resolve(7, 2));
+    send(resolve(7, 2));
+    wait_quiet();
+    get_status(header, counters);
+
+    // c3: the start bit stays 1 through a core reset of 16 cycles
+    write_program(5, PROGRAM_SETTLE);
+    for (int i = 0; i < 6; i++)
+      write_values(i, random.beat(), random.beat());
+    send(resolve(1, 5));
+    wait_quiet();
+    wait_cycles(20);
+    core_reset(16, status_request());
+    wait_quiet();
+    check(access_latency >= 0 && access_latency <= 16,
+          $sformatf("host_in_ready returned %0d cycles after the core reset", access_latency));
+    start = cycle;
+    wait_cycles(2000);
+    check(ready_fall_cycle < start, "host_in_ready fell after the core reset: a BIST run restarted");
+    for (int i = 0; i < 6; i++)
+      send(resolve(i, 5));
+    send(resolve(7, 2));
+    wait_quiet();
+
+    // Test mode: the core reset follows rst_n without the synchronizer
+    tap_ir(4'b1001, captured);
+    reset_entry_edges = 2;
+    reset_exit_edges  = 1;
+    core_reset(16, status_request());
+    wait_quiet();
+    reset_entry_edges = 4;
+    reset_exit_edges  = 3;
+    tap_ir(4'b0001, captured);
+    for (int i = 0; i < 6; i++)
+      send(resolve(i, 5));
+    wait_quiet();
+
+    // A new rising edge starts a second run, requested while a result and a status wait
+    // at the output, so the status shows the request
+    send(register_write(30, 1'b0));
+    wait_sent();
+    out_hold = 1'b1;
+    send(resolve(3, 5));
+    send(status_request());
+    wait_sent();
+    wait_cycles(400);
+    fork
+      bist_run(status, 1'b1);
+      begin
+        while (!bist_running)
+          @(posedge clk);
+        while (ready_fall_cycle < update_cycle)
+          @(posedge clk);
+        wait_cycles(100);
+        note("output released");
+        out_hold = 1'b0;
+      end
+    join
+    check(status_header[27] == 1'b1, "status loaded after a BIST start does not show the request");
+    check_bist_status(status, '0, addresses);
+    quiet_status();
+  endtask
+
+  // BIST with planted faults in every macro kind
+  task automatic test_faults();
+    bit [98:0] status;
+    int        addresses [11];
+    bit [10:0] failing;
+    int        macros [3];
+    int        bits [3];
+    bit        values [3];
+    bit [3:0]  captured;
+
+    tap_to_idle();
+    for (int run = 0; run < 2; run++) begin
+      if (run == 0)
+        macros = '{1, 4, 8};
+      else
+        macros = '{3, 4, 5};
+      failing = '0;
+      clear_faults();
+      for (int k = 0; k < 3; k++) begin
+        addresses[macros[k]] = (k == 1) ? random.below(128) : random.below(64);
+        bits[k]   = random.below(k == 2 ? 256 : 64);
+        values[k] = random.below(2);
+        failing[macros[k]] = 1'b1;
+        plant_fault(macro_name(macros[k]), addresses[macros[k]], bits[k], values[k]);
+        $display("fault: macro %0d (%s) address %0d bit %0d stuck at %0d", macros[k], macro_name(macros[k]),
+                 addresses[macros[k]], bits[k], values[k]);
+      end
+      bist_run(status, 1'b0);
+      check_bist_status(status, failing, addresses);
+    end
+    clear_faults();
+
+    // A clean run afterwards clears every fail
+    bist_run(status, 1'b1);
+    check_bist_status(status, '0, addresses);
+    write_program(3, PROGRAM_SETTLE);
+    write_values(9, random.beat(), random.beat());
+    send(resolve(9, 3));
+    wait_quiet();
+  endtask
+
+  // Resets alone and together in mid-traffic, c4, and a core reset in a BIST run
+  task automatic test_resets();
+    int        delays [12] = '{0, 1, 2, 3, 4, 6, 9, 13, 15, 16, 18, 24};
+    int        first;
+    int        start;
+    bit [98:0] status;
+    beat_t     header;
+    beat_t     counters;
+
+    traffic_instances = 16;
+    traffic_limit_max = 16;
+    traffic_programs  = '{0, 5, 9};
+    write_program(0, PROGRAM_SETTLE);
+    write_program(5, PROGRAM_MIXED);
+    write_program(9, PROGRAM_COPY);
+    for (int i = 0; i < 16; i++)
+      write_values(i, random.beat(), random.beat());
+    wait_quiet();
+    tap_to_idle();
+
+    // Core reset alone, in traffic
+    for (int n = 0; n < 3; n++) begin
+      start_traffic();
+      wait_cycles(random.range(150, 400));
+      if (n == 2)
+        out_hold = 1'b1;
+      core_reset(16, status_request());
+      out_hold = 1'b0;
+      wait_cycles(30);
+      check(access_latency >= 0 && access_latency <= 16,
+            $sformatf("first request after the core reset taken after %0d cycles", access_latency));
+      wait_cycles(200);
+      stop_traffic();
+      wait_quiet();
+    end
+
+    // TAP reset alone, in traffic and in a scan, then IDCODE at once
+    start_traffic();
+    tap_abort = 1'b0;
+    tap_busy  = 1'b1;
+    fork
+      begin
+        tap_move(1'b1);
+        tap_move(1'b0);
+        tap_move(1'b0);
+        for (int k = 0; k < 64 && !tap_abort; k++)
+          tap_move(1'b0);
+        tap_busy = 1'b0;
+      end
+    join_none
+    wait_cycles(600);
+    tap_abort = 1'b1;
+    tap_reset_pulse();
+    check(!tap_busy, "TAP steps still running after trst_n");
+    tap_move(1'b0);
+    read_idcode("in the first cycle after trst_n");
+    wait_cycles(100);
+    stop_traffic();
+    wait_quiet();
+
+    // Both together
+    start_traffic();
+    wait_cycles(random.range(100, 200));
+    fork
+      core_reset(16, status_request());
+      tap_reset_pulse();
+    join
+    tap_move(1'b0);
+    read_idcode("after both resets");
+    check(access_latency >= 0 && access_latency <= 16,
+          $sformatf("first request after both resets taken after %0d cycles", access_latency));
+    wait_cycles(100);
+    stop_traffic();
+    wait_quiet();
+
+    // c4: resets at varied phases of a program write and a value write
+    in_gap_percent = 40;
+    for (int n = 0; n < 24; n++) begin
+      send(register_write(6, 1'b0));
+      repair_memories(4, traffic_programs);
+      for (int i = 0; i < 4; i++)
+        send(resolve(i, i % 2 ? 5 : 9));
+      wait_quiet();
+      first = header_accept_cycle;
+      if (n % 2 == 0)
+        send(program_write(5, n % 6, (n / 2) % 4, {random.beat(), random.beat()}));
+      else
+        send(value_write(2 + (n / 2) % 2, (n / 2) % 3 == 0, random.beat()));
+      send(status_request());
+      while (header_accept_cycle == first)
+        @(posedge clk);
+      wait_cycles(delays[n / 2]);
+      core_reset(16, null);
+      send(register_write(6, 1'b0));
+
+      // Words the model still knows are read without reloading; the rest first
+      for (int i = 0; i < 4; i++)
+        if (model.loop_known[i] && model.boundary_known[i] && model.program_known(i % 2 ? 5 : 9))
+          send(resolve(i, i % 2 ? 5 : 9));
+      wait_quiet();
+      repair_memories(4, traffic_programs);
+      for (int i = 0; i < 4; i++)
+        send(resolve(i, i % 2 ? 5 : 9));
+      wait_quiet();
+    end
+    in_gap_percent = 0;
+    repair_memories(4, traffic_programs);
+    for (int i = 0; i < 4; i++)
+      send(resolve(i, i % 2 ? 5 : 9));
+    wait_quiet();
+
+    // Core reset in a BIST run: status not done, no new run from the start bit
+    mbist_access(1'b1, status);
+    model.bist_started();
+    bist_running = 1'b1;
+    start = update_cycle;
+    while (ready_fall_cycle < start)
+      @(posedge clk);
+    wait_cycles(300);
+    core_reset(16, status_request());
+    wait_quiet();
+    mbist_access(1'b1, status);
+    for (int m = 0; m < 11; m++)
+      check(status[9 * m] == 1'b0, $sformatf("BIST macro %0d reads done after a core reset ended the run", m));
+    start = cycle;
+    wait_cycles(1500);
+    check(ready_fall_cycle < start, "a BIST run started again after the core reset");
+    get_status(header, counters);
+    check(header[27] == 1'b0, "status shows BIST after a core reset ended the run");
+    write_program(0, PROGRAM_SETTLE);
+    for (int i = 0; i < 4; i++) begin
+      write_values(i, random.beat(), random.beat());
+      send(resolve(i, 0));
+    end
+    wait_quiet();
+    quiet_status();
+  endtask
+
+  // trst_n in each clk cycle of the BIST start transfer, and in a run
+  task automatic test_tap_crossing();
+    bit [3:0]   captured;
+    bit [127:0] data_in;
+    bit [127:0] data_out;
+    bit [98:0]  status;
+    bit         ran;
+    int         runs;
+
+    write_program(6, PROGRAM_COPY);
+    write_values(40, random.beat(), random.beat());
+    send(resolve(40, 6));
+    wait_quiet();
+    tap_to_idle();
+    runs = 0;
+
+    for (int k = 0; k < 6; k++) begin
+      tap_ir(4'b1000, captured);
+      data_in    = {random.next(), random.next()};
+      data_in[0] = 1'b1;
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      for (int b = 0; b < 99; b++)
+        tap_step(b == 98, data_in[b], data_out[b]);
+      tap_move(1'b1);
+
+      // Update-DR is the next falling edge of tck
+      @(negedge tck);
+      update_cycle = cycle;
+      model.bist_started();
+      bist_running = 1'b1;
+      #(period_ns * (real'(k) + 0.3));
+      trst_n = 1'b0;
+      #(2.0 * TCK_PERIOD);
+      trst_n = 1'b1;
+      start_bit = 1'b0;
+
+      // A run, if one started, completes
+      wait_cycles(300);
+      ran = ready_fall_cycle >= update_cycle;
+      if (ran) begin
+        runs++;
+        while (ready_rise_cycle < ready_fall_cycle)
+          @(posedge clk);
+        check(ready_rise_cycle - ready_fall_cycle >= 1280, "BIST run cut short by trst_n");
+      end
+      bist_running = 1'b0;
+      if (ran)
+        model.bist_finished(1'b1);
+      else
+        model.bist_flag = 1'b0;
+      $display("trst_n %0d cycles after the start update: %s", k, ran ? "run completed" : "no run");
+      tap_move(1'b0);
+      if (ran) begin
+        mbist_access(1'b0, status);
+        for (int m = 0; m < 11; m++)
+          check(status[9 * m +: 2] == 2'b01, $sformatf("BIST macro %0d status %02b after trst_n, expected done",
+                                                        m, status[9 * m +: 2]));
+        write_program(6, PROGRAM_COPY);
+        write_values(40, random.beat(), random.beat());
+      end
+      send(resolve(40, 6));
+      wait_quiet();
+    end
+    check(runs > 0, "no start survived trst_n in any cycle");
+
+    // trst_n in a running BIST
+    mbist_access(1'b1, status);
+    model.bist_started();
+    bist_running = 1'b1;
+    while (ready_fall_cycle < update_cycle)
+      @(posedge clk);
+    wait_cycles(200);
+    tap_reset_pulse();
+    while (ready_rise_cycle < ready_fall_cycle)
+      @(posedge clk);
+    check(ready_rise_cycle - ready_fall_cycle >= 1280, "BIST run cut short by trst_n");
+    bist_running = 1'b0;
+    model.bist_finished(1'b1);
+    tap_move(1'b0);
+    mbist_access(1'b0, status);
+    for (int m = 0; m < 11; m++)
+      check(status[9 * m +: 2] == 2'b01, $sformatf("BIST macro %0d status %02b after trst_n in the run", m,
+                                                    status[9 * m +: 2]));
+    write_program(6, PROGRAM_COPY);
+    write_values(40, random.beat(), random.beat());
+    send(resolve(40, 6));
+    wait_quiet();
+    quiet_status();
+  endtask
+
+  // ====================================================================
+  //  Sequence
+  // ====================================================================
+
+  initial begin
+    test_go   = 1'b0;
+    test_done = 1'b0;
+    test_name = "random";
+    seed      = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(64'(seed));
+    model  = new();
+
+    cycle               = 0;
+    errors              = 0;
+    current             = null;
+    beat_index          = 0;
+    in_gap_percent      = 0;
+    in_abort            = 1'b0;
+    packets_accepted    = 0;
+    resolves_accepted   = 0;
+    header_accept_cycle = 0;
+    ready_fall_cycle    = -1;
+    ready_rise_cycle    = -1;
+    last_ready          = 1'b0;
+    out_ready_percent   = 100;
+    out_hold            = 1'b0;
+    last_out_valid      = 1'b0;
+    last_out_ready      = 1'b0;
+    last_out_data       = '0;
+    results_received    = 0;
+    statuses_received   = 0;
+    low_edges           = 0;
+    high_edges          = 0;
+    reset_acted         = 1'b0;
+    fall_cycle          = 0;
+    release_cycle       = 0;
+    access_waiting      = 1'b0;
+    access_latency      = -1;
+    reset_entry_edges   = 4;
+    reset_exit_edges    = 3;
+    start_bit           = 1'b0;
+    bist_running        = 1'b0;
+    capture_in_run      = 1'b0;
+    update_cycle        = 0;
+    traffic_stop        = 1'b0;
+    traffic_running     = 1'b0;
+    tap_busy            = 1'b0;
+    tap_abort           = 1'b0;
+    traffic_instances   = 8;
+    traffic_limit_max   = 8;
+    traffic_programs    = '{0};
+    for (int i = 0; i < 64; i++) begin
+      resolve_accept_cycle[i] = 0;
+      result_arrival_cycle[i] = 0;
+      result_header[i]        = '0;
+    end
+    clear_faults();
+
+    rst_n          = 1'b0;
+    trst_n         = 1'b0;
+    tms            = 1'b1;
+    tdi            = 1'b0;
+    host_in_valid  = 1'b0;
+    host_in_data   = '0;
+    host_out_ready = 1'b0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+
+    // Power-on: both resets at their minimum lengths
+    #(2.0 * TCK_PERIOD + 1.3);
+    trst_n = 1'b1;
+    wait_cycles(4);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    model.counter_origin = release_cycle;
+    note($sformatf("test %s seed %0d", test_name, seed));
+
+    // Each run sits in its own process below, which keeps the simulator's build small
+    test_go = 1'b1;
+    wait (test_done);
+
+    wait_quiet();
+    wait_cycles(20);
+    check(model.pending_total == 0, "results still outstanding at the end");
+    check(host_out_valid === 1'b0, "output valid with nothing outstanding");
+    $display("FIGURE cycles %0d", cycle);
+    $display("run %s: %0d packets in, %0d results and %0d status packets out, %0d errors", test_name,
+             packets_accepted, results_received, statuses_received, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "lone") begin
+      test_lone();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "random") begin
+      test_random(30);
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "programs") begin
+      test_programs();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "write_resolve") begin
+      test_write_resolve();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "rewrite") begin
+      test_rewrite();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "bist") begin
+      test_bist();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "faults") begin
+      test_faults();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "resets") begin
+      test_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "tap_crossing") begin
+      test_tap_crossing();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (!(test_name inside {"workload", "lone", "random", "programs", "write_resolve", "backpressure", "rewrite",
+                            "bist", "faults", "resets", "tap_crossing"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1'b1;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    #(400000.0);
+    $display("ERROR: watchdog expired at cycle %0d: %0d results outstanding, %0d packets waiting, ready %b, valid %b",
+             cycle, model.pending_total, send_queue.size(), host_in_ready, host_out_valid);
+    foreach (trace[i])
+      $display("    %s", trace[i]);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Too many errors end the run early
+  always @(posedge clk)
+    if (errors >= 20) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+endmodule
