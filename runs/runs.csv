@@ -1,0 +1,5 @@
+run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+R001,fpr_tile,a7b788a,placed,76.2,0.0,-3.7,-,-,2579,ideal clocks; hold at FF before the tree (scan_in to SI)
+R002,fpr,e86958c,placed,77.1,0.0,52.7,-,-,56255,ideal clocks; hold at SS; area includes tiles and macros
+R003,fpr_tile,4d5c9cd,routed,16.4,0.0,9.7,0,0,2711,own extracted timing; hold at FF
+R004,fpr_tile,4d5c9cd,signoff,19.3,0.0,9.2,0,0,2711,SIGNOFF PASS; drc judged markers 0
