@@ -166,3 +166,32 @@ tile-check: $(if $(filter $(TILE)/3_place.odb,$(CHECK_PLACED)),$(TILE)/3_place.o
 	@mkdir -p $(TILE)/reports
 	@export CHECK_PLACED=$(CHECK_PLACED) CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) CHECK_FLOW=$(CHECK_FLOW); $(call layout,scripts/check_floorplan.tcl,$(TILE)/reports/check_floorplan.rpt)
 	@grep -E '^(PASS|FAIL|check_floorplan)' $(TILE)/reports/check_floorplan.rpt
+
+# ----------------------------------------------------------------------
+# Checks of the placed tile
+# ----------------------------------------------------------------------
+
+.PHONY: tile-place-check tile-check-fails
+
+# Constraints that match nothing, unconstrained endpoints, illegal macros
+# and supply pins without a supply net
+tile-place-check: $(TILE)/3_place.odb
+	@mkdir -p $(TILE)/reports
+	@export CHECK_DB=$(TILE)/3_place.odb CHECK_SDC=constraints/fpr_tile/func.sdc; \
+	    $(call layout,flow/common/check_placed.tcl,$(TILE)/reports/check_placed.rpt)
+	@grep -E '^(PASS|FAIL)' $(TILE)/reports/check_placed.rpt
+
+# Each own check must fail on a bad input from tests/cases
+tile-check-fails: $(TILE)/3_place.odb
+	@mkdir -p $(BUILD)/cases
+	@if (export CHECK_DB=$(TILE)/3_place.odb CHECK_SDC=tests/cases/unmatched_constraint.sdc; \
+	    $(call layout,flow/common/check_placed.tcl,$(BUILD)/cases/unmatched_constraint.log)) > /dev/null; then \
+	    echo "check_placed passed a constraint that matches nothing"; exit 1; fi
+	@grep -q '^FAIL  constraints_match' $(BUILD)/cases/unmatched_constraint.log
+	@echo "check_placed fails on tests/cases/unmatched_constraint.sdc, as it must"
+	@tests/cases/signal_layer_m7.sh $(BUILD)/cases/flow_m7
+	@if $(MAKE) --no-print-directory tile-check CHECK_FLOW=$(BUILD)/cases/flow_m7 \
+	    > $(BUILD)/cases/signal_layer_m7.log 2>&1; then \
+	    echo "check_floorplan passed signals on M7"; exit 1; fi
+	@grep -q '^FAIL routing_layers\|^FAIL  routing_layers' $(BUILD)/cases/signal_layer_m7.log
+	@echo "check_floorplan fails on tests/cases/signal_layer_m7.sh, as it must"

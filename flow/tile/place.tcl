@@ -34,6 +34,9 @@ repair_design
 detailed_placement
 check_placement
 
+# Supplies of the cells added since the floorplan
+global_connect
+
 # ----------------------------------------------------------------------
 # Placed timing
 # ----------------------------------------------------------------------
