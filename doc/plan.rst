@@ -114,13 +114,20 @@ only value in the accepted range (12 to 18) that keeps every target.
 
 The planned sizes are given below with the count of the first synthesis.
 
-=============  ===========  ====================
-Level          Estimate     First synthesis
-=============  ===========  ====================
-``fpr_tile``   26,000       see section 11
-``fpr`` own    14,000       see section 11
-all levels     222,000      see section 11
-=============  ===========  ====================
+=============  ===========  ===============================
+Level          Estimate     First synthesis (run)
+=============  ===========  ===============================
+``fpr_tile``   26,000       15,500 (R001)
+``fpr`` own    14,000       16,647 with macros (R002)
+all levels     222,000      140,647 (8 x 15,500 + 16,647)
+=============  ===========  ===============================
+
+The tile came out at 60% of its estimate, because the 64-to-1 operand
+selects map onto complex AO and OA cells. The planned sizes are therefore
+corrected to 15,500 for the tile and 17,000 for the top's own logic, about
+141,000 before layout. Placement buffers add about 2,500 cells to each tile
+and 14,300 to the top, and the clock trees and hold repair add more (section
+11). No logic was added to reach the estimate.
 
 6. Clocks
 =========
@@ -221,8 +228,75 @@ height, and output pins on the east edge.
 11. Sizes and margins
 =====================
 
-This section is completed from the trial runs; each figure names its run in
-``runs/``.
+Every figure below names its run in ``runs/``.
+
+11.1 Tile
+---------
+
+The tile's die is 50.436 x 100.872 um, twice as tall as wide, sized so that
+the scan netlist, port buffers and taps fill 52.05% of the core (R001).
+Placement buffers take it to 54.21%. Signals route on M2 to M6, because M1
+carries the rails and cell pins, and the supply pins are the M6 straps
+(0.288 um every 5.4 um).
+
+The tile's port budgets follow from the top's timing. The top launches the
+window and configuration buses from registers in the band, across at most
+12 um of channel and about 150 um of wire to four tiles, which takes about
+250 ps at SS. The tile is given an input delay of 500 ps, which leaves it
+362 ps for a port buffer and the wire to its input register. The top
+captures the results in the band about 150 um away, about 200 ps with setup,
+so the tile is given an output delay of 470 ps and keeps 392 ps for its
+clock to output, a port buffer and the wire. The table lists the budgets.
+
+====================================  ===========  ============
+Ports                                 Input (ps)   Output (ps)
+====================================  ===========  ============
+``win_*``, ``cfg_*``, ``rst_n``,      500          --
+``tile_index``
+``res_*``                             --           470
+``scan_in``, ``scan_out`` (shift)     2,500        2,500
+``scan_in``, ``scan_out`` (other)     500          470
+====================================  ===========  ============
+
+Every tile input is driven by a ``BUFx4`` in its constraints, and every
+output carries 3 fF, a 12 um channel wire of about 2.3 fF and one input of
+the top. The routed tile's clock tree has an insertion delay of 231 ps at SS,
+162 ps at TT and 123 ps at FF, with at most 11.7 ps of skew (R003).
+
+11.2 Top
+--------
+
+The top's die follows from the tile and the band (R002).
+
+=======================================  ==============================
+Item                                     Value
+=======================================  ==============================
+Tile pitch                               50.436 x 100.98 um
+Channels and side margins                11.988 um (222 sites)
+North and south margins                  5.4 um
+Band                                     85.86 um
+Die                                      261.684 x 298.62 um
+Bumps                                    30 (15 VDD, 15 VSS), 50 um
+=======================================  ==============================
+
+The band holds a row of program macros (46.98 um), a strip of logic
+(6.48 um) and the row of value-store register files (28.08 um), with a tile
+gap of 2.16 um on each side. The program macros sit flush with the die's
+west and east edges with a 40.5 um gap at the centre for the loader. The
+register files face a 10.8 um spine at the die's centre, and the
+previous-value store lies east of it.
+
+The host input budget of 355 ps and output budget of 445 ps count from the
+mean clock arrival at the top's registers. The input stream is driven by a
+``BUFx4`` from the router beside the west edge, and the output stream carries
+12 fF across a channel to the router on the far side.
+
+11.3 Round loop
+---------------
+
+The round loop takes seven of its ten cycles (section 3). At placement the
+window bus had 322 ps of slack, the configuration bus 135 ps and the result
+bus 266 ps (R002), so the three reserve cycles are not needed.
 
 12. Power
 =========
