@@ -11,8 +11,19 @@ TOP          := $(BUILD)/fpr
 TOP_RTL      := $(shell cat rtl/files.f)
 TOP_SDC      := $(wildcard constraints/fpr/*.sdc)
 TOP_FLOW     := flow/common/libraries.tcl flow/top/macros.tcl
+# The tile's products are prerequisites, so make first brings the tile's
+# own stages up to date. Given as absolute paths, TILE_VIEWS, TILE_NETLIST
+# and TILE_GDS take the tile's files as they stand.
 TILE_VIEWS   ?= $(BUILD)/fpr_tile/views
-export TILE_VIEWS
+TILE_CHAINS  ?= $(BUILD)/fpr_tile/reports/scan_chains.rpt
+TILE_CLOCK   ?= $(BUILD)/fpr_tile/reports/clock_insertion.rpt
+TILE_GDS     ?= $(BUILD)/fpr_tile/final.gds
+TILE_NETLIST ?= $(BUILD)/fpr_tile/final.v
+export TILE_VIEWS TILE_CHAINS TILE_CLOCK
+
+# Views of the tile at every corner, and the stage scripts that time them
+tile_views    := $(foreach corner,ss tt ff,$(TILE_VIEWS)/fpr_tile_$(corner).lib)
+TOP_TIMED     := flow/common/corners.tcl flow/top/macros.tcl flow/top/clock_report.tcl flow/top/slack_report.tcl
 
 # The SRAM views are typical only and serve the slow corner too; the
 # tile is a black box timed by its placed view. Macros come last, as the
@@ -26,13 +37,19 @@ synthesize_top = LIBERTY_FILES="$(top_liberty)" RESET_INPUTS="rst_n trst_n" \
                  $(GATESYN) tools/synth.tcl fpr rtl/files.f constraints/fpr/func.sdc $(TOP) > $(1) 2>&1 \
                  || { tail -20 $(1); exit 1; }
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-bumps
+.PHONY: top-synth top-floorplan top-pdn top-place top-bumps top-cts top-groute top-route top-finish top-gds \
+        top-check top-check-fails top-scan-sim top-scan-sim-fails
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/1_floorplan.odb
 top-pdn: $(TOP)/2_pdn.odb
 top-place: $(TOP)/3_place.odb
 top-bumps: signoff/fpr_bumps.toml
+top-cts: $(TOP)/4_cts.odb
+top-groute: $(TOP)/5_1_groute.odb
+top-route: $(TOP)/5_route.odb
+top-finish: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
 
 # Synthesis
 $(TOP)/stamps/synth: rtl/files.f $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/top.mk \
@@ -45,7 +62,8 @@ $(TOP)/synth.v: $(TOP)/stamps/synth
 	$(call synthesize_top,$(TOP)/logs/0_synth.log)
 
 # Floorplan, power grid and placement
-$(TOP)/stamps/floorplan: $(TOP)/synth.v flow/top/floorplan.tcl $(TOP_FLOW) $(TILE_VIEWS)/fpr_tile.lef FORCE
+$(TOP)/stamps/floorplan: $(TOP)/synth.v flow/top/floorplan.tcl flow/top/scan_swap.tcl $(TOP_FLOW) \
+                         $(TILE_VIEWS)/fpr_tile.lef FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/1_floorplan.odb: $(TOP)/stamps/floorplan
@@ -57,8 +75,8 @@ $(TOP)/stamps/pdn: $(TOP)/1_floorplan.odb flow/top/pdn.tcl flow/top/bumps.tcl FO
 $(TOP)/2_pdn.odb: $(TOP)/stamps/pdn
 	$(call layout,flow/top/pdn.tcl,$(TOP)/logs/2_pdn.log)
 
-$(TOP)/stamps/place: $(TOP)/2_pdn.odb flow/top/place.tcl $(TOP_FLOW) $(TOP_SDC) \
-                     $(TILE_VIEWS)/fpr_tile_ss.lib FORCE
+$(TOP)/stamps/place: $(TOP)/2_pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_FLOW) $(TOP_SDC) \
+                     $(TILE_VIEWS)/fpr_tile_ss.lib $(TILE_CHAINS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
@@ -67,3 +85,90 @@ $(TOP)/3_place.odb: $(TOP)/stamps/place
 # Bump feed points for the sign-off's power sources, from the placed die
 signoff/fpr_bumps.toml: $(TOP)/3_place.odb flow/top/bumps.tcl
 	tclsh flow/top/bumps.tcl $(TOP)/3_place.def $@
+
+# Clock tree and timing repair at every corner
+$(TOP)/stamps/cts: $(TOP)/3_place.odb flow/top/cts.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST) $(THREADS))
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	$(call layout,flow/top/cts.tcl,$(TOP)/logs/4_cts.log)
+
+# Global route and repair on its wires
+$(TOP)/stamps/groute: $(TOP)/4_cts.odb flow/top/groute.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST) $(THREADS))
+
+$(TOP)/5_1_groute.odb: $(TOP)/stamps/groute
+	$(call layout,flow/top/groute.tcl,$(TOP)/logs/5_1_groute.log)
+
+# Detailed route and repair on extracted wires
+$(TOP)/stamps/route: $(TOP)/5_1_groute.odb flow/top/route.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST) $(THREADS))
+
+$(TOP)/5_route.odb: $(TOP)/stamps/route
+	$(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log)
+
+# Fill, final database, netlist, the top's own stream and parasitics
+$(TOP)/stamps/finish: $(TOP)/5_route.odb flow/top/finish.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/top_only.gds &: $(TOP)/stamps/finish
+	$(call layout,flow/top/finish.tcl,$(TOP)/logs/6_finish.log)
+
+# GDS with the routed tile merged in
+$(TOP)/final.gds: $(TOP)/top_only.gds $(TILE_GDS) flow/top/merge_gds.py
+	$(PYTHON_EXE) flow/top/merge_gds.py $(TOP)/top_only.gds $(TILE_GDS) $@ > $(TOP)/logs/7_merge_gds.log 2>&1 \
+	    || { tail -5 $(TOP)/logs/7_merge_gds.log; exit 1; }
+
+# Floorplan and scan targets of the placed top
+# TOP_CHECKED may name a later stage's database.
+TOP_CHECKED ?= $(TOP)/3_place.odb
+top_check = export CHECK_PLACED=$(1) CHECK_CHAINS=$(TOP)/scan_chains.txt CHECK_FLOW=flow/top; \
+            $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/check_top.tcl > $(2) 2>&1
+
+top-check: $(TOP_CHECKED)
+	@mkdir -p $(TOP)/reports
+	@$(call top_check,$(TOP_CHECKED),$(TOP)/reports/check_top.rpt); status=$$?; \
+	    grep -E '^(PASS|FAIL|check_top)' $(TOP)/reports/check_top.rpt; exit $$status
+
+# The check must fail on each planted fault, on the item that the fault breaks.
+TOP_FAULTS := latch:lockup_latches orientation:tile_orientation channel:channels chain:scan_chains
+
+top-check-fails: $(TOP)/3_place.odb
+	@mkdir -p $(TOP)/faults
+	@for entry in $(TOP_FAULTS); do \
+	    fault=$${entry%%:*}; item=$${entry##*:}; \
+	    export CHECK_PLACED=$(TOP)/3_place.odb FAULT=$$fault FAULT_OUT=$(TOP)/faults/$$fault.odb; \
+	    $(LAYPNR) -no_splash -exit scripts/check_top_faults.tcl > $(TOP)/faults/$$fault.log 2>&1 \
+	        || { echo "fault $$fault: not planted"; tail -5 $(TOP)/faults/$$fault.log; exit 1; }; \
+	    if $(call top_check,$(TOP)/faults/$$fault.odb,$(TOP)/faults/$$fault.rpt); then \
+	        echo "fault $$fault: the check passed"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$item " $(TOP)/faults/$$fault.rpt \
+	        || { echo "fault $$fault: $$item did not fail"; grep -E '^(PASS|FAIL)' $(TOP)/faults/$$fault.rpt; exit 1; }; \
+	    echo "fault $$fault: $$(grep "^FAIL $$item " $(TOP)/faults/$$fault.rpt)"; \
+	done
+
+# Shift through every chain of the routed netlist, with the tile's routed
+# netlist and cell models read from Liberty
+SCAN_NETLIST ?= $(TOP)/final.v
+SCAN_SIM     := $(TOP)/scan_sim
+POPPY        ?= poppy
+
+$(SCAN_SIM)/cells.v: scripts/scan_shift_models.sh $(slow_liberty)
+	@mkdir -p $(@D)
+	scripts/scan_shift_models.sh $@ $(slow_liberty)
+
+top-scan-sim: $(SCAN_SIM)/cells.v $(SCAN_NETLIST) $(TILE_NETLIST) $(TOP)/scan_chains.txt scripts/scan_shift_tb.sv
+	@printf '%s\n' $(SCAN_SIM)/cells.v tb/fpr_sram_faults_pkg.sv tb/fakeregfile_64x64.sv tb/fakeram7_64x256.sv \
+	    tb/fakeram7_128x64.sv $(TILE_NETLIST) $(SCAN_NETLIST) scripts/scan_shift_tb.sv > $(SCAN_SIM)/files.f
+	$(POPPY) sim -f $(SCAN_SIM)/files.f --top scan_shift_tb --seed 1 +chains=$(TOP)/scan_chains.txt \
+	    > $(SCAN_SIM)/shift.log 2>&1 || { tail -20 $(SCAN_SIM)/shift.log; exit 1; }
+	@grep '^scan_shift: PASS' $(SCAN_SIM)/shift.log
+
+# The shift test must fail when one chain's length is given one too long.
+top-scan-sim-fails: $(SCAN_SIM)/cells.v $(SCAN_NETLIST) $(TILE_NETLIST) $(TOP)/scan_chains.txt scripts/scan_shift_tb.sv
+	@sed -E 's/^(chain 5 scan_in\[5\] scan_out\[5\] length )([0-9]+)/echo "\1$$((\2 + 1))"/e' \
+	    $(TOP)/scan_chains.txt > $(SCAN_SIM)/wrong_chains.txt
+	@if $(POPPY) sim -f $(SCAN_SIM)/files.f --top scan_shift_tb --seed 1 +chains=$(SCAN_SIM)/wrong_chains.txt \
+	    > $(SCAN_SIM)/wrong.log 2>&1; then echo "scan shift passed a wrong chain length"; exit 1; fi
+	@grep 'scan_shift: FAIL' $(SCAN_SIM)/wrong.log
