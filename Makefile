@@ -195,3 +195,30 @@ tile-check-fails: $(TILE)/3_place.odb
 	    echo "check_floorplan passed signals on M7"; exit 1; fi
 	@grep -q '^FAIL routing_layers\|^FAIL  routing_layers' $(BUILD)/cases/signal_layer_m7.log
 	@echo "check_floorplan fails on tests/cases/signal_layer_m7.sh, as it must"
+
+# ----------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------
+
+include tools/top.mk
+
+# ----------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------
+
+.PHONY: ci signoff signoff-tile signoff-top
+
+# The checks of every landing; see scripts/ci.sh
+ci:
+	scripts/ci.sh
+
+# Both levels from a clean checkout to GDS, then the sign-off command and
+# the project's own checks of the routed layouts. The tile is signed off
+# first, as the top reads its views and its report.
+signoff: signoff-tile signoff-top
+
+signoff-tile: tile-finish tile-views
+	signoff run signoff/fpr_tile.toml -j $(THREADS) --out $(BUILD)/signoff/fpr_tile
+
+signoff-top: top-gds top-check top-scan-sim
+	signoff run signoff/fpr.toml -j $(THREADS) --out $(BUILD)/signoff/fpr

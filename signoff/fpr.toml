@@ -98,7 +98,7 @@ model = ["tb/fpr_sram_faults_pkg.sv", "tb/fakeram7_64x256.sv"]
 name = "fpr_tile"
 lef  = "build/fpr_tile/views/fpr_tile.lef"
 gds  = "build/fpr_tile/final.gds"
-lib  = { slow = "build/fpr_tile/views/fpr_tile_SS.lib", typical = "build/fpr_tile/views/fpr_tile_TT.lib", fast = "build/fpr_tile/views/fpr_tile_FF.lib" }
+lib  = { slow = "build/fpr_tile/views/fpr_tile_ss.lib", typical = "build/fpr_tile/views/fpr_tile_tt.lib", fast = "build/fpr_tile/views/fpr_tile_ff.lib" }
 
 # ----------------------------------------------------------------------
 # Scan
@@ -109,6 +109,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and lockup latches are added after the floorplan and stitched by placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches join each tile's chain to the top's, so that shift data crosses the clock skew between the levels"
 
 # ----------------------------------------------------------------------
 # Power

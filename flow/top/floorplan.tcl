@@ -71,19 +71,37 @@ lassign [master_size $previous_ram]    previous_width previous_height
 set channel_sites [expr {int(12.0 / $site_width)}]
 set channel       [across $channel_sites]
 set side_margin   $channel
-set edge_margin   [up 20]
+
+# Rows of macros
+# The M4 tracks (0.048 um) and the rows (0.27 um) meet every eight rows
+# (2.16 um). Every macro row starts on such a line, so that the M4 pins
+# of the tiles and SRAMs lie on their tracks in every orientation; off
+# the grid, the router finds no access to them.
+set grid_rows 8
+proc on_grid {count} { global grid_rows; return [expr {$grid_rows * int(ceil($count / double($grid_rows)))}] }
 
 # Band
-# From south to north: a gap to the south tile row, the program macros,
-# a strip for the logic between the macro rows, the row of value store
-# and previous-value store, and a gap to the north tile row.
-set tile_gap_rows  8
-set logic_gap_rows 24
-set band_rows [expr {2 * $tile_gap_rows + [rows $program_height] + $logic_gap_rows + [rows $value_height]}]
-set band_height [up $band_rows]
+# From south to north: a strip under the program macros, the program
+# macros, a strip for the logic between the macro rows, the row of value
+# store and previous-value store, and a gap to the north tile row. Each
+# gap is at least as wide as given. Over the program macros only M6
+# runs east and west, so the read and write buses of the outer macros
+# (some 1,000 nets towards the loader at the centre) need the two strips
+# beside the row: with 2.8 um under it, they crowded into the mouths of
+# the input channels and the router could not close there.
+set edge_rows      8
+set south_gap_rows 24
+set logic_gap_rows 40
+set north_gap_rows 8
+set south_rows   $edge_rows
+set program_rows [on_grid [expr {$south_rows + [rows $tile_height] + $south_gap_rows}]]
+set value_rows   [on_grid [expr {$program_rows + [rows $program_height] + $logic_gap_rows}]]
+set north_rows   [on_grid [expr {$value_rows + [rows $value_height] + $north_gap_rows}]]
+set edge_margin  [up $edge_rows]
+set band_height  [up [expr {$north_rows - $south_rows - [rows $tile_height]}]]
 
 set die_width  [across [expr {2 * [sites $side_margin] + 4 * [sites $tile_width] + 3 * $channel_sites}]]
-set die_height [expr {2 * $edge_margin + 2 * [up [rows $tile_height]] + $band_height}]
+set die_height [up [expr {$north_rows + [rows $tile_height] + $edge_rows}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -104,15 +122,58 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # on both sides, and the south row is turned so that every tile's south
 # edge faces the band.
 set orientations {MY R0 MY R0 R180 MX R180 MX}
-set column_pitch [expr {[sites $tile_width] + $channel_sites}]
 set south_row_y  $edge_margin
-set north_row_y  [expr {$edge_margin + [up [rows $tile_height]] + $band_height}]
-for {set t 0} {$t < 8} {incr t} {
-    set column [expr {$t % 4}]
-    set x [expr {$side_margin + [across [expr {$column * $column_pitch}]]}]
-    set y [expr {$t < 4 ? $north_row_y : $south_row_y}]
-    place_macro -macro_name [$tile($t) getName] -location [list $x $y] \
-        -orientation [lindex $orientations $t] -exact
+set north_row_y  [up $north_rows]
+
+# Distance of a pin's centre from the nearest track of its layer, across
+# the layer's direction, in database units
+proc track_error {iterm} {
+    global block
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set tracks [$grid getGridY]
+        set at [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        set tracks [$grid getGridX]
+        set at [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    return [expr {($at - [lindex $tracks 0]) % $step}]
+}
+
+# A signal pin of the tile on each routing direction
+proc probe_pin {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        if {[$layer getDirection] eq $direction} { return $iterm }
+    }
+    error "floorplan: [$inst getName] has no signal pin on a [string tolower $direction] layer"
+}
+
+# Each column starts a full channel east of the column before it, and
+# steps back site by site until the pins on the tile's south edge (M5)
+# lie on their tracks. This narrows the channel by at most seven sites.
+set column_x [sites $side_margin]
+for {set column 0} {$column < 4} {incr column} {
+    set north_tile $tile($column)
+    set south_tile $tile([expr {$column + 4}])
+    for {set step 0} {$step < $grid_rows} {incr step} {
+        set x [across [expr {$column_x - $step}]]
+        foreach inst [list $north_tile $south_tile] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        }
+        place_macro -macro_name [$north_tile getName] -location [list $x $north_row_y] \
+            -orientation [lindex $orientations $column] -exact
+        place_macro -macro_name [$south_tile getName] -location [list $x $south_row_y] \
+            -orientation [lindex $orientations [expr {$column + 4}]] -exact
+        if {[track_error [probe_pin $north_tile VERTICAL]] == 0 &&
+            [track_error [probe_pin $south_tile VERTICAL]] == 0} break
+    }
+    if {$step == $grid_rows} { error "floorplan: column $column finds no place on the M5 tracks" }
+    set column_x [expr {$column_x - $step + [sites $tile_width] + $channel_sites}]
 }
 
 # ----------------------------------------------------------------------
@@ -120,26 +181,39 @@ for {set t 0} {$t < 8} {incr t} {
 # ----------------------------------------------------------------------
 
 # Every macro has its pins on its west edge (M4), and each is turned so
-# that they face the logic that uses them. Program and value store macros
-# west of the die's centre are mirrored, so that their pins face the
-# loader, the value store logic and the scheduler at the centre. A gap of
-# 100 sites beside a pin edge leaves M5 tracks for the pins to rise over
-# the neighbour.
+# that they face the logic that uses them. The value store macros west of
+# the die's centre are mirrored, so that their pins face the value store
+# logic and the scheduler at the centre. A gap of 100 sites beside a pin
+# edge leaves M5 tracks for the pins to rise over the neighbour.
 set pin_gap    [across 100]
 set centre_x   [across [expr {[sites $die_width] / 2}]]
-set program_y  [expr {$south_row_y + [up [rows $tile_height]] + [up $tile_gap_rows]}]
-set value_y    [expr {$program_y + [up [rows $program_height]] + [up $logic_gap_rows]}]
+set program_y  [up $program_rows]
+set value_y    [up $value_rows]
 
 # Program store
-# Three macros on each side, the outer ones flush with the die edge, so
-# that the loader between the inner ones gets the widest gap.
-set program_step [expr {[sites $program_width] + [sites $pin_gap]}]
-for {set k 0} {$k < 3} {incr k} {
-    place_macro -macro_name [$program_ram($k) getName] -orientation MY -exact \
-        -location [list [across [expr {$k * $program_step}]] $program_y]
-    set east_x [expr {$die_width - [across [expr {(3 - $k) * $program_step - [sites $pin_gap]}]]}]
-    place_macro -macro_name [$program_ram([expr {$k + 3}]) getName] -orientation R0 -exact \
-        -location [list $east_x $program_y]
+# Three macros on each side, the outer ones flush with the die edge. The
+# outer and middle macros of a side face each other across a shared gap
+# of two pin gaps, and the middle one's body, not a pin edge, covers the
+# mouth of the input channel below it, which the window and configuration
+# buses of the south tiles cross on M5 and M7. The inner macros face the
+# loader in the centre gap. A strip of eight sites parts the middle and
+# inner macros, whose facing edges carry no pins.
+set program_sites [sites $program_width]
+set shared_gap    [expr {2 * [sites $pin_gap]}]
+set macro_space   8
+set west_sites    [list 0 [expr {$program_sites + $shared_gap}] \
+                        [expr {2 * $program_sites + $shared_gap + $macro_space}]]
+set east_end      [sites $die_width]
+set east_sites    [list [expr {$east_end - 3 * $program_sites - $shared_gap - $macro_space}] \
+                        [expr {$east_end - 2 * $program_sites - $shared_gap}] \
+                        [expr {$east_end - $program_sites}]]
+foreach k {0 1 2} orientation {MY R0 MY} {
+    place_macro -macro_name [$program_ram($k) getName] -orientation $orientation -exact \
+        -location [list [across [lindex $west_sites $k]] $program_y]
+}
+foreach k {3 4 5} orientation {R0 MY R0} {
+    place_macro -macro_name [$program_ram($k) getName] -orientation $orientation -exact \
+        -location [list [across [lindex $east_sites [expr {$k - 3}]]] $program_y]
 }
 set centre_gap [expr {[lindex [[$program_ram(3) getBBox] xMin] 0] / double($dbu) - \
                       [lindex [[$program_ram(2) getBBox] xMax] 0] / double($dbu)}]
@@ -170,6 +244,19 @@ place_macro -macro_name [$previous_ram getName] -orientation MY -exact \
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus LOCKED }
+}
+
+# Every signal pin of every macro must lie on a track of its layer.
+set off_track {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        if {[track_error $iterm] != 0} { lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+}
+if {[llength $off_track]} {
+    error "floorplan: [llength $off_track] macro pins off their tracks, such as [lrange $off_track 0 4]"
 }
 
 # ----------------------------------------------------------------------
@@ -244,6 +331,12 @@ if {[llength $unplaced]} {
 }
 
 # ----------------------------------------------------------------------
+# Scan flip-flops
+# ----------------------------------------------------------------------
+
+source flow/top/scan_swap.tcl
+
+# ----------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------
 
@@ -251,8 +344,12 @@ file mkdir $top_build/reports
 set record [open $top_build/reports/floorplan.rpt w]
 puts $record [format "%-26s %9.3f x %.3f um" die $die_width $die_height]
 puts $record [format "%-26s %9.3f x %.3f um" tile $tile_width $tile_height]
-puts $record [format "%-26s %9.3f um" channel $channel]
-puts $record [format "%-26s %9.3f um" "west and east margin" $side_margin]
+for {set column 0} {$column < 3} {incr column} {
+    set gap [expr {double([[$tile([expr {$column + 1}]) getBBox] xMin] - [[$tile($column) getBBox] xMax]) / $dbu}]
+    puts $record [format "%-26s %9.3f um" "channel $column to [expr {$column + 1}]" $gap]
+}
+puts $record [format "%-26s %9.3f um" "west margin" [expr {double([[$tile(0) getBBox] xMin]) / $dbu}]]
+puts $record [format "%-26s %9.3f um" "east margin" [expr {$die_width - double([[$tile(3) getBBox] xMax]) / $dbu}]]
 puts $record [format "%-26s %9.3f um" "north and south margin" $edge_margin]
 puts $record [format "%-26s %9.3f um" band $band_height]
 puts $record [format "%-26s %9.3f um" "program centre gap" $centre_gap]

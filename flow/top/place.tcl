@@ -25,10 +25,27 @@ buffer_ports
 # instead of spreading them over the whole free area.
 global_placement -timing_driven -density 0.60
 
+# Scan chains
+# The tile's chain file gives the length of each tile chain, which the
+# top segments make up to equal chain lengths.
+set tile_chain_report [expr {[info exists ::env(TILE_CHAINS)] ? $::env(TILE_CHAINS) : "build/fpr_tile/reports/scan_chains.rpt"}]
+set chain_file $top_build/scan_chains.txt
+source flow/top/scan_stitch.tcl
+
 # Electrical repair and legal placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Lockup latches
+# Each latch is legalized beside its tile pin and then fixed there, so
+# that the repairs of later stages neither move nor resize it. Left free,
+# setup repair pulled the entry latches some 30 um towards the scan_in
+# ports.
+foreach latch [get_cells scan_lockup_*] {
+    [[ord::get_db_block] findInst [get_name $latch]] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells scan_lockup_*]
 
 # Setup repair
 # The legal placement gets one pass of setup repair, because the placer's
