@@ -222,3 +222,13 @@ signoff-tile: tile-finish tile-views
 
 signoff-top: top-gds top-check top-scan-sim
 	signoff run signoff/fpr.toml -j $(THREADS) --out $(BUILD)/signoff/fpr
+
+# ----------------------------------------------------------------------
+# Layout picture for the README
+# ----------------------------------------------------------------------
+
+.PHONY: picture
+
+picture: $(TOP)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(CURDIR)/doc/images/fpr_routed.png \
+	    openroad -no_splash -exit flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
