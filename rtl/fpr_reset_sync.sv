@@ -32,6 +32,20 @@ module fpr_reset_sync (
   end
 
   // Test mode hands the reset to the pin
-  assign rst_n_sync = test_mode ? rst_n : core_reset_n;
+  // The bypass is one kit cell, (core_reset_n | test_mode) & (rst_n | !test_mode),
+  // so that the held test mode blocks the pin inside a single gate. Left to
+  // synthesis, the multiplexer came out in a consensus form whose extra term
+  // kept rst_n on the core's reset in a structural trace of functional mode.
+  logic test_mode_n;
+
+  assign test_mode_n = !test_mode;
+
+  OA22x2_ASAP7_75t_R u_bypass (
+    .A1(core_reset_n),
+    .A2(test_mode),
+    .B1(rst_n),
+    .B2(test_mode_n),
+    .Y (rst_n_sync)
+  );
 
 endmodule
