@@ -35,16 +35,32 @@ package fpr_sram_faults_pkg;
   endfunction
 
   // Path match on whole instance names
+  // A flattened netlist names a macro as one escaped identifier, such as
+  // \u_u_values.u_ram_1.u_macro, so escape characters and spaces are
+  // dropped first, and the suffix may also follow an underscore.
+  function automatic string plain_path(string instance_path);
+    string plain;
+    plain = "";
+    for (int i = 0; i < instance_path.len(); i++) begin
+      if (instance_path[i] != "\\" && instance_path[i] != " ") begin
+        plain = {plain, instance_path.substr(i, i)};
+      end
+    end
+    return plain;
+  endfunction
+
   function automatic bit path_matches(string instance_path, string suffix);
-    int start;
-    if (suffix.len() == 0 || suffix.len() > instance_path.len()) begin
+    string path;
+    int    start;
+    path = plain_path(instance_path);
+    if (suffix.len() == 0 || suffix.len() > path.len()) begin
       return 1'b0;
     end
-    start = instance_path.len() - suffix.len();
-    if (instance_path.substr(start, instance_path.len() - 1) != suffix) begin
+    start = path.len() - suffix.len();
+    if (path.substr(start, path.len() - 1) != suffix) begin
       return 1'b0;
     end
-    return start == 0 || instance_path[start - 1] == ".";
+    return start == 0 || path[start - 1] == "." || path[start - 1] == "_";
   endfunction
 
   function automatic bit fault_hits(int index, string instance_path, int word_address);
