@@ -105,15 +105,47 @@ lib  = { slow = "build/fpr_tile/views/fpr_tile_ss.lib", typical = "build/fpr_til
 # ----------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "fpr_tile/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops and lockup latches are added after the floorplan and stitched by placement"
+reason = "scan flip-flops and lockup latches are added after the floorplan and stitched by placement, which also drives the tiles' scan inputs"
 
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches join each tile's chain to the top's, so that shift data crosses the clock skew between the levels"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "the core reset pin, asserted asynchronously and released through the synchronizer u_reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture"]
+reason = "in capture the test-mode bypass hands the core reset to the pin, so that the tester controls it directly; the tester changes rst_n only while the clock is stopped"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously, and tck may be stopped, so no synchronizer can serve; tms is held high across the release, which keeps the TAP in Test-Logic-Reset and its registers still"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_start", "u_mbist.bist_done"]
+reason = "the BIST start enters clk through u_mbist.u_start_sync, and the BIST done enters tck through u_tap.u_done_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.first_fail_address", "u_mbist.macro_fail", "u_mbist.run_finished"]
+to     = ["u_tap.data_shift"]
+reason = "the BIST status is held from the end of a run, and the TAP captures it only while its synchronized done is 1"
 
 # ----------------------------------------------------------------------
 # Power
