@@ -172,3 +172,7 @@ top-scan-sim-fails: $(SCAN_SIM)/cells.v $(SCAN_NETLIST) $(TILE_NETLIST) $(TOP)/s
 	@if $(POPPY) sim -f $(SCAN_SIM)/files.f --top scan_shift_tb --seed 1 +chains=$(SCAN_SIM)/wrong_chains.txt \
 	    > $(SCAN_SIM)/wrong.log 2>&1; then echo "scan shift passed a wrong chain length"; exit 1; fi
 	@grep 'scan_shift: FAIL' $(SCAN_SIM)/wrong.log
+
+# Four-state simulation with the kit's gate models, whose specify blocks
+# are left out: $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS)
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify $(4) > $(3) 2>&1
