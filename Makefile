@@ -216,6 +216,7 @@ ci:
 # the project's own checks of the routed layouts. The tile is signed off
 # first, as the top reads its views and its report.
 signoff: signoff-tile signoff-top
+	$(MAKE) --no-print-directory flat-timing xcheck
 
 signoff-tile: tile-finish tile-views
 	signoff run signoff/fpr_tile.toml -j $(THREADS) --out $(BUILD)/signoff/fpr_tile
@@ -232,3 +233,85 @@ signoff-top: top-gds top-check top-scan-sim
 picture: $(TOP)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(CURDIR)/doc/images/fpr_routed.png \
 	    openroad -no_splash -exit flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Checks across both levels
+# ----------------------------------------------------------------------
+
+.PHONY: flat-timing flat-timing-fails xcheck xcheck-fails
+
+# Flat timing of the routed top with the routed tile netlist in every
+# tile instance, one session a mode and corner. The parasitics are those
+# that the sign-off command extracted at each corner of each level. A
+# level's final.spef may be named instead, and netlists given as absolute
+# paths are taken as they stand.
+TOP_NETLIST     ?= $(TOP)/final.v
+TOP_PARASITICS  ?= $(BUILD)/signoff/fpr/parasitics
+TILE_PARASITICS ?= $(BUILD)/signoff/fpr_tile/parasitics
+TOP_MODES       := func shift capture mbist
+FLAT            ?= $(TOP)/flat_timing
+
+# $(call flat_timing,MODE,CORNER,LOG,SDC,TILE_PARASITICS)
+flat_timing = (export MODE=$(1) CORNER=$(2) FLAT_REPORTS=$$(dirname $(3)) $(if $(4),FLAT_SDC=$(4)) \
+                  TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) TOP_PARASITICS=$(TOP_PARASITICS) \
+                  TILE_PARASITICS=$(or $(5),$(TILE_PARASITICS)); \
+              $(call layout,scripts/flat_timing.tcl,$(3))) > /dev/null
+
+flat-timing: $(TOP_NETLIST) $(TILE_NETLIST) scripts/flat_timing.tcl
+	@mkdir -p $(FLAT)
+	@status=0; for mode in $(TOP_MODES); do for corner in $(CORNERS); do \
+	    log=$(FLAT)/$${mode}_$$corner.log; \
+	    if ! $(call flat_timing,$$mode,$$corner,$$log); then \
+	        status=1; grep -q '^FAIL' $$log || echo "FAIL  session/$$mode/$$corner stopped, see $$log"; \
+	    fi; \
+	    grep -E '^(PASS|FAIL)' $$log; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "flat timing: FAIL"; exit 1; fi; echo "flat timing: PASS"
+
+# The flat run must fail on a cut period, on one tile's clock made late
+# and on missing parasitics.
+flat-timing-fails: $(TOP_NETLIST) $(TILE_NETLIST) scripts/flat_timing.tcl
+	@mkdir -p $(FLAT)/cases/no_parasitics
+	@tests/cases/flat_period_cut.sh $(FLAT)/cases/period_cut
+	@if $(call flat_timing,func,SS,$(FLAT)/cases/period_cut.log,$(FLAT)/cases/period_cut/func.sdc); then \
+	    echo "flat timing passed a cut period"; exit 1; fi
+	@grep '^FAIL  setup/func/SS' $(FLAT)/cases/period_cut.log
+	@if $(call flat_timing,func,SS,$(FLAT)/cases/tile_latency.log,tests/cases/flat_tile_latency.sdc); then \
+	    echo "flat timing passed a late tile clock"; exit 1; fi
+	@grep '^FAIL  skew/func/SS' $(FLAT)/cases/tile_latency.log
+	@if $(call flat_timing,func,SS,$(FLAT)/cases/no_parasitics.log,,$(FLAT)/cases/no_parasitics); then \
+	    echo "flat timing passed without the tile's parasitics"; exit 1; fi
+	@grep '^FAIL  inputs/func/SS' $(FLAT)/cases/no_parasitics.log
+
+# Four-state reset check of the RTL and of the routed netlists, with the
+# kit's gate models
+XCHECK := $(TOP)/xcheck
+
+$(XCHECK)/cells.v: scripts/xcheck_models.sh
+	@mkdir -p $(@D)
+	scripts/xcheck_models.sh $@ $(PLATFORM_DIR)/verilog/stdcell $(VT_LIST)
+
+# $(call xcheck_files,DESIGN_FILES,FILE_LIST)
+xcheck_files = printf '%s\n' $(XCHECK)/cells.v $(1) tb/fpr_sram_faults_pkg.sv tb/fakeregfile_64x64.sv \
+                   tb/fakeram7_64x256.sv tb/fakeram7_128x64.sv scripts/xcheck_tb.sv > $(2)
+
+xcheck: $(XCHECK)/cells.v $(TOP_RTL) $(TOP_NETLIST) $(TILE_NETLIST) scripts/xcheck_tb.sv
+	@$(call xcheck_files,-f rtl/files.f,$(XCHECK)/rtl.f)
+	@$(call xcheck_files,$(TILE_NETLIST) $(TOP_NETLIST),$(XCHECK)/netlist.f)
+	@status=0; for design in rtl netlist; do \
+	    $(call simulate,$(XCHECK)/$$design.f,xcheck_tb,$(XCHECK)/$$design.log) || status=1; \
+	    echo "$$design: $$(grep -o 'xcheck: \(PASS\|FAIL\).*' $(XCHECK)/$$design.log || echo 'no result')"; \
+	done; exit $$status
+
+# The check must fail on an RTL copy without the reset of host_out_valid,
+# and on the netlist with the TAP reset left unknown.
+xcheck-fails: $(XCHECK)/cells.v $(TOP_RTL) $(TOP_NETLIST) $(TILE_NETLIST) scripts/xcheck_tb.sv
+	@tests/cases/xcheck_no_valid_reset.sh $(XCHECK)/no_valid_reset
+	@$(call xcheck_files,-f $(XCHECK)/no_valid_reset/files.f,$(XCHECK)/no_valid_reset.f)
+	@if $(call simulate,$(XCHECK)/no_valid_reset.f,xcheck_tb,$(XCHECK)/no_valid_reset.log); then \
+	    echo "xcheck passed the RTL without the reset of host_out_valid"; exit 1; fi
+	@grep -m 1 'host_out_valid x' $(XCHECK)/no_valid_reset.log
+	@$(call xcheck_files,$(TILE_NETLIST) $(TOP_NETLIST),$(XCHECK)/netlist.f)
+	@if $(call simulate,$(XCHECK)/netlist.f,xcheck_tb,$(XCHECK)/unknown_trst.log,+unknown_trst); then \
+	    echo "xcheck passed the netlist with trst_n unknown"; exit 1; fi
+	@grep -m 1 'tdo x' $(XCHECK)/unknown_trst.log
