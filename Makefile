@@ -218,11 +218,14 @@ ci:
 signoff: signoff-tile signoff-top
 	$(MAKE) --no-print-directory flat-timing xcheck
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-tile: tile-finish tile-views
-	signoff run signoff/fpr_tile.toml -j $(THREADS) --out $(BUILD)/signoff/fpr_tile
+	signoff run signoff/fpr_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fpr_tile
 
 signoff-top: top-gds top-check top-scan-sim
-	signoff run signoff/fpr.toml -j $(THREADS) --out $(BUILD)/signoff/fpr
+	signoff run signoff/fpr.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fpr
 
 # ----------------------------------------------------------------------
 # Layout picture for the README
