@@ -13,11 +13,11 @@
 set bump_pitch 50.0
 set bump_pad   16.0
 
-# M9 straps run north under every bump column, one VDD and one VSS
-# 5 um apart in each 10 um, so that each pad lies over a strap of its own
-# net 2.5 um off its centre.
-set mesh_pitch 10.0
-set mesh_width 1.6
+# M9 straps run north, one VDD and one VSS 2.5 um apart in each 5 um, so
+# that each 16 um pad lies over three whole straps of its own net, the
+# nearest 1.25 um off its centre.
+set mesh_pitch 5.0
+set mesh_width 1.44
 
 # Centres of the bumps along one side of the die
 proc bump_centres {length} {
@@ -39,24 +39,33 @@ proc mesh_offset {die_width} {
     return [format %.3f [expr {fmod($vdd_centre, $mesh_pitch)}]]
 }
 
-# Feed points {net {{layer x y} ..}}: three along the strap of the bump's
-# own net under each pad, at its centre and 6 um to either side.
+# Feed points {net {{layer x y} ..}}: the pad joins every strap of its own
+# net that lies wholly under it, so each such strap gets points at 3 um
+# steps across the pad.
 proc bump_sources {die_width die_height} {
-    global mesh_pitch
+    global mesh_pitch mesh_width bump_pad
     set sources [dict create VDD {} VSS {}]
+    set reach [expr {($bump_pad - $mesh_width) / 2}]
     set i 0
     foreach x [bump_centres $die_width] {
         set j 0
         foreach y [bump_centres $die_height] {
             if {($i + $j) % 2 == 0} {
                 set net VDD
-                set strap_x [expr {$x - $mesh_pitch / 4}]
+                set first [expr {$x - $mesh_pitch / 4}]
             } else {
                 set net VSS
-                set strap_x [expr {$x + $mesh_pitch / 4}]
+                set first [expr {$x + $mesh_pitch / 4}]
             }
-            foreach dy {-6.0 0.0 6.0} {
-                dict lappend sources $net [list M9 [format %.3f $strap_x] [format %.3f [expr {$y + $dy}]]]
+            set straps {}
+            for {set k -4} {$k <= 4} {incr k} {
+                set strap_x [expr {$first + $k * $mesh_pitch}]
+                if {abs($strap_x - $x) <= $reach} { lappend straps $strap_x }
+            }
+            foreach strap_x $straps {
+                foreach dy {-6.0 -3.0 0.0 3.0 6.0} {
+                    dict lappend sources $net [list M9 [format %.3f $strap_x] [format %.3f [expr {$y + $dy}]]]
+                }
             }
             incr j
         }
@@ -104,6 +113,6 @@ if {[info exists argv0] && [file tail $argv0] eq "bumps.tcl"} {
         puts $out "\]"
     }
     close $out
-    puts [format "bumps.tcl: %d VDD and %d VSS bumps" \
-              [expr {[llength [dict get $sources VDD]] / 3}] [expr {[llength [dict get $sources VSS]] / 3}]]
+    puts [format "bumps.tcl: %d VDD and %d VSS feed points" \
+              [llength [dict get $sources VDD]] [llength [dict get $sources VSS]]]
 }

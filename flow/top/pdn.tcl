@@ -28,7 +28,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 1.7
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [mesh_offset $die_width]
 
@@ -55,11 +55,14 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # ----------------------------------------------------------------------
 
 # The macros have their supply pins on M4 only. M5 straps cross them and
-# M6 straps join those to the core's M7.
+# M6 straps join those to the core's M7. The value store draws about
+# 16 mA a macro through 8.4 um of width, so the straps are dense: M5 at
+# 1.08 um and M6 at 2.16 um per net, and the M7 pitch of 5.4 um puts
+# straps of both nets over every macro.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram7_64x256 fakeram7_128x64} \
     -voltage_domains CORE
-add_pdn_stripe -grid srams -layer M5 -width 0.12  -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
