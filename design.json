@@ -66,6 +66,7 @@
       "+test=workload",
       "+test=lone",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=programs",
       "+test=write_resolve",
       "+test=backpressure",

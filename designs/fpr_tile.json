@@ -10,7 +10,8 @@
     "inc": [],
     "data": [],
     "seconds": 10,
-    "plusargs": ["+test=indices", "+test=reset", "+test=random +seed=1", "+test=random +seed=2"],
+    "plusargs": ["+test=workload", "+test=indices", "+test=reset", "+test=selects", "+test=random +seed=1",
+                 "+test=random +seed=2"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

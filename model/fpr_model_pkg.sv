@@ -25,10 +25,11 @@ package fpr_model_pkg;
   localparam int TILE_LANES    = 16;
   localparam int ERROR_MAX     = 65535;
 
-  // A write is sure to have landed this many cycles after its last beat
+  // A write that was never held has landed this many cycles after its last beat
   localparam int LANDING_CYCLES = 16;
 
-  // Valid bits of an instance whose result left this recently are not compared
+  // An instance whose result left this recently may still be busy, so its
+  // valid bit is not compared and a write to it may have been held
   localparam int SETTLE_CYCLES = 16;
 
   typedef bit [127:0] beat_t;
@@ -121,14 +122,18 @@ package fpr_model_pkg;
     bit          rounds_known;
     longint      rounds;
     int          counter_origin;
+    int          counter_origin_late;
     bit [15:0]   loadable;
     bit          bist_in_window;
+    bit          clear_in_window;
+    int          clear_origin;
   endclass
 
   class fpr_write_record;
     int          order;
     int          cycle;
     bit          is_program;
+    bit          held;
     int          first;
     int          second;
   endclass
@@ -156,6 +161,8 @@ package fpr_model_pkg;
     longint      rounds_since_clear;
     bit          rounds_exact;
     int          counter_origin;
+    int          counter_origin_late;
+    bit          origin_open;
     bit [15:0]   loadable;
     bit          resolve_since_clear;
     bit          bist_flag;
@@ -164,10 +171,10 @@ package fpr_model_pkg;
     int          pending        [INSTANCES];
     int          pending_total;
     int          last_delivery  [INSTANCES];
+    int          last_any_delivery;
     int          packet_count;
     int          status_accepted;
     int          status_delivered;
-    int          held_instance;
 
     fpr_expected_result expected [INSTANCES][$];
     fpr_expected_status statuses [$];
@@ -205,6 +212,7 @@ package fpr_model_pkg;
         expected[i].delete();
       end
       statuses.delete();
+      last_any_delivery    = -1000000;
       status_delivered     = status_accepted;
       pending_total        = 0;
       round_limit          = 255;
@@ -212,10 +220,11 @@ package fpr_model_pkg;
       rounds_since_clear   = 0;
       rounds_exact         = 1'b1;
       counter_origin       = origin;
+      counter_origin_late  = origin;
+      origin_open          = 1'b0;
       loadable             = '0;
       resolve_since_clear  = 1'b0;
       bist_flag            = 1'b0;
-      held_instance        = -1;
     endfunction
 
     // ------------------------------------------------------------------
@@ -316,12 +325,17 @@ package fpr_model_pkg;
       kind   = header[127:124];
       packet_count++;
 
+      // A clear taken into the input buffer behind a held packet acts only when that
+      // packet has taken effect, which is before the port takes another beat
+      if (origin_open) begin
+        counter_origin_late = cycle;
+        origin_open         = 1'b0;
+      end
+
       case (kind)
 
         TYPE_VALUE: begin
           id = header[5:0];
-          if (pending[id] != 0)
-            held_instance = id;
           if (header[120]) begin
             boundary[id]       = beats[1];
             boundary_known[id] = 1'b1;
@@ -330,9 +344,10 @@ package fpr_model_pkg;
             loop_known[id]  = 1'b1;
           end
           record            = new();
-          record.order   = packet_count;
+          record.order      = packet_count;
           record.cycle      = cycle;
           record.is_program = 1'b0;
+          record.held       = instance_busy(id, cycle) || (!header[120] && slots_busy(cycle));
           record.first      = id;
           record.second     = header[120];
           write_log.push_back(record);
@@ -343,7 +358,7 @@ package fpr_model_pkg;
           id                    = header[5:0];
           program_number        = header[11:8];
           result                = new();
-          result.order       = packet_count;
+          result.order          = packet_count;
           result.accept_cycle   = cycle;
           result.statuses_before = status_accepted;
           run_resolve(id, program_number, result);
@@ -369,9 +384,10 @@ package fpr_model_pkg;
             word_known[macro_index][4 * program_number + word]   = 1'b1;
             loadable[program_number] = 1'b0;
             record            = new();
-            record.order   = packet_count;
+            record.order      = packet_count;
             record.cycle      = cycle;
             record.is_program = 1'b1;
+            record.held       = slots_busy(cycle);
             record.first      = macro_index;
             record.second     = 4 * program_number + word;
             write_log.push_back(record);
@@ -389,30 +405,40 @@ package fpr_model_pkg;
             if (header[8]) begin
               rounds_since_clear = 0;
               rounds_exact       = (pending_total == 0);
-              counter_origin     = cycle;
+              counter_origin      = cycle;
+              counter_origin_late = cycle;
+              origin_open         = 1'b1;
+              foreach (statuses[s]) begin
+                statuses[s].clear_in_window = 1'b1;
+                statuses[s].clear_origin    = cycle;
+              end
             end
             text = $sformatf("register write limit %0d clear %0d", limit, header[8]);
           end
         end
 
         TYPE_STATUS: begin
-          status                   = new();
-          status.order          = packet_count;
-          status.accept_cycle      = cycle;
-          status.limits_seen       = '0;
+          status                     = new();
+          status.order               = packet_count;
+          status.accept_cycle        = cycle;
+          status.limits_seen         = '0;
           status.limits_seen[round_limit] = 1'b1;
-          status.errors_low        = error_count;
-          status.errors_high       = error_count;
-          status.quiet             = (pending_total == 0);
-          status.resolve_in_window = 1'b0;
-          status.rounds_known      = rounds_exact && (pending_total == 0);
-          status.rounds            = rounds_since_clear;
-          status.counter_origin    = counter_origin;
-          status.loadable          = loadable;
-          status.bist_in_window    = bist_flag;
+          status.errors_low          = error_count;
+          status.errors_high         = error_count;
+          status.quiet               = (pending_total == 0);
+          status.resolve_in_window   = 1'b0;
+          status.rounds_known        = rounds_exact && (pending_total == 0);
+          status.rounds              = rounds_since_clear;
+          status.counter_origin      = counter_origin;
+          status.counter_origin_late = counter_origin_late;
+          status.loadable            = loadable;
+          status.bist_in_window      = bist_flag;
+          status.clear_in_window     = 1'b0;
+          status.clear_origin        = cycle;
           for (int i = 0; i < INSTANCES; i++) begin
             status.valid_bits[i] = previous_valid[i];
-            status.valid_mask[i] = (pending[i] == 0) && (cycle - last_delivery[i] >= SETTLE_CYCLES);
+            status.valid_mask[i] = (pending[i] == 0) && (cycle - last_delivery[i] >= SETTLE_CYCLES) &&
+                                   previous_known[i];
           end
           statuses.push_back(status);
           status_accepted++;
@@ -437,9 +463,23 @@ package fpr_model_pkg;
         end
       end
 
-      while (write_log.size() > 64)
+      // Writes that were never held and are old enough have landed for good
+      while (write_log.size() != 0) begin
+        if (write_log[0].held || cycle - write_log[0].cycle < LANDING_CYCLES)
+          break;
         void'(write_log.pop_front());
+      end
       return text;
+    endfunction
+
+    // Busy from the resolve until shortly after its result has left
+    function bit instance_busy(int id, int cycle);
+      return pending[id] != 0 || cycle - last_delivery[id] < SETTLE_CYCLES;
+    endfunction
+
+    // Some slot may hold an instance, so the write-back port and the loader may be taken
+    function bit slots_busy(int cycle);
+      return pending_total != 0 || cycle - last_any_delivery < SETTLE_CYCLES;
     endfunction
 
     function void count_error();
@@ -454,8 +494,10 @@ package fpr_model_pkg;
     // A BIST start was issued (the run may still wait for the core)
     function void bist_started();
       bist_flag = 1'b1;
-      foreach (statuses[s])
+      foreach (statuses[s]) begin
         statuses[s].bist_in_window = 1'b1;
+        statuses[s].valid_mask     = '0;
+      end
     endfunction
 
     // The run has ended; a clean run leaves every word at zero
@@ -474,18 +516,20 @@ package fpr_model_pkg;
           program_word[m][w] = '0;
           word_known[m][w]   = clean;
         end
+      write_log.delete();
       loadable            = '0;
       resolve_since_clear = 1'b0;
       bist_flag           = 1'b0;
     endfunction
 
     // Core reset whose rst_n fell at fall_cycle; the counters restart at rise_cycle.
-    // Returns what the model no longer knows.
+    // A write is lost or kept whole when it came late or was held, unless a status
+    // packet requested behind it has arrived. Returns what the model no longer knows.
     function string core_reset(int fall_cycle, int rise_cycle, bit during_bist);
       string text;
       text = "";
       foreach (write_log[r]) begin
-        if (fall_cycle - write_log[r].cycle < LANDING_CYCLES || write_log[r].order == packet_count) begin
+        if (fall_cycle - write_log[r].cycle < LANDING_CYCLES || write_log[r].held) begin
           if (write_log[r].is_program) begin
             word_known[write_log[r].first][write_log[r].second] = 1'b0;
             text = {text, $sformatf(" program macro %0d word %0d,", write_log[r].first, write_log[r].second)};
@@ -532,6 +576,7 @@ package fpr_model_pkg;
       pending[id]--;
       pending_total--;
       last_delivery[id] = cycle;
+      last_any_delivery = cycle;
 
       if (status_delivered < result.statuses_before)
         text = {text, $sformatf(" result of a resolve accepted after status request %0d came before that status",
@@ -571,6 +616,13 @@ package fpr_model_pkg;
       status = statuses.pop_front();
       status_delivered++;
 
+      // Every write accepted before the request has landed
+      while (write_log.size() != 0) begin
+        if (write_log[0].order > status.order)
+          break;
+        void'(write_log.pop_front());
+      end
+
       if (header[123:64] != 0 || header[47:45] != 0 || header[39:37] != 0 || header[31:28] != 0 ||
           header[15:13] != 0)
         text = {text, $sformatf(" reserved header bits set (%032h)", header)};
@@ -609,13 +661,16 @@ package fpr_model_pkg;
       if (bank0_valid && bank1_valid && header[35:32] == header[43:40])
         text = {text, $sformatf(" both banks hold program %0d", header[35:32])};
 
-      // Counters
+      // Counters, which a clear in the window restarts
       cycle_count = counters[31:0];
-      if (cycle_count < status.accept_cycle - status.counter_origin - 8 ||
-          cycle_count > cycle - status.counter_origin + 2)
+      if ((cycle_count < status.accept_cycle - status.counter_origin_late - 8 ||
+           cycle_count > cycle - status.counter_origin + 2) &&
+          !(status.clear_in_window && cycle_count <= cycle - status.clear_origin + 2))
         text = {text, $sformatf(" cycle count %0d, expected %0d to %0d", cycle_count,
-                                status.accept_cycle - status.counter_origin - 8, cycle - status.counter_origin + 2)};
-      if (status.rounds_known && !status.resolve_in_window && counters[63:32] != status.rounds[31:0])
+                                status.accept_cycle - status.counter_origin_late - 8,
+                                cycle - status.counter_origin + 2)};
+      if (status.rounds_known && !status.resolve_in_window && !status.clear_in_window &&
+          counters[63:32] != status.rounds[31:0])
         text = {text, $sformatf(" round count %0d, expected %0d", counters[63:32], status.rounds)};
 
       // Previous-value valid bits of settled instances

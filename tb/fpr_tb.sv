@@ -97,6 +97,10 @@ module fpr_tb;
   int            ready_fall_cycle;
   int            ready_rise_cycle;
   bit            last_ready;
+  int            held_instance;
+  int            held_results;
+  int            held_beats;
+  int            held_writes;
 
   // Output stream
   beat_t         out_beats [$];
@@ -107,6 +111,7 @@ module fpr_tb;
   bit            last_out_ready;
   beat_t         last_out_data;
   int            results_received;
+  int            results_of [64];
   int            statuses_received;
   int            result_arrival_cycle [64];
   beat_t         result_header [64];
@@ -117,6 +122,7 @@ module fpr_tb;
   int            low_edges;
   int            high_edges;
   bit            reset_acted;
+  bit            in_reset;
   int            fall_cycle;
   int            release_cycle;
   bit            access_waiting;
@@ -170,19 +176,22 @@ module fpr_tb;
     // Reset window: the core is in reset from the third edge after rst_n falls
     // to the third edge after it rises
     if (rst_n === 1'b0) begin
-      if (high_edges != 0)
-        low_edges = 0;
       low_edges++;
       high_edges = 0;
-      if (low_edges >= reset_entry_edges)
+      if (low_edges >= reset_entry_edges) begin
         reset_acted = 1'b1;
+        in_reset    = 1'b1;
+      end
     end else begin
+      low_edges = 0;
       high_edges++;
       if (high_edges == 1)
         release_cycle = cycle;
+      if (high_edges > reset_exit_edges)
+        in_reset = 1'b0;
     end
     reset_zone = (rst_n === 1'b0) || (high_edges <= 3);
-    if (reset_acted && low_edges >= reset_entry_edges && (rst_n === 1'b0 || high_edges <= reset_exit_edges)) begin
+    if (in_reset) begin
       check(host_in_ready === 1'b0, "host_in_ready is not low while the core is in reset");
       check(host_out_valid === 1'b0, "host_out_valid is not low while the core is in reset");
     end
@@ -202,15 +211,19 @@ module fpr_tb;
 
     // Input beat taken
     if (host_in_valid === 1'b1 && host_in_ready === 1'b1 && current != null) begin
-      if (beat_index == 0) begin
+      if (beat_index == 0)
         header_accept_cycle = cycle;
 
-        // A value write to a busy instance holds the port until the instance is done
-        if (model.held_instance >= 0) begin
-          check(model.pending[model.held_instance] == 0,
-                $sformatf("beat taken while a value write to busy instance %0d was still held",
-                          model.held_instance));
-          model.held_instance = -1;
+      // A value write held for a busy instance lets one more beat in, and then
+      // holds the port until the results outstanding at the write have left
+      if (held_instance >= 0) begin
+        if (results_of[held_instance] >= held_results) begin
+          held_instance = -1;
+        end else begin
+          held_beats++;
+          check(held_beats <= 1,
+                $sformatf("beat %0d behind a value write to busy instance %0d taken before its result left",
+                          held_beats, held_instance));
         end
       end
       beat_index++;
@@ -220,7 +233,13 @@ module fpr_tb;
       end
       if (beat_index == current.beats.size()) begin
         header = current.beats[0];
-        text   = model.accept(current.beats, cycle);
+        if (header[127:124] == TYPE_VALUE && model.pending[header[5:0]] != 0) begin
+          held_instance = header[5:0];
+          held_results  = results_of[held_instance] + model.pending[held_instance];
+          held_beats    = 0;
+          held_writes++;
+        end
+        text = model.accept(current.beats, cycle);
         note({"in  ", text});
         packets_accepted++;
         if (header[127:124] == TYPE_RESOLVE) begin
@@ -287,6 +306,7 @@ module fpr_tb;
         if (text != "")
           fail({$sformatf("result of instance %0d:", id), text});
         results_received++;
+        results_of[id]++;
         result_arrival_cycle[id] = out_header_cycle;
         result_header[id]        = header;
       end
@@ -418,7 +438,8 @@ module fpr_tb;
     #(period_ns * low_cycles);
     rst_n = 1'b1;
     note({"rst_n rises; unknown now:", model.core_reset(fall_cycle, cycle, bist_running)});
-    bist_running = 1'b0;
+    bist_running  = 1'b0;
+    held_instance = -1;
     out_beats.delete();
     if (access != null) begin
       access_waiting = 1'b1;
@@ -492,6 +513,95 @@ module fpr_tb;
     update_cycle = cycle;
     tms = 1'b0;
     @(posedge tck);
+  endtask
+
+  // Scans through Pause-IR and Pause-DR, left by Exit2 both ways, and scans with
+  // no shift at all, from Run-Test/Idle back to it
+  task automatic tap_pauses();
+    bit [3:0]   code;
+    bit [3:0]   captured;
+    bit [31:0]  data_in;
+    bit [31:0]  data_out;
+    bit [127:0] wide_in;
+    bit [127:0] wide_out;
+
+    // IDCODE in two parts of two bits, resumed from Pause-IR
+    code = 4'b0001;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_step(1'b0, code[0], captured[0]);
+    tap_step(1'b1, code[1], captured[1]);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_step(1'b0, code[2], captured[2]);
+    tap_step(1'b1, code[3], captured[3]);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    check(captured == 4'b0101, $sformatf("instruction register captured %04b through Pause-IR", captured));
+
+    // The IDCODE register in two halves, resumed from Pause-DR
+    data_in = 32'(random.next());
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int k = 0; k < 16; k++)
+      tap_step(k == 15, data_in[k], data_out[k]);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    for (int k = 16; k < 32; k++)
+      tap_step(k == 31, data_in[k], data_out[k]);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    check(data_out == 32'h1FB1_0001, $sformatf("IDCODE %08h through Pause-DR, expected 1fb10001", data_out));
+
+    // BYPASS, updated from Exit2-IR
+    code = 4'b1111;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int k = 0; k < 4; k++)
+      tap_step(k == 3, code[k], captured[k]);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    check(captured == 4'b0101, $sformatf("instruction register captured %04b before Exit2-IR", captured));
+    wide_in = {random.next(), random.next()};
+    tap_dr(16, wide_in, wide_out);
+    check(wide_out[0] == 1'b0 && wide_out[15:1] == wide_in[14:0],
+          $sformatf("BYPASS updated from Exit2-IR shifted %04h for %04h", wide_out[15:0], wide_in[15:0]));
+
+    // A data scan with no shift: Capture-DR, Exit1-DR, Pause-DR, Exit2-DR, Update-DR
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+
+    // An instruction scan with no shift updates the captured 0101, an unused code,
+    // over IDCODE
+    tap_ir(4'b0001, captured);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    wide_in = {random.next(), random.next()};
+    tap_dr(16, wide_in, wide_out);
+    check(wide_out[0] == 1'b0 && wide_out[15:1] == wide_in[14:0],
+          $sformatf("code 0101 from an instruction scan with no shift shifted %04h for %04h, not BYPASS",
+                    wide_out[15:0], wide_in[15:0]));
   endtask
 
   task automatic read_idcode(string when);
@@ -839,8 +949,15 @@ module fpr_tb;
     out_ready_percent = 100;
     quiet_status();
 
-    // The error count saturates
+    // The error count saturates. Ten oscillating instances run beside it, 26 times at
+    // limit 255, so that the round count passes 65,536 from a clear.
+    write_program(3, PROGRAM_INVERT);
+    send(register_write(255, 1'b1));
+    wait_quiet();
     for (int n = 0; n < 66000; n++) begin
+      if (n % 2550 == 0)
+        for (int i = 0; i < 10; i++)
+          send(resolve(i, 3));
       if (send_queue.size() > 64)
         wait_sent();
       send(unknown_packet(4'(random.range(6, 15)), random.beat()));
@@ -848,11 +965,15 @@ module fpr_tb;
     quiet_status();
     check(status_header[63:48] == 16'hFFFF, $sformatf("error count %0d after 66,000 unknown packets",
                                                       status_header[63:48]));
+    check(status_counters[63:32] > 32'd65536, $sformatf("round count %0d, expected above 65,536",
+                                                        status_counters[63:32]));
   endtask
 
   // R1 chains that change one tile per round, and R4 program changes
   task automatic test_programs();
     beat_t inputs;
+    int    old_program;
+    int    new_program;
 
     // R4: first resolve after reset, no wait for the load
     write_program(4, PROGRAM_RANDOM);
@@ -907,6 +1028,38 @@ module fpr_tb;
     for (int i = 20; i < 30; i++)
       send(resolve(i, 7 + i % 2));
     wait_quiet();
+
+    // A program change waits for the drain. One long instance of the old program
+    // takes each slot in turn, behind one-round instances whose results wait at the
+    // held output, and a one-round request of the other program must return after
+    // it. Both programs take both roles, so that each bank holds the old one.
+    write_program(13, PROGRAM_INVERT);
+    write_program(14, PROGRAM_INVERT);
+    for (int i = 40; i < 52; i++)
+      write_values(i, random.beat(), random.beat());
+    send(register_write(1, 1'b0));
+    send(resolve(40, 13));
+    send(resolve(41, 14));
+    wait_quiet();
+    for (int n = 0; n < 20; n++) begin
+      old_program = (n < 10) ? 13 : 14;
+      new_program = (n < 10) ? 14 : 13;
+      out_hold = 1'b1;
+      send(register_write(1, 1'b0));
+      for (int k = 0; k < n % 10; k++)
+        send(resolve(40 + k, old_program));
+      send(register_write(30, 1'b0));
+      send(resolve(50, old_program));
+      wait_sent();
+      wait_cycles(60);
+      out_hold = 1'b0;
+      send(register_write(1, 1'b0));
+      send(resolve(51, new_program));
+      wait_quiet();
+      check(result_arrival_cycle[51] > result_arrival_cycle[50],
+            $sformatf("program %0d returned at cycle %0d, before the drain of program %0d behind %0d slots (%0d)",
+                      new_program, result_arrival_cycle[51], old_program, n % 10, result_arrival_cycle[50]));
+    end
     quiet_status();
   endtask
 
@@ -916,6 +1069,8 @@ module fpr_tb;
     int       pairs;
     int       id;
     int       start;
+    int       earlier;
+    int       latency;
 
     write_program(9, PROGRAM_INVERT);
     for (int i = 0; i < 40; i++)
@@ -955,6 +1110,41 @@ module fpr_tb;
       send(resolve(n % 40, 9));
     end
     wait_quiet();
+
+    // A loop-net write lands within a round once a slot is free. Nine long instances
+    // run, the tenth slot holds a result at the held output and a request waits for
+    // that slot. The write comes at each wheel phase, the output is released as it
+    // is taken, and a status request behind it shows when it has landed.
+    write_values(40, random.beat(), random.beat());
+    for (int p = 0; p < 10; p++) begin
+      send(register_write(60, 1'b0));
+      for (int i = 30; i < 39; i++)
+        send(resolve(i, 9));
+      wait_sent();
+      out_hold = 1'b1;
+      send(register_write(1, 1'b0));
+      send(resolve(39, 9));
+      send(register_write(20, 1'b0));
+      send(resolve(40, 9));
+      wait_sent();
+      while (host_out_valid !== 1'b1)
+        @(posedge clk);
+      earlier = packets_accepted;
+      send_at_phase(value_write(50, 1'b0, random.beat()), p);
+      send(status_request());
+      while (packets_accepted == earlier)
+        @(posedge clk);
+      start    = cycle;
+      out_hold = 1'b0;
+      earlier  = statuses_received;
+      while (statuses_received == earlier && cycle - start < 1000)
+        @(posedge clk);
+      latency = cycle - start;
+      $display("loop-net write at phase %0d: status %0d cycles after the release", p, latency);
+      check(latency <= 40, $sformatf("status behind a loop-net write at phase %0d came %0d cycles after the release",
+                                     p, latency));
+      wait_quiet();
+    end
     quiet_status();
   endtask
 
@@ -984,13 +1174,16 @@ module fpr_tb;
         send(register_write(1, 1'b0));
       end
 
-      // Sixteen queue entries behind the held slots; the seventeenth waits
+      // Sixteen queue entries behind the held slots, the seventeenth held by the
+      // parser and at most one more in the input buffer
       earlier = resolves_accepted;
-      for (int i = 0; i < 17; i++)
+      for (int i = 0; i < 19; i++)
         send(resolve(30 + i, 10));
       wait_cycles(700);
-      check(resolves_accepted - earlier == 16,
-            $sformatf("%0d resolves taken behind ten held slots, expected 16", resolves_accepted - earlier));
+      $display("backpressure: limit %0d, %0d resolves taken behind ten held slots", limits[n],
+               resolves_accepted - earlier);
+      check(resolves_accepted - earlier inside {[17:18]},
+            $sformatf("%0d resolves taken behind ten held slots, expected 17 or 18", resolves_accepted - earlier));
       wait_cycles(300);
       out_hold = 1'b0;
       wait_quiet();
@@ -1099,6 +1292,9 @@ module fpr_tb;
     tap_ir(4'b1111, captured);
     tap_to_idle();
     read_idcode("after Test-Logic-Reset by tms");
+    tap_pauses();
+    tap_ir(4'b0001, captured);
+    read_idcode("after the scans through the pause states");
 
     // R7: instance 7 converges, BIST, and again without reloading
     write_program(2, PROGRAM_COPY);
@@ -1150,12 +1346,15 @@ module fpr_tb;
       send(resolve(i, 5));
     wait_quiet();
 
-    // A new rising edge starts a second run, requested while a result and a status wait
-    // at the output, so the status shows the request
-    send(register_write(30, 1'b0));
+    // A new rising edge starts a second run. The status is requested while a result
+    // waits at the output, so its header is loaded after the start and shows it.
+    send(register_write(2, 1'b0));
     wait_sent();
     out_hold = 1'b1;
     send(resolve(3, 5));
+    wait_sent();
+    while (host_out_valid !== 1'b1)
+      @(posedge clk);
     send(status_request());
     wait_sent();
     wait_cycles(400);
@@ -1300,6 +1499,7 @@ module fpr_tb;
       for (int i = 0; i < 4; i++)
         send(resolve(i, i % 2 ? 5 : 9));
       wait_quiet();
+      wait_cycles(SETTLE_CYCLES);
       first = header_accept_cycle;
       if (n % 2 == 0)
         send(program_write(5, n % 6, (n / 2) % 4, {random.beat(), random.beat()}));
@@ -1352,6 +1552,21 @@ module fpr_tb;
       send(resolve(i, 0));
     end
     wait_quiet();
+
+    // A core reset clears every previous-value valid bit, also that of the instance
+    // whose converged result left last. Each instance takes that place once.
+    write_program(9, PROGRAM_COPY);
+    for (int i = 0; i < 64; i++)
+      write_values(i, random.beat(), random.beat());
+    wait_quiet();
+    for (int i = 0; i < 64; i++) begin
+      send(resolve(i, 9));
+      wait_quiet();
+      check(!result_header[i][24], $sformatf("instance %0d did not converge", i));
+      wait_cycles(SETTLE_CYCLES);
+      core_reset(16, status_request());
+      wait_quiet();
+    end
     quiet_status();
   endtask
 
@@ -1473,6 +1688,10 @@ module fpr_tb;
     ready_fall_cycle    = -1;
     ready_rise_cycle    = -1;
     last_ready          = 1'b0;
+    held_instance       = -1;
+    held_results        = 0;
+    held_beats          = 0;
+    held_writes         = 0;
     out_ready_percent   = 100;
     out_hold            = 1'b0;
     last_out_valid      = 1'b0;
@@ -1483,6 +1702,7 @@ module fpr_tb;
     low_edges           = 0;
     high_edges          = 0;
     reset_acted         = 1'b0;
+    in_reset            = 1'b0;
     fall_cycle          = 0;
     release_cycle       = 0;
     access_waiting      = 1'b0;
@@ -1504,6 +1724,7 @@ module fpr_tb;
       resolve_accept_cycle[i] = 0;
       result_arrival_cycle[i] = 0;
       result_header[i]        = '0;
+      results_of[i]           = 0;
     end
     clear_faults();
 
@@ -1524,7 +1745,8 @@ module fpr_tb;
     #(period_ns * 0.4);
     rst_n = 1'b1;
     wait_cycles(4);
-    model.counter_origin = release_cycle;
+    model.counter_origin      = release_cycle;
+    model.counter_origin_late = release_cycle;
     note($sformatf("test %s seed %0d", test_name, seed));
 
     // Each run sits in its own process below, which keeps the simulator's build small
@@ -1536,8 +1758,8 @@ module fpr_tb;
     check(model.pending_total == 0, "results still outstanding at the end");
     check(host_out_valid === 1'b0, "output valid with nothing outstanding");
     $display("FIGURE cycles %0d", cycle);
-    $display("run %s: %0d packets in, %0d results and %0d status packets out, %0d errors", test_name,
-             packets_accepted, results_received, statuses_received, errors);
+    $display("run %s: %0d packets in, %0d results and %0d status packets out, %0d value writes held, %0d errors",
+             test_name, packets_accepted, results_received, statuses_received, held_writes, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -90,7 +90,12 @@ module fpr_tile_tb;
   int            last_window [2];
   int            last_load [2];
   int            load_queue [$];
+  beat_t         load_data_queue [$];
   int            last_beat;
+
+  // Windows that a test places, with their banks
+  bit   [255:0]  window_queue [$];
+  bit            window_bank_queue [$];
 
   // Expected outputs, by cycle modulo 8
   bit            expect_valid  [8];
@@ -104,6 +109,9 @@ module fpr_tile_tb;
   int            load_percent;
   int            decoy_percent;
   bit            stimulus_on;
+  bit            half_toggle;
+  int            windows_sent;
+  int            beats_sent;
 
   function automatic bit bank_ready(int b);
     for (int k = 0; k < 6; k++)
@@ -117,6 +125,26 @@ module fpr_tile_tb;
     $display("ERROR: cycle %0d: %s", cycle, text);
   endtask
 
+  // Exactly half of the 256 bits set
+  function automatic bit [255:0] half_mask();
+    int        order [256];
+    int        pick;
+    int        swap;
+    bit [255:0] mask;
+    for (int i = 0; i < 256; i++)
+      order[i] = i;
+    for (int i = 255; i > 0; i--) begin
+      pick        = random.below(i + 1);
+      swap        = order[i];
+      order[i]    = order[pick];
+      order[pick] = swap;
+    end
+    mask = '0;
+    for (int i = 0; i < 128; i++)
+      mask[order[i]] = 1'b1;
+    return mask;
+  endfunction
+
   // ====================================================================
   //  Checker and driver
   // ====================================================================
@@ -125,6 +153,8 @@ module fpr_tile_tb;
     bit            window_now;
     bit            window_bank;
     bit   [255:0]  window_data;
+    bit   [255:0]  next_data;
+    beat_t         load_data;
     bit   [15:0]   value;
     bit   [15:0]   change;
     int            slot;
@@ -168,13 +198,14 @@ module fpr_tile_tb;
       expect_value[slot]  = value;
       expect_change[slot] = change;
     end
-    // A beat next to a reset edge may or may not land
+    // A beat sampled while rst_n is low is dropped. A beat taken in the cycle before
+    // rst_n falls may or may not land.
     if (rst_n === 1'b0 && last_beat >= 0)
       beat_known[last_beat / 8][last_beat % 8] = 1'b0;
     last_beat = -1;
-    if (cfg_valid === 1'b1 && cfg_tile == tile_index && cfg_beat < 6) begin
+    if (rst_n === 1'b1 && cfg_valid === 1'b1 && cfg_tile == tile_index && cfg_beat < 6) begin
       bank[cfg_bank][128 * cfg_beat +: 128] = cfg_data;
-      beat_known[cfg_bank][cfg_beat] = (rst_n === 1'b1);
+      beat_known[cfg_bank][cfg_beat] = 1'b1;
       last_beat = 8 * cfg_bank + cfg_beat;
     end
 
@@ -183,11 +214,13 @@ module fpr_tile_tb;
     load_bank = random.below(2);
     load_beat = random.below(6);
     load_tile = tile_index;
+    load_data = random.beat();
     if (load_queue.size() != 0) begin
       if (cycle + 1 - last_window[load_queue[0] / 8] > BANK_GAP) begin
         load_now  = 1'b1;
         load_bank = load_queue[0] / 8;
         load_beat = load_queue[0] % 8;
+        load_data = load_data_queue.pop_front();
         void'(load_queue.pop_front());
         last_load[load_bank] = cycle + 1;
       end
@@ -201,16 +234,27 @@ module fpr_tile_tb;
         load_beat = random.range(6, 7);
       last_load[load_bank] = cycle + 1;
     end
+    if (load_now)
+      beats_sent++;
     cfg_valid <= load_now;
     cfg_bank  <= load_bank[0];
     cfg_tile  <= load_tile[2:0];
     cfg_beat  <= load_beat[2:0];
-    cfg_data  <= random.beat();
+    cfg_data  <= load_data;
 
     // Next window, on a loaded bank that no load is near
     window_now  = 1'b0;
     window_bank = random.below(2);
-    if (stimulus_on && load_queue.size() == 0 && random.chance(window_percent)) begin
+    next_data   = half_toggle ? win_data ^ half_mask() : {random.beat(), random.beat()};
+    if (window_queue.size() != 0) begin
+      window_bank = window_bank_queue[0];
+      if (load_queue.size() == 0 && bank_ready(window_bank) && cycle + 1 - last_load[window_bank] > BANK_GAP) begin
+        window_now = 1'b1;
+        next_data  = window_queue.pop_front();
+        void'(window_bank_queue.pop_front());
+        last_window[window_bank] = cycle + 1;
+      end
+    end else if (stimulus_on && load_queue.size() == 0 && random.chance(window_percent)) begin
       if (!bank_ready(window_bank) || cycle + 1 - last_load[window_bank] <= BANK_GAP)
         window_bank = !window_bank;
       if (bank_ready(window_bank) && cycle + 1 - last_load[window_bank] > BANK_GAP) begin
@@ -218,9 +262,11 @@ module fpr_tile_tb;
         last_window[window_bank] = cycle + 1;
       end
     end
+    if (window_now)
+      windows_sent++;
     win_valid <= window_now;
     win_bank  <= window_bank;
-    win_data  <= {random.beat(), random.beat()};
+    win_data  <= next_data;
     win_tag   <= 10'(random.next());
   end
 
@@ -247,10 +293,58 @@ module fpr_tile_tb;
       order[pick] = swap;
     end
     @(negedge clk);
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 12; i++) begin
       load_queue.push_back(order[i]);
+      load_data_queue.push_back(random.beat());
+    end
     while (load_queue.size() != 0)
       @(negedge clk);
+  endtask
+
+  // Loads one bank with an image, beat by beat
+  task automatic load_image(int b, tile_config_t image);
+    @(negedge clk);
+    for (int k = 0; k < 6; k++) begin
+      load_queue.push_back(8 * b + k);
+      load_data_queue.push_back(image[128 * k +: 128]);
+    end
+    while (load_queue.size() != 0)
+      @(negedge clk);
+  endtask
+
+  task automatic send_window(int b, bit [255:0] data);
+    window_queue.push_back(data);
+    window_bank_queue.push_back(b[0]);
+  endtask
+
+  task automatic wait_windows();
+    while (window_queue.size() != 0)
+      @(negedge clk);
+  endtask
+
+  // Beats in every cycle across a reset: those sampled while rst_n is low must be
+  // dropped, and the two sampled from the first edge after the release must land
+  task automatic reset_loads();
+    int beats [14];
+    stimulus_on = 1'b0;
+    wait_cycles(6);
+    for (int i = 0; i < 12; i++)
+      beats[i] = (i / 6) * 8 + i % 6;
+    beats[12] = random.below(6);
+    beats[13] = 8 + random.below(6);
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int i = 0; i < 14; i++) begin
+      load_queue.push_back(beats[i]);
+      load_data_queue.push_back(random.beat());
+    end
+    repeat (13)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    while (load_queue.size() != 0)
+      @(negedge clk);
+    stimulus_on = 1'b1;
   endtask
 
   task automatic pulse_reset(int length);
@@ -298,6 +392,8 @@ module fpr_tile_tb;
     decoy_percent  = 10;
     set_index(5);
     load_banks();
+    reset_loads();
+    wait_cycles(60);
     for (int r = 0; r < 40; r++) begin
       wait_cycles(random.range(5, 30));
       pulse_reset(random.range(1, 3));
@@ -311,6 +407,59 @@ module fpr_tile_tb;
       pulse_reset(1);
     end
     wait_cycles(20);
+    reset_loads();
+    wait_cycles(60);
+  endtask
+
+  // Every select value of every lane and operand against both values of the bit it
+  // names. The four operands of a lane are distinct and the table is their parity,
+  // so a wrong operand bit shows in the value.
+  task automatic run_selects();
+    tile_config_t image;
+    bit [255:0]   pattern;
+    bit [15:0]    table_bits;
+    window_percent = 0;
+    load_percent   = 0;
+    decoy_percent  = 0;
+    set_index(random.below(8));
+    for (int c = 0; c < 256; c++) begin
+      table_bits = (c % 4 < 2) ? 16'h6996 : 16'h9669;
+      for (int k = 0; k < TILE_LANES; k++)
+        image[48 * k +: 48] = lane_config(table_bits, (c + k) % 256, (c + 64 + k) % 256, (c + 128 + k) % 256,
+                                          (c + 192 + k) % 256);
+      load_image(c % 2, image);
+      pattern = {random.beat(), random.beat()};
+      send_window(c % 2, pattern);
+      send_window(c % 2, ~pattern);
+      wait_windows();
+    end
+    wait_cycles(8);
+  endtask
+
+  // Power workload: a window in every cycle, half of its bits toggling, no loads
+  task automatic run_workload();
+    real from_ns;
+    real to_ns;
+    int  windows;
+    int  beats;
+    window_percent = 100;
+    load_percent   = 0;
+    decoy_percent  = 0;
+    set_index(random.below(8));
+    load_banks();
+    half_toggle = 1'b1;
+    wait_cycles(20);
+    from_ns = $realtime;
+    windows = windows_sent;
+    beats   = beats_sent;
+    wait_cycles(2000);
+    to_ns = $realtime;
+    half_toggle = 1'b0;
+    if (windows_sent - windows != 2000 || beats_sent != beats)
+      fail($sformatf("%0d windows and %0d beats in the 2,000 cycles, expected 2,000 and none",
+                     windows_sent - windows, beats_sent - beats));
+    $display("FIGURE workload_from_ns %0.1f", from_ns);
+    $display("FIGURE workload_to_ns %0.1f", to_ns);
   endtask
 
   // Sparse and dense traffic at random indices
@@ -332,12 +481,15 @@ module fpr_tile_tb;
     void'($value$plusargs("seed=%d", seed));
     random = new(64'(seed));
 
-    cycle       = 0;
-    last_beat   = -1;
-    errors      = 0;
-    checked     = 0;
-    checking    = 1'b0;
-    stimulus_on = 1'b0;
+    cycle        = 0;
+    last_beat    = -1;
+    half_toggle  = 1'b0;
+    windows_sent = 0;
+    beats_sent   = 0;
+    errors       = 0;
+    checked      = 0;
+    checking     = 1'b0;
+    stimulus_on  = 1'b0;
     window_percent = 0;
     load_percent   = 0;
     decoy_percent  = 0;
@@ -371,10 +523,12 @@ module fpr_tile_tb;
     stimulus_on = 1'b1;
 
     case (test_name)
-      "indices": run_indices();
-      "reset":   run_reset();
-      "random":  run_random();
-      default:   fail($sformatf("unknown test %s", test_name));
+      "indices":  run_indices();
+      "reset":    run_reset();
+      "random":   run_random();
+      "selects":  run_selects();
+      "workload": run_workload();
+      default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
     stimulus_on = 1'b0;
