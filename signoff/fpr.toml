@@ -153,3 +153,5 @@ reason = "the BIST status is held from the end of a run, and the TAP captures it
 
 [power]
 workload = "test=workload"
+from_ns  = "workload_from_ns"
+to_ns    = "workload_to_ns"
