@@ -13,11 +13,13 @@
 set bump_pitch 50.0
 set bump_pad   16.0
 
-# M9 straps run north, one VDD and one VSS 2.5 um apart in each 5 um, so
-# that each 16 um pad lies over three whole straps of its own net, the
-# nearest 1.25 um off its centre.
-set mesh_pitch 5.0
-set mesh_width 1.44
+# M9 straps run north, one VDD and one VSS 0.5 um apart in each 1 um, so
+# that each 16 um pad lies over sixteen whole straps of its own net, the
+# nearest 0.25 um off its centre. Straps under 0.5 um wide may stand
+# 0.04 um apart, where wider ones need 0.5 to 1 um, so narrow straps put
+# 88% of M8 and M9 under metal against 58% with 1.44 um straps.
+set mesh_pitch 1.0
+set mesh_width 0.44
 
 # Centres of the bumps along one side of the die
 proc bump_centres {length} {
@@ -58,7 +60,8 @@ proc bump_sources {die_width die_height} {
                 set first [expr {$x + $mesh_pitch / 4}]
             }
             set straps {}
-            for {set k -4} {$k <= 4} {incr k} {
+            set span [expr {int(ceil($bump_pad / $mesh_pitch))}]
+            for {set k -$span} {$k <= $span} {incr k} {
                 set strap_x [expr {$first + $k * $mesh_pitch}]
                 if {abs($strap_x - $x) <= $reach} { lappend straps $strap_x }
             }

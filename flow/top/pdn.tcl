@@ -29,7 +29,7 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 1.7
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 0.5
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [mesh_offset $die_width]
 
 # Vias
