@@ -216,7 +216,7 @@ ci:
 # the project's own checks of the routed layouts. The tile is signed off
 # first, as the top reads its views and its report.
 signoff: signoff-tile signoff-top
-	$(MAKE) --no-print-directory flat-timing xcheck
+	$(MAKE) --no-print-directory flat-timing xcheck ir-combined
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -318,3 +318,19 @@ xcheck-fails: $(XCHECK)/cells.v $(TOP_RTL) $(TOP_NETLIST) $(TILE_NETLIST) script
 	@if $(call simulate,$(XCHECK)/netlist.f,xcheck_tb,$(XCHECK)/unknown_trst.log,+unknown_trst); then \
 	    echo "xcheck passed the netlist with trst_n unknown"; exit 1; fi
 	@grep -m 1 'tdo x' $(XCHECK)/unknown_trst.log
+
+# ----------------------------------------------------------------------
+# Static drop of both levels
+# ----------------------------------------------------------------------
+
+.PHONY: ir-combined ir-combined-fails
+
+# The levels' drops add, and the specification's limit is under 3% at 1.25
+# times the peak load of the power workload.
+ir-combined:
+	python3 scripts/ir_combined.py $(BUILD)/signoff/fpr_tile/report.json $(BUILD)/signoff/fpr/report.json
+
+ir-combined-fails:
+	@if python3 scripts/ir_combined.py $(BUILD)/signoff/fpr_tile/report.json tests/cases/ir_top_over.json; then \
+	    echo "ir_combined passed a top drop of 2%"; exit 1; fi
+	@echo "ir_combined fails on tests/cases/ir_top_over.json, as it must"
