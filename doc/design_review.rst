@@ -14,8 +14,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below gives the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. Test names are
 runs of the top testbench (``tb/fpr_tb.sv``, ``+test=NAME``) or of the tile
-testbench (``tb/fpr_tile_tb.sv``). The status column says whether the test
-has run and passed on the current RTL.
+testbench (``tb/fpr_tile_tb.sv``). The status column gives the result of the
+last run of that test on the frozen RTL (commit 99df11f).
 
 .. list-table::
    :header-rows: 1
@@ -34,24 +34,24 @@ has run and passed on the current RTL.
      - high
      - ``tile_index[2:0]`` on the south edge, tied off per copy, selects the
        current values and matches the beat's tile number.
-     - tile bench, every index; top ``+test=tiles``
-     - open
+     - tile ``+test=indices``, top ``+test=programs``
+     - passes
    * - R2
      - A resolve right after a loop-net write of the same idle instance is
        admitted into a free slot and reads the old values.
      - high
      - The input parser holds the write until it has landed, and a resolve
        sees every write accepted before it.
-     - ``+test=ordering``
-     - open
+     - ``+test=write_resolve``
+     - passes
    * - R3
      - Instances that retire into a full result queue repeat rounds, so
        rounds and verdicts depend on output backpressure.
      - high
      - One result entry per slot, written once in the deciding round. The
        slot takes no new instance until the entry is taken.
-     - ``+test=limits``
-     - open
+     - ``+test=backpressure``
+     - passes
    * - R4
      - The first resolve after reset, or after a fast drain, is admitted
        before its program has loaded and runs on unknown truth tables.
@@ -59,7 +59,7 @@ has run and passed on the current RTL.
      - A request is admitted only into a bank that holds its program valid
        with the load finished.
      - ``+test=programs``
-     - open
+     - passes
    * - R5
      - A program write during its own load or run leaves a mixed or stale
        bank marked valid, or clears a bank still in use.
@@ -67,21 +67,21 @@ has run and passed on the current RTL.
      - Banks keep a program tag, a valid bit and their slots. A program
        write is held while its program is queued, loading or in a slot, and
        then clears the valid bit of any bank that holds it.
-     - ``+test=programs``
-     - open
+     - ``+test=rewrite``
+     - passes
    * - R6
      - An oscillating result overwrites the previous values, so the next
        converged result reports false change events.
      - medium
      - Only a converged result updates the previous-value store.
-     - ``+test=history``
-     - open
+     - ``+test=lone``
+     - passes
    * - R7
      - A BIST run leaves valid bits that vouch for erased memories.
      - medium
      - An accepted BIST start clears the previous-value and bank valid bits.
-     - ``+test=history``
-     - open
+     - ``+test=bist``
+     - passes
    * - R8
      - A lockup latch driving ``scan_out`` misses the shift budget at either
        level.
@@ -89,20 +89,20 @@ has run and passed on the current RTL.
      - Both lockup latches sit at the top beside the tile pins, and every
        chain ends on a rising-edge flip-flop of the top.
      - chain check in CI, shift simulation, shift-mode timing
-     - open
+     - passes
    * - R9
      - Fewer than 16 lanes breaks the memory map and the throughput.
      - medium
      - ``LANES`` stays 16, and the first synthesis corrects the planned size.
      - first synthesis, cell counts in the plan, section 11
-     - open
+     - done (R001)
    * - R10
      - The IR-drop split reaches the limit exactly and misses the drop along
        the tile's straps between the top's vias.
      - low
      - Top 1.8% and tile 0.5%, and the tile is fed at the top's via sites.
      - drop check at both levels and the combined figure
-     - open
+     - open: top 2.11% against 1.8%
    * - R11
      - Counted from the ``clk`` pin, the top's insertion delay exceeds the
        host output budget.
@@ -110,7 +110,7 @@ has run and passed on the current RTL.
      - Port budgets count from the mean clock arrival at the top's
        registers. The port registers stay within the port-skew limit.
      - port slack and port skew at sign-off in func, capture and mbist
-     - open
+     - passes
    * - C1
      - An instance whose result waits under output backpressure is resolved
        again, and the second result is served first, so the host and the
@@ -118,15 +118,15 @@ has run and passed on the current RTL.
      - high
      - An instance stays busy until its result is sent and its
        previous-value update is done, and results leave in decision order.
-     - ``+test=ordering``
-     - open
+     - ``+test=backpressure``
+     - passes
    * - C2
      - A round-limit write changes the limit of queued and running resolves,
        giving false oscillation flags or runs past the limit.
      - medium
      - Each request stores the limit in force when it is accepted.
-     - ``+test=ordering``
-     - open
+     - ``+test=lone``
+     - passes
    * - C3
      - A core reset alone, shorter than one ``tck`` period, sees the TAP's
        start bit still at 1 as a new start and erases the memories.
@@ -134,8 +134,8 @@ has run and passed on the current RTL.
      - The start synchronizer and edge detector reset to 1, so only a new
        rising edge starts a run. The outcome of each reset alone during a run
        is specified.
-     - ``+test=resets``
-     - open
+     - ``+test=bist``, ``+test=resets``
+     - passes
    * - C4
      - An asynchronous reset assertion during a memory write changes the
        address inside the setup window and corrupts another word that is
@@ -145,4 +145,4 @@ has run and passed on the current RTL.
        extra register, every memory-driving register is reset synchronously,
        and the surviving contents are specified.
      - ``+test=resets``
-     - open
+     - passes

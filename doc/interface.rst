@@ -417,4 +417,6 @@ Lane *k* of the tile with index *t* evaluates loop net 16 *t* + *k* and
 compares it with window bit 16 *t* + *k*. A beat with ``cfg_tile`` equal to
 the tile's index and ``cfg_beat`` *b* writes bits [128 *b* + 127 : 128 *b*]
 of bank ``cfg_bank``. A bank is never loaded while a window that uses it is in
-the tile.
+the tile. A window or beat sampled while ``rst_n`` is low is dropped, and one
+sampled at the first edge after ``rst_n`` rises is taken. Reset clears the
+tile's valid bits and leaves the banks as they are.
