@@ -3,3 +3,6 @@ R001,fpr_tile,a7b788a,placed,76.2,0.0,-3.7,-,-,2579,ideal clocks; hold at FF bef
 R002,fpr,e86958c,placed,77.1,0.0,52.7,-,-,56255,ideal clocks; hold at SS; area includes tiles and macros
 R003,fpr_tile,4d5c9cd,routed,16.4,0.0,9.7,0,0,2711,own extracted timing; hold at FF
 R004,fpr_tile,4d5c9cd,signoff,19.3,0.0,9.2,0,0,2711,SIGNOFF PASS; drc judged markers 0
+R005,fpr,5dde2b3,routed,54.4,0.0,15.0,0,0,56255,own extracted timing; skew across levels 31.3 ps at SS
+R006,fpr,5dde2b3,signoff,0.0,0.0,14.2,0,308,-,SIGNOFF FAIL: crossings equiv rtl gatesim routing ir record
+R007,fpr,-,ir trials,37.0,0.0,15.0,0,0,-,VDD 6.91/2.79/2.11% VSS 22.89/1.77/1.40% over three grids
