@@ -1,5 +1,25 @@
 name,figure,value
-fpr_tile,bench_cycles,3371
+fpr,bench_cycles,2936
+fpr,bench_evaluations_per_cycle,128
+fpr,bench_lone_round_cycles,10
+fpr,bench_workload_from_ns,430.2
+fpr,bench_workload_to_ns,2300.4
+fpr,cell_area_um2,4774.47
+fpr,core_area_um2,78991.9
+fpr,die_area_um2,78991.9
+fpr,excepted_endpoints,5248
+fpr,exceptions,9
+fpr,hold_slack_ns,0.010537
+fpr,max_delays_ns,25.8888
+fpr,period_ns,0.8888
+fpr,power_mw,203.749
+fpr,setup_slack_ns,0
+fpr,synth_cells,16521
+fpr,timed_endpoints,58838
+fpr,wire_length_um,701250
+fpr_tile,bench_cycles,2051
+fpr_tile,bench_workload_from_ns,38.6
+fpr_tile,bench_workload_to_ns,1814.6
 fpr_tile,cell_area_um2,2710.83
 fpr_tile,core_area_um2,4757.6
 fpr_tile,die_area_um2,5087.58
@@ -7,7 +27,7 @@ fpr_tile,excepted_endpoints,0
 fpr_tile,exceptions,3
 fpr_tile,hold_slack_ns,0.009175
 fpr_tile,period_ns,0.8888
-fpr_tile,power_mw,9.89343
+fpr_tile,power_mw,9.95892
 fpr_tile,setup_slack_ns,0.019267
 fpr_tile,synth_cells,15500
 fpr_tile,timed_endpoints,14010
