@@ -312,3 +312,11 @@ in each cycle, half the window toggling, each SRAM at 5 mW). The drops of the
 levels add, so the top is given 1.8% and the tile 0.5%, 2.3% in all, or
 2.875% at 1.25 times the load. The tile's analysis is fed at the sites of the
 top's M7 vias, so that the drop along its straps between vias is counted.
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit 99df11f, after the first full pass through
+routing and sign-off at both levels. Later RTL changes need a reason from a
+report, a review or a failing test. Coverage of lines and branches joined the
+checks of every landing at the freeze.

@@ -6,3 +6,5 @@ R004,fpr_tile,4d5c9cd,signoff,19.3,0.0,9.2,0,0,2711,SIGNOFF PASS; drc judged mar
 R005,fpr,5dde2b3,routed,54.4,0.0,15.0,0,0,56255,own extracted timing; skew across levels 31.3 ps at SS
 R006,fpr,5dde2b3,signoff,0.0,0.0,14.2,0,308,-,SIGNOFF FAIL: crossings equiv rtl gatesim routing ir record
 R007,fpr,-,ir trials,37.0,0.0,15.0,0,0,-,VDD 6.91/2.79/2.11% VSS 22.89/1.77/1.40% over three grids
+R008,fpr_tile,99df11f,signoff,19.3,0.0,9.2,0,0,2711,SIGNOFF PASS; drop 0.359%
+R008,fpr,99df11f,signoff,0.0,0.0,10.5,0,39,4774,SIGNOFF FAIL: ir (VDD 2.176%) drc (39) lvs (4 shorts)
