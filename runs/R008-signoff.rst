@@ -46,4 +46,9 @@ under 3%.
 
 Flat timing, the four-state reset check and the combined drop were not run
 by this make call, because it stopped at the top's failed sign-off. They ran
-afterwards by hand.
+afterwards (``make flat-timing xcheck ir-combined``) on the same layouts and
+parasitics. Flat timing passed every mode and corner: setup +37.2 ps at SS
+beyond the borrowing latches, hold +9.1 ps at FF, and a clock skew across
+both levels of 42.0 ps at SS and 32.9 ps at FF against 100 ps. The reset
+check found no unknown control output in the RTL or the routed netlists. The
+combined drop failed at 3.169%.

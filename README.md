@@ -26,13 +26,13 @@ design is not signed off.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | met in all modes: tile +19.3 ps, top 0 ps at lockup latches that borrow, +51.8 ps flat at other ends | R008 |
-| Hold at FF | met | tile +9.2 ps, top +10.5 ps, flat +8.0 ps | R008 |
+| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | met in all modes: tile +19.3 ps, top 0 ps at lockup latches that borrow, +37.2 ps flat at every other end | R008 |
+| Hold at FF | met | tile +9.2 ps, top +10.5 ps, flat +9.1 ps | R008 |
 | Modes | func, shift, capture, mbist closed | slack passes in every mode at both levels | R008 |
 | Evaluations per cycle | at least 128 | 128.0 | bench `+test=workload` |
 | Lone round | at most 10 cycles | 10.0 | bench `+test=lone` |
 | Host input / output delay | 355 / 445 ps | met (sign-off sdc and slack) | R008 |
-| Core-clock skew across both levels | 100 ps | 40.8 ps at SS (flat timing) | R008 |
+| Core-clock skew across both levels | 100 ps | 42.0 ps at SS, 32.9 ps at FF (flat timing) | R008 |
 | Port skew | within the sign-off's bar | top 43.0 ps, tile 5.2 ps | R008 |
 | Tile utilization | 52% | 52.05% at the floorplan, 57.5% routed | R001, R008 |
 | Channels between tiles | at most 12 um | 11.664 and 11.88 um | R008 |
