@@ -133,6 +133,10 @@ $(TILE)/views/fpr_tile.lef: $(TILE)/stamps/views
 	    export CORNER=$$corner; $(call layout,flow/tile/views.tcl,$(TILE)/logs/8_views_$$corner.log); \
 	done
 
+# The timing views come from the same sessions as the abstract
+$(TILE)/views/fpr_tile_ss.lib $(TILE)/views/fpr_tile_tt.lib $(TILE)/views/fpr_tile_ff.lib: $(TILE)/views/fpr_tile.lef
+	@test -f $@
+
 # Feed points of the tile's drop analysis at the top's M7 vias, written
 # into the [power] table of the sign-off configuration
 tile-feed-points: $(TILE)/final.odb scripts/tile_feed_points.tcl flow/top/pdn.tcl flow/top/floorplan.tcl
