@@ -77,3 +77,11 @@ min    = 128.0
 [[goal]]
 figure = "bench_lone_round_cycles"
 max    = 10
+
+# Outline
+# Eight tiles at 52% utilization in two rows of four, channels of at most
+# 12 um and the memory band between the rows; 2% over the first routed
+# outline.
+[[goal]]
+figure = "die_area_um2"
+max    = 80600

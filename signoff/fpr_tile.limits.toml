@@ -34,3 +34,13 @@ name           = "clk"
 modes          = ["func", "capture"]
 period_ns      = 0.8888
 uncertainty_ns = [0.008, 0.027]
+
+# Outline
+# The tile's outline at the specification's 52% utilization: the
+# synthesized, scan-inserted netlist with its taps and port buffers fills
+# 52% of the core at the floorplan. The bounds allow one point of
+# utilization either way.
+[[goal]]
+figure = "die_area_um2"
+min    = 4990
+max    = 5190
