@@ -233,9 +233,19 @@ Every figure below names its run in ``runs/``.
 11.1 Tile
 ---------
 
-The tile's die is 50.436 x 100.872 um, twice as tall as wide, sized so that
-the scan netlist, port buffers and taps fill 52.05% of the core (R001).
-Placement buffers take it to 54.21%. Signals route on M2 to M6, because M1
+The tile's die is 50.436 x 100.872 um (5,087.6 um2), twice as tall as wide,
+sized so that the scan netlist, port buffers and taps fill 52.05% of the core
+(R001).
+
+Tile utilization is measured at the floorplan, as the area of the
+synthesized netlist after the scan flip-flops are swapped in, with its taps,
+port buffers and the fan-out trees of the window bits, over the core area.
+The floorplan script sizes the die to the width that comes nearest 52%. The
+specification's outline goal (4,990 to 5,190 um2) is this die, with one
+point of utilization either way. Placement buffers take the figure to
+54.21%, and the routed tile, with its clock tree and the buffers of timing
+repair, reaches 57.5% (R008). The routed figure is given for reference and
+is not the one the goal bounds. Signals route on M2 to M6, because M1
 carries the rails and cell pins, and the supply pins are the M6 straps
 (0.288 um every 5.4 um).
 
