@@ -220,7 +220,7 @@ ci:
 # the project's own checks of the routed layouts. The tile is signed off
 # first, as the top reads its views and its report.
 signoff: signoff-tile signoff-top
-	$(MAKE) --no-print-directory flat-timing xcheck ir-combined
+	$(MAKE) --no-print-directory flat-timing xcheck ir-combined netlist-bist
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -322,6 +322,54 @@ xcheck-fails: $(XCHECK)/cells.v $(TOP_RTL) $(TOP_NETLIST) $(TILE_NETLIST) script
 	@if $(call simulate,$(XCHECK)/netlist.f,xcheck_tb,$(XCHECK)/unknown_trst.log,+unknown_trst); then \
 	    echo "xcheck passed the netlist with trst_n unknown"; exit 1; fi
 	@grep -m 1 'tdo x' $(XCHECK)/unknown_trst.log
+
+# ----------------------------------------------------------------------
+# Memory BIST from the TAP on the routed netlists
+# ----------------------------------------------------------------------
+
+.PHONY: netlist-bist netlist-bist-fails
+
+# The top bench's macro_faults run on the RTL and on the routed netlists
+# of both levels, with the kit's gate models of the reset check: a clean
+# BIST run, then a stuck bit planted in each macro in turn. scan_en and
+# scan_in stay 0, and test mode stays off. Each design's table lands in
+# NETLIST_BIST/DESIGN.table.
+NETLIST_BIST := $(TOP)/netlist_bist
+BIST_BENCH   := model/fpr_model_pkg.sv tb/fpr_tb_pkg.sv tb/fpr_tb.sv
+BIST_RUN     := +test=macro_faults +period_ns=0.8888
+
+# $(call bist_files,DESIGN_FILES,FILE_LIST)
+bist_files = printf '%s\n' $(XCHECK)/cells.v tb/fpr_sram_faults_pkg.sv tb/fakeregfile_64x64.sv \
+                 tb/fakeram7_64x256.sv tb/fakeram7_128x64.sv $(1) $(BIST_BENCH) > $(2)
+
+# A run passes only when the simulator ends well and the bench's last
+# line is BENCH PASS: $(call bist_run,FILE_LIST,LOG)
+bist_run = $(call simulate,$(1),fpr_tb,$(2),$(BIST_RUN)) && tail -n 1 $(2) | grep -qx 'BENCH PASS'
+
+netlist-bist: $(XCHECK)/cells.v $(TOP_RTL) $(TOP_NETLIST) $(TILE_NETLIST) $(BIST_BENCH)
+	@mkdir -p $(NETLIST_BIST)
+	@$(call bist_files,-f rtl/files.f,$(NETLIST_BIST)/rtl.f)
+	@$(call bist_files,$(TILE_NETLIST) $(TOP_NETLIST),$(NETLIST_BIST)/netlist.f)
+	@status=0; for design in rtl netlist; do \
+	    start=$$(date +%s); \
+	    if $(call bist_run,$(NETLIST_BIST)/$$design.f,$(NETLIST_BIST)/$$design.log); then \
+	        verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    sed -n 's/^macro_faults: //p' $(NETLIST_BIST)/$$design.log > $(NETLIST_BIST)/$$design.table; \
+	    echo "$$design: BIST from the TAP $$verdict in $$(( $$(date +%s) - start )) s, see $(NETLIST_BIST)/$$design.log"; \
+	    cat $(NETLIST_BIST)/$$design.table; \
+	done; exit $$status
+
+# The run must fail on the routed netlist with the fail bit of macro 6
+# tied low, on that macro's row.
+netlist-bist-fails: $(XCHECK)/cells.v $(TOP_NETLIST) $(TILE_NETLIST) $(BIST_BENCH) tests/cases/bist_fail_bit_tied.sh
+	@mkdir -p $(NETLIST_BIST)
+	@tests/cases/bist_fail_bit_tied.sh $(TOP_NETLIST) $(NETLIST_BIST)/fail_bit_tied/final.v 6
+	@$(call bist_files,$(TILE_NETLIST) $(NETLIST_BIST)/fail_bit_tied/final.v,$(NETLIST_BIST)/fail_bit_tied.f)
+	@if $(call bist_run,$(NETLIST_BIST)/fail_bit_tied.f,$(NETLIST_BIST)/fail_bit_tied.log); then \
+	    echo "netlist-bist passed a netlist with the fail bit of macro 6 tied low"; exit 1; fi
+	@grep -m 1 'ERROR: .*BIST macro 6 fail 0, expected 1' $(NETLIST_BIST)/fail_bit_tied.log
+	@grep -E '^macro_faults: +6 .*FAIL$$' $(NETLIST_BIST)/fail_bit_tied.log
+	@echo "netlist-bist fails on tests/cases/bist_fail_bit_tied.sh, as it must"
 
 # ----------------------------------------------------------------------
 # Static drop of both levels

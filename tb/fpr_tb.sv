@@ -135,6 +135,8 @@ module fpr_tb;
   bit            bist_running;
   bit            capture_in_run;
   int            update_cycle;
+  int            bist_run_cycles;
+  int            bist_held_cycles;
   program_image_t images [16];
 
   // ====================================================================
@@ -679,8 +681,11 @@ module fpr_tb;
     model.bist_finished(clean);
     note($sformatf("BIST end after %0d cycles", end_cycle - ready_fall_cycle));
 
+    bist_run_cycles  = end_cycle - start_cycle;
+    bist_held_cycles = end_cycle - ready_fall_cycle;
     mbist_access(1'b1, status);
-    $display("BIST run: port held %0d cycles, status %025h", end_cycle - ready_fall_cycle, status);
+    $display("BIST run: port held %0d cycles, %0d cycles from the start update, status %025h", bist_held_cycles,
+             bist_run_cycles, status);
   endtask
 
   function automatic void check_bist_status(bit [98:0] status, bit [10:0] failing, int addresses [11]);
@@ -1416,6 +1421,82 @@ module fpr_tb;
     wait_quiet();
   endtask
 
+  function automatic string padded(string text, int width);
+    while (text.len() < width)
+      text = {text, " "};
+    return text;
+  endfunction
+
+  // One stuck bit in each macro in turn, after a clean run
+  task automatic test_macro_faults();
+    int        addresses [11] = '{0, 63, 21, 42, 127, 5, 33, 58, 12, 47, 30};
+    int        bits [11]      = '{0, 63, 17, 40, 31, 255, 128, 127, 200, 64, 3};
+    bit        values [11]    = '{1, 0, 1, 0, 1, 1, 0, 1, 0, 1, 0};
+    bit [98:0] status;
+    bit [98:0] clean_status;
+    bit [10:0] failing;
+    bit        others_pass;
+    bit        verdict;
+    int        reported;
+    int        clean_held;
+    int        shortest;
+    int        longest;
+    int        misses;
+    string     rows [$];
+
+    tap_to_idle();
+    clear_faults();
+    bist_run(clean_status, 1'b1);
+    check_bist_status(clean_status, '0, addresses);
+    clean_held = bist_held_cycles;
+    shortest   = bist_run_cycles;
+    longest    = bist_run_cycles;
+    $display("FIGURE bist_run_cycles %0d", bist_run_cycles);
+    $display("FIGURE bist_held_cycles %0d", bist_held_cycles);
+
+    misses = 0;
+    for (int m = 0; m < 11; m++) begin
+      clear_faults();
+      plant_fault(macro_name(m), addresses[m], bits[m], values[m]);
+      $display("fault: macro %0d (%s) address %0d bit %0d stuck at %0d", m, macro_name(m), addresses[m], bits[m],
+               values[m]);
+      failing    = '0;
+      failing[m] = 1'b1;
+      bist_run(status, 1'b0);
+      check_bist_status(status, failing, addresses);
+      check(bist_held_cycles == clean_held,
+            $sformatf("BIST run with a fault in macro %0d held the port %0d cycles, clean %0d", m, bist_held_cycles,
+                      clean_held));
+      shortest = bist_run_cycles < shortest ? bist_run_cycles : shortest;
+      longest  = bist_run_cycles > longest ? bist_run_cycles : longest;
+
+      // Every other macro done and passing
+      others_pass = 1'b1;
+      for (int k = 0; k < 11; k++)
+        if (k != m && status[9 * k +: 2] != 2'b01)
+          others_pass = 1'b0;
+      reported = int'(status[9 * m + 2 +: 7]);
+      verdict  = clean_status[9 * m +: 2] == 2'b01 && status[9 * m +: 2] == 2'b11 && reported == addresses[m] &&
+                 others_pass;
+      if (!verdict)
+        misses++;
+      rows.push_back($sformatf("%5d  %s  %s  %7d  %3d  %5d  %4d  %8d  %s  %s", m, padded(macro_name(m), 28),
+                               padded(clean_status[9 * m +: 2] == 2'b01 ? "pass" : "FAIL", 8), addresses[m], bits[m],
+                               values[m], status[9 * m + 1], reported, padded(others_pass ? "pass" : "FAIL", 6),
+                               verdict ? "PASS" : "FAIL"));
+    end
+    clear_faults();
+
+    $display("macro_faults: %5s  %s  %s  %7s  %3s  %5s  %4s  %8s  %s  %s", "macro", padded("instance", 28),
+             padded("no fault", 8), "planted", "bit", "stuck", "fail", "reported", padded("others", 6), "verdict");
+    foreach (rows[i])
+      $display("macro_faults: %s", rows[i]);
+    $display("macro_faults: %0d of 11 macros caught at the planted address", 11 - misses);
+    $display("macro_faults: port held %0d cycles a run, %0d to %0d cycles from the start update to the end",
+             clean_held, shortest, longest);
+    $display("macro_faults: 12 runs in %0d cycles, %0.1f us simulated", cycle, $realtime / 1000.0);
+  endtask
+
   // Resets alone and together in mid-traffic, c4, and a core reset in a BIST run
   task automatic test_resets();
     int        delays [12] = '{0, 1, 2, 3, 4, 6, 9, 13, 15, 16, 18, 24};
@@ -1841,6 +1922,14 @@ module fpr_tb;
 
   initial begin
     wait (test_go);
+    if (test_name == "macro_faults") begin
+      test_macro_faults();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
     if (test_name == "resets") begin
       test_resets();
       test_done = 1'b1;
@@ -1858,7 +1947,7 @@ module fpr_tb;
   initial begin
     wait (test_go);
     if (!(test_name inside {"workload", "lone", "random", "programs", "write_resolve", "backpressure", "rewrite",
-                            "bist", "faults", "resets", "tap_crossing"})) begin
+                            "bist", "faults", "macro_faults", "resets", "tap_crossing"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
