@@ -386,3 +386,89 @@ ir-combined-fails:
 	@if python3 scripts/ir_combined.py $(BUILD)/signoff/fpr_tile/report.json tests/cases/ir_top_over.json; then \
 	    echo "ir_combined passed a top drop of 2%"; exit 1; fi
 	@echo "ir_combined fails on tests/cases/ir_top_over.json, as it must"
+
+# ----------------------------------------------------------------------
+# Hand-off documents: pin order, scan chains, TAP instruction map
+# ----------------------------------------------------------------------
+
+.PHONY: handoff-docs handoff-docs-renew handoff-docs-fails
+
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_DOCS := $(addprefix $(HANDOFF)/,fpr.pins.csv fpr_tile.pins.csv fpr.chains.rst fpr.tap.rst)
+seq_liberty  := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# $(call chain_description,TOP_CHAINS,OUT)
+chain_description = python3 scripts/scan_chains.py --top-netlist $(TOP)/final.v --tile-netlist $(TILE)/final.v \
+                        --top-chains $(1) --tile-chains $(TILE)/reports/scan_chains.rpt --tap rtl/fpr_tap.sv \
+                        --liberty $(seq_liberty) --out $(2)
+
+handoff-docs: $(HANDOFF_DOCS)
+
+$(HANDOFF)/%.pins.csv: $(BUILD)/%/final.def scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py $< $@
+
+$(HANDOFF)/fpr.chains.rst: $(TOP)/final.v $(TILE)/final.v $(TOP)/scan_chains.txt $(TILE)/reports/scan_chains.rpt \
+                           rtl/fpr_tap.sv scripts/scan_chains.py
+	@mkdir -p $(@D)
+	$(call chain_description,$(TOP)/scan_chains.txt,$@)
+
+$(HANDOFF)/fpr.tap.rst: $(TOP_RTL) tb/fpr_tb.sv scripts/tap_map.py
+	@mkdir -p $(@D)
+	python3 scripts/tap_map.py --rtl rtl --bench tb/fpr_tb.sv --out $@
+
+# The sign-off's [[rebuilt]] entries hold handoff/ equal to these.
+handoff-docs-renew: handoff-docs
+	cp $(HANDOFF_DOCS) handoff/
+
+# Each generator must fail on an input that it cannot read or that the
+# netlist or the testbench contradicts.
+handoff-docs-fails: $(TOP)/final.v $(TILE)/final.v $(TOP)/scan_chains.txt
+	@mkdir -p $(HANDOFF)/cases
+	@if python3 scripts/pin_order.py tests/cases/pins_via_pin.def $(HANDOFF)/cases/pins.csv; then \
+	    echo "pin_order read a pin drawn as a via"; exit 1; fi
+	@tests/cases/tap_unqualified_status.sh $(HANDOFF)/cases/tap_unqualified
+	@if python3 scripts/tap_map.py --rtl $(HANDOFF)/cases/tap_unqualified --bench tb/fpr_tb.sv \
+	    --out $(HANDOFF)/cases/tap.rst; then echo "tap_map read an unqualified status capture"; exit 1; fi
+	@tests/cases/tap_bench_idcode.sh $(HANDOFF)/cases/tap_bench
+	@if python3 scripts/tap_map.py --rtl rtl --bench $(HANDOFF)/cases/tap_bench/fpr_tb.sv \
+	    --out $(HANDOFF)/cases/tap.rst; then echo "tap_map passed a bench with another IDCODE"; exit 1; fi
+	@tests/cases/chains_unread_line.sh $(TOP)/scan_chains.txt $(HANDOFF)/cases/chains_unread.txt
+	@if $(call chain_description,$(HANDOFF)/cases/chains_unread.txt,$(HANDOFF)/cases/chains.rst); then \
+	    echo "scan_chains read an unknown line"; exit 1; fi
+	@tests/cases/chains_swapped.sh $(TOP)/scan_chains.txt $(HANDOFF)/cases/chains_swapped.txt
+	@if $(call chain_description,$(HANDOFF)/cases/chains_swapped.txt,$(HANDOFF)/cases/chains.rst); then \
+	    echo "scan_chains passed two swapped flip-flops"; exit 1; fi
+	@echo "pin_order, tap_map and scan_chains fail on every case, as they must"
+
+# ----------------------------------------------------------------------
+# BIST from the TAP
+# ----------------------------------------------------------------------
+
+# The run on the RTL and the routed netlists, with the wait in
+# Run-Test/Idle that the integration notes give
+BIST_TIMING := $(BUILD)/bist_timing
+BIST_WAIT   := 28
+
+# $(call bist_timing_files,DESIGN_FILES,FILE_LIST)
+bist_timing_files = printf '%s\n' $(XCHECK)/cells.v tb/fpr_sram_faults_pkg.sv tb/fakeregfile_64x64.sv \
+                        tb/fakeram7_64x256.sv tb/fakeram7_128x64.sv $(1) scripts/bist_timing_tb.sv > $(2)
+
+.PHONY: bist-timing bist-timing-fails
+
+bist-timing: $(XCHECK)/cells.v $(TOP_RTL) $(TOP_NETLIST) $(TILE_NETLIST) scripts/bist_timing_tb.sv
+	@mkdir -p $(BIST_TIMING)
+	@$(call bist_timing_files,-f rtl/files.f,$(BIST_TIMING)/rtl.f)
+	@$(call bist_timing_files,$(TILE_NETLIST) $(TOP_NETLIST),$(BIST_TIMING)/netlist.f)
+	@status=0; for design in rtl netlist; do \
+	    $(call simulate,$(BIST_TIMING)/$$design.f,bist_timing_tb,$(BIST_TIMING)/$$design.log,+wait_tck=$(BIST_WAIT)); \
+	    grep '^bist_timing' $(BIST_TIMING)/$$design.log | sed "s/^/$$design: /"; \
+	    grep -q '^bist_timing: PASS' $(BIST_TIMING)/$$design.log || status=1; \
+	done; exit $$status
+
+# One cycle less in Run-Test/Idle must read the status before the run ends.
+bist-timing-fails: bist-timing
+	@$(call simulate,$(BIST_TIMING)/netlist.f,bist_timing_tb,$(BIST_TIMING)/short_wait.log,+wait_tck=$$(($(BIST_WAIT) - 1))); \
+	    if grep -q '^bist_timing: PASS' $(BIST_TIMING)/short_wait.log; then \
+	        echo "bist_timing passed a wait of $$(($(BIST_WAIT) - 1)) tck cycles"; exit 1; fi
+	@grep -m 1 '^bist_timing: status' $(BIST_TIMING)/short_wait.log

@@ -379,8 +379,9 @@ in the run that returned a wrong word.
 The SCAN instruction sets test mode. In test mode the core reset follows
 ``rst_n`` directly, without the synchronizer, and clock gates pass the clock
 while ``scan_en`` is high. There are 64 scan chains from ``scan_in[k]`` to
-``scan_out[k]``. The chain description file lists each chain's cells in shift
-order. ``scan_en`` and ``scan_in`` must be 0 in functional mode.
+``scan_out[k]``. The chain description (``handoff/fpr.chains.rst``) lists each
+chain's cells in shift order. ``scan_en`` and ``scan_in`` must be 0 in
+functional mode.
 
 9. Tile ports
 =============

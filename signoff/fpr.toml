@@ -155,3 +155,21 @@ reason = "the BIST status is held from the end of a run, and the TAP captures it
 workload = "test=workload"
 from_ns  = "workload_from_ns"
 to_ns    = "workload_to_ns"
+
+# ----------------------------------------------------------------------
+# Hand-off documents
+# ----------------------------------------------------------------------
+
+# make handoff-docs writes them from the routed layouts and the RTL, and
+# make handoff-docs-renew copies them into handoff/.
+[[rebuilt]]
+committed = "handoff/fpr.pins.csv"
+built     = "build/handoff/fpr.pins.csv"
+
+[[rebuilt]]
+committed = "handoff/fpr.chains.rst"
+built     = "build/handoff/fpr.chains.rst"
+
+[[rebuilt]]
+committed = "handoff/fpr.tap.rst"
+built     = "build/handoff/fpr.tap.rst"

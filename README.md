@@ -66,6 +66,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make ci` | the test command (`scripts/ci.sh`): benches, coverage and mutants of both levels, both levels through global placement, equivalence, the own checks and their failing cases, early sign-off |
 | `make tile-place`, `make top-place` | each level through global placement |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each, flat timing, the four-state reset check and the combined drop |
+| `make handoff-docs` | pin order of both levels, scan chains and TAP map from the routed layouts and the RTL into `build/handoff/`; `make handoff-docs-renew` copies them into `handoff/` |
 
 `build/` is a scratch area and is never committed.
 
@@ -74,5 +75,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 - [doc/plan.rst](doc/plan.rst): the specification with floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, packets, registers and ordering rules
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
+- [doc/integration.rst](doc/integration.rst): supplies, bumps, clocks, resets, port budgets, scan and BIST procedures
+- [handoff/](handoff/): pin order of both levels, scan chains and TAP instruction map, written by `make handoff-docs`
 - [runs/](runs/): the table of runs and a record of each run that decided something
 - [signoff/pending](signoff/pending): every open item with its figure
