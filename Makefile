@@ -18,8 +18,8 @@ slow_liberty := $(foreach vt,$(VT_LIST),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asa
 
 include tools/tools.mk
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-timing tile-views tile-eq \
-        tile-check tile-feed-points FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-eco-case tile-finish tile-timing \
+        tile-views tile-eq tile-check tile-feed-points FORCE
 FORCE:
 
 # ----------------------------------------------------------------------
@@ -51,6 +51,7 @@ tile-floorplan: $(TILE)/2_pdn.odb
 tile-place: $(TILE)/3_place.odb
 tile-cts: $(TILE)/4_cts.odb
 tile-route: $(TILE)/5_route.odb
+tile-eco: $(TILE)/5_eco.odb
 tile-finish: $(TILE)/final.gds
 tile-timing: $(foreach mode,$(TILE_MODES),$(TILE)/reports/final_timing_$(mode).rpt)
 tile-views: $(TILE)/views/fpr_tile.lef
@@ -107,8 +108,32 @@ $(TILE)/stamps/route: $(TILE)/4_cts.odb flow/tile/route.tcl flow/common/corners.
 $(TILE)/5_route.odb: $(TILE)/stamps/route
 	@$(call layout,flow/tile/route.tcl,$(TILE)/logs/5_route.log)
 
+# ECO: findings of every mode and corner on extracted wires, repaired on
+# the routed layout
+$(TILE)/stamps/eco: $(TILE)/5_route.odb flow/tile/eco.tcl flow/common/eco.tcl flow/common/corners.tcl \
+                    $(TILE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST) $(THREADS))
+
+$(TILE)/5_eco.odb: $(TILE)/stamps/eco
+	@$(call layout,flow/tile/eco.tcl,$(TILE)/logs/5_eco.log)
+
+# The ECO on a routed copy with slowed paths and hold buffers taken out
+# (tests/cases/eco_damage.tcl) must find violations and leave none.
+# $(call eco_case,LEVEL,BUILD,SCRIPT,BUILD_VARIABLE)
+eco_case = mkdir -p $(2)/eco_case && \
+           (export DAMAGE_LEVEL=$(1) DAMAGE_IN=$(2)/5_route.odb DAMAGE_OUT=$(2)/eco_case/5_route.odb; \
+            $(call layout,tests/cases/eco_damage.tcl,$(2)/eco_case/damage.log)) && \
+           (export $(4)=$(2)/eco_case; $(call layout,$(3),$(2)/eco_case/eco.log)) && \
+           grep '^violations in all' $(2)/eco_case/reports/eco.rpt && \
+           grep '^violations in all' $(2)/eco_case/reports/eco.rpt | awk 'NR == 1 { before = $$4 } \
+               NR == 2 { after = $$4 } \
+               END { if (NR != 2 || before == 0 || after != 0) { print "eco: the damaged copy was not repaired"; exit 1 } }'
+
+tile-eco-case: $(TILE)/5_route.odb
+	@$(call eco_case,tile,$(TILE),flow/tile/eco.tcl,TILE_BUILD)
+
 # Fill, final database, netlist, GDS and parasitics
-$(TILE)/stamps/finish: $(TILE)/5_route.odb flow/tile/finish.tcl flow/tile/clock_report.tcl \
+$(TILE)/stamps/finish: $(TILE)/5_eco.odb flow/tile/finish.tcl flow/tile/clock_report.tcl \
                        flow/common/corners.tcl $(TILE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
 

@@ -8,3 +8,7 @@ R006,fpr,5dde2b3,signoff,0.0,0.0,14.2,0,308,-,SIGNOFF FAIL: crossings equiv rtl 
 R007,fpr,-,ir trials,37.0,0.0,15.0,0,0,-,VDD 6.91/2.79/2.11% VSS 22.89/1.77/1.40% over three grids
 R008,fpr_tile,99df11f,signoff,19.3,0.0,9.2,0,0,2711,SIGNOFF PASS; drop 0.359%
 R008,fpr,99df11f,signoff,0.0,0.0,10.5,0,39,4774,SIGNOFF FAIL: ir (VDD 2.176%) drc (39) lvs (4 shorts)
+R012,fpr_tile,-,eco,16.4,0.0,9.7,-,0,-,no violation in any mode; routed database passed unchanged
+R012,fpr,-,eco,37.0,0.0,15.0,-,0,-,no violation in any mode; routed database passed unchanged
+R012,fpr_tile,-,eco (damaged copy),5.1,0.0,6.4,-,0,-,from setup -58.1 and hold -21.7 ps; sign-off +10.0 / +4.4 ps
+R012,fpr,-,eco (damaged copy),9.1,0.0,8.3,-,0,-,from setup -92.8 and hold -1.0 ps; sign-off hold +4.4 ps

@@ -3,9 +3,10 @@
 #  Tile fill, final database, GDS and extracted parasitics
 # ======================================================================
 
-read_db build/fpr_tile/5_route.odb
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/fpr_tile"}]
+read_db $tile_build/5_eco.odb
 set vt_list [expr {[info exists ::env(VT_LIST)] ? $::env(VT_LIST) : "RVT LVT"}]
-set reports build/fpr_tile/reports
+set reports $tile_build/reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -68,13 +69,13 @@ if {$markers} {
 # ----------------------------------------------------------------------
 
 # Written before extraction, which would drop the router's patches.
-write_db build/fpr_tile/final.odb
-write_def build/fpr_tile/final.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] build/fpr_tile/final.v
+write_db $tile_build/final.odb
+write_def $tile_build/final.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $tile_build/final.v
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set cell_layouts [lmap vt $vt_list { expr {"$platform_dir/gds/asap7sc7p5t_28_[dict get $lef_tag $vt]_220121a.gds"} }]
-write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $cell_layouts build/fpr_tile/final.gds
+write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $cell_layouts $tile_build/final.gds
 
 # ----------------------------------------------------------------------
 # Extracted timing, functional mode
@@ -84,8 +85,8 @@ source flow/common/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/fpr_tile/func.sdc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/fpr_tile/final.spef
-read_spef build/fpr_tile/final.spef
+write_spef $tile_build/final.spef
+read_spef $tile_build/final.spef
 
 source flow/tile/clock_report.tcl
 write_clock_report $reports/clock_insertion.rpt "routed, extracted wires"

@@ -5,7 +5,7 @@
 
 set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/fpr"}]
 set tile_clock_report [expr {[info exists ::env(TILE_CLOCK)] ? $::env(TILE_CLOCK) : "build/fpr_tile/reports/clock_insertion.rpt"}]
-read_db $top_build/5_route.odb
+read_db $top_build/5_eco.odb
 set vt_list [expr {[info exists ::env(VT_LIST)] ? $::env(VT_LIST) : "RVT LVT"}]
 set reports $top_build/reports
 set block [ord::get_db_block]

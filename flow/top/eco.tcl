@@ -1,0 +1,86 @@
+# ======================================================================
+#  eco.tcl
+#  Top repair of the routed layout in every mode
+# ======================================================================
+
+set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/fpr"}]
+read_db $top_build/5_route.odb
+set vt_list [expr {[info exists ::env(VT_LIST)] ? $::env(VT_LIST) : "RVT LVT"}]
+set skip_lef 1
+source flow/common/corners.tcl
+source flow/top/macros.tcl
+source flow/common/eco.tcl
+set ::clock_tree_built 1
+set scenes [define_mode_scenes {func shift capture mbist} constraints/fpr]
+set reports $top_build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+
+# ----------------------------------------------------------------------
+# Findings on the routed layout
+# ----------------------------------------------------------------------
+
+extract_wires $top_build/eco.spef
+set before [eco_findings $scenes $reports/eco_drc_before.rpt $route_args]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
+
+set report [open $reports/eco.rpt w]
+write_findings $report "ECO of fpr, $top_build/5_route.odb, extracted wires, slack in ps" $scenes $before
+
+# A clean layout is passed on as it stands, byte for byte. The copy
+# takes the time of the copy, so that make sees the stage done.
+if {[dict get $before count] == 0} {
+    puts $report "No violation: nothing changed, $top_build/5_eco.odb is a copy of $top_build/5_route.odb."
+    close $report
+    file copy -force $top_build/5_route.odb $top_build/5_eco.odb
+    file mtime $top_build/5_eco.odb [clock seconds]
+    puts "eco: no violation, the routed database passes unchanged"
+    exit
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# The tiles and SRAMs are blocks, which no repair resizes, and the tree
+# is held as built.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set clock_tree [hold_clock_tree $block]
+set cells_before [cell_snapshot $block]
+
+# Sizing and buffering only, with the cells held in place; only the
+# changed cells are legalized afterwards. Unchanged nets keep their
+# extracted wires here, so hold needs less margin than the 15 ps of the
+# routing stage. The sign-off command read hold at FF 4.5 ps worse than
+# this extraction, and 8 ps covers that.
+global_route -start_incremental
+if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
+    repair_design
+}
+repair_timing -setup -setup_margin 5 -sequence {size vt_swap buffer}
+repair_timing -hold -hold_margin 8 -hold_missed_only
+legalize_changed $block $cells_before
+foreach object $clock_tree { $object setDoNotTouch 0 }
+lassign [cell_changes $block $cells_before] changes changed_nets
+
+# Changed nets and those at the router's markers are routed anew.
+set rerouted [destroy_wires $block [lsort -unique [concat $changed_nets [dict get $before marker_nets]]]]
+global_route -end_incremental
+detailed_route {*}$route_args -output_drc $reports/eco_route_drc.rpt
+
+# ----------------------------------------------------------------------
+# Findings after the repair
+# ----------------------------------------------------------------------
+
+extract_wires $top_build/eco.spef
+set after [eco_findings $scenes $reports/eco_drc_after.rpt $route_args]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_after.rpt
+
+write_changes $report $changes $rerouted
+write_findings $report "After the ECO" $scenes $after
+close $report
+puts "eco: [llength $changes] cells changed, [llength $rerouted] nets rerouted,\
+      [dict get $before count] violations before and [dict get $after count] after"
+
+write_db $top_build/5_eco.odb
