@@ -37,7 +37,8 @@ synthesize_top = LIBERTY_FILES="$(top_liberty)" RESET_INPUTS="rst_n trst_n" \
                  $(GATESYN) tools/synth.tcl fpr rtl/files.f constraints/fpr/func.sdc $(TOP) > $(1) 2>&1 \
                  || { tail -20 $(1); exit 1; }
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-bumps top-cts top-groute top-route top-finish top-gds \
+.PHONY: top-synth top-floorplan top-pdn top-place top-bumps top-cts top-groute top-route top-eco top-eco-case \
+        top-finish top-gds \
         top-check top-check-fails top-scan-sim top-scan-sim-fails
 
 top-synth: $(TOP)/synth.v
@@ -48,6 +49,7 @@ top-bumps: signoff/fpr_bumps.toml
 top-cts: $(TOP)/4_cts.odb
 top-groute: $(TOP)/5_1_groute.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_eco.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -107,8 +109,20 @@ $(TOP)/stamps/route: $(TOP)/5_1_groute.odb flow/top/route.tcl $(TOP_TIMED) $(TOP
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log)
 
+# ECO: findings of every mode and corner on extracted wires, repaired on
+# the routed layout
+$(TOP)/stamps/eco: $(TOP)/5_route.odb flow/top/eco.tcl flow/common/eco.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST) $(THREADS))
+
+$(TOP)/5_eco.odb: $(TOP)/stamps/eco
+	$(call layout,flow/top/eco.tcl,$(TOP)/logs/5_eco.log)
+
+# The ECO on a damaged routed copy; eco_case is in the Makefile.
+top-eco-case: $(TOP)/5_route.odb
+	@$(call eco_case,top,$(TOP),flow/top/eco.tcl,TOP_BUILD)
+
 # Fill, final database, netlist, the top's own stream and parasitics
-$(TOP)/stamps/finish: $(TOP)/5_route.odb flow/top/finish.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
+$(TOP)/stamps/finish: $(TOP)/5_eco.odb flow/top/finish.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/top_only.gds &: $(TOP)/stamps/finish
