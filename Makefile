@@ -245,7 +245,7 @@ ci:
 # the project's own checks of the routed layouts. The tile is signed off
 # first, as the top reads its views and its report.
 signoff: signoff-tile signoff-top
-	$(MAKE) --no-print-directory flat-timing xcheck ir-combined netlist-bist
+	$(MAKE) --no-print-directory flat-timing xcheck ir-combined netlist-bist handoff handoff-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -497,3 +497,134 @@ bist-timing-fails: bist-timing
 	    if grep -q '^bist_timing: PASS' $(BIST_TIMING)/short_wait.log; then \
 	        echo "bist_timing passed a wait of $$(($(BIST_WAIT) - 1)) tck cycles"; exit 1; fi
 	@grep -m 1 '^bist_timing: status' $(BIST_TIMING)/short_wait.log
+
+# ----------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------
+
+.PHONY: top-views handoff handoff-sdc handoff-sdc-update
+
+STA          ?= sta
+view_corners := ss tt ff
+upper_corner  = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# Timing session in sta: $(call timer,SCRIPT,LOG)
+timer = echo "timing: $(1) -> $(2)" && $(STA) -no_init -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# Abstract and timing views of the routed top, one session a corner
+top-views: $(TOP)/views/fpr.lef
+
+$(TOP)/stamps/views: $(TOP)/final.odb $(TOP)/final.spef flow/top/views.tcl flow/common/libraries.tcl \
+                     flow/top/macros.tcl $(TOP_SDC) $(tile_views) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(TOP)/views/fpr.lef: $(TOP)/stamps/views
+	@for corner in $(CORNERS); do \
+	    export CORNER=$$corner; $(call layout,flow/top/views.tcl,$(TOP)/logs/8_views_$$corner.log); \
+	done
+
+$(TOP)/views/fpr_ss.lib $(TOP)/views/fpr_tt.lib $(TOP)/views/fpr_ff.lib: $(TOP)/views/fpr.lef
+	@test -f $@
+
+# Standalone constraints of each level, one file and one session a mode
+# and corner. The committed copies under handoff/sdc must equal them
+# (the sign-off's rebuilt check), so sign-off builds them first.
+TILE_HANDOFF_SDC := $(foreach mode,$(TILE_MODES),$(foreach corner,$(view_corners),$(HANDOFF)/fpr_tile/sdc/fpr_tile_$(mode)_$(corner).sdc))
+TOP_HANDOFF_SDC  := $(foreach mode,$(TOP_MODES),$(foreach corner,$(view_corners),$(HANDOFF)/fpr/sdc/fpr_$(mode)_$(corner).sdc))
+
+handoff-sdc: $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC)
+signoff-tile: $(TILE_HANDOFF_SDC) $(HANDOFF)/fpr_tile.pins.csv
+signoff-top: $(TOP_HANDOFF_SDC) $(filter-out $(HANDOFF)/fpr_tile.pins.csv,$(HANDOFF_DOCS))
+
+$(HANDOFF)/stamps/sdc_fpr_tile: $(TILE)/final.v $(TILE)/final.spef flow/handoff/constraints.tcl $(TILE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(HANDOFF)/stamps/sdc_fpr: $(TOP)/final.v $(TOP)/final.spef flow/handoff/constraints.tcl flow/top/macros.tcl \
+                           $(TOP_SDC) $(tile_views) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(HANDOFF)/fpr_tile/sdc/fpr_tile_%.sdc: $(HANDOFF)/stamps/sdc_fpr_tile
+	@mkdir -p $(HANDOFF)/logs
+	@export LEVEL=fpr_tile MODE=$(word 1,$(subst _, ,$*)) CORNER=$(call upper_corner,$(word 2,$(subst _, ,$*))); \
+	    $(call timer,flow/handoff/constraints.tcl,$(HANDOFF)/logs/sdc_fpr_tile_$*.log)
+
+$(HANDOFF)/fpr/sdc/fpr_%.sdc: $(HANDOFF)/stamps/sdc_fpr
+	@mkdir -p $(HANDOFF)/logs
+	@export LEVEL=fpr MODE=$(word 1,$(subst _, ,$*)) CORNER=$(call upper_corner,$(word 2,$(subst _, ,$*))); \
+	    $(call timer,flow/handoff/constraints.tcl,$(HANDOFF)/logs/sdc_fpr_$*.log)
+
+# Renews the committed copies after a change of the layout or constraints
+handoff-sdc-update: $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC)
+	@mkdir -p handoff/sdc/fpr_tile handoff/sdc/fpr
+	cp $(TILE_HANDOFF_SDC) handoff/sdc/fpr_tile/
+	cp $(TOP_HANDOFF_SDC) handoff/sdc/fpr/
+
+# Each hand-off SDC, read alone in sta with source barred, must give the
+# worst slacks, overall and on port paths, that the mode's constraints
+# give on the same netlist and parasitics. One pair of sessions a file.
+HANDOFF_CHECK := $(HANDOFF)/check
+handoff_names := $(basename $(notdir $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC)))
+
+# $(call handoff_check,SDC,SIDE,FIGURES,LOG)
+handoff_check = export CHECK_SDC=$(1) CHECK_SIDE=$(2) CHECK_FIGURES=$(3); $(STA) -no_init -exit scripts/handoff_check.tcl > $(4) 2>&1
+
+.PHONY: handoff-check handoff-check-fails
+
+handoff-check:
+	@$(MAKE) --no-print-directory -j $(THREADS) $(addprefix $(HANDOFF_CHECK)/,$(addsuffix .rpt,$(handoff_names))) \
+	    > $(HANDOFF_CHECK).log 2>&1; status=$$?; \
+	    cat $(addprefix $(HANDOFF_CHECK)/,$(addsuffix .rpt,$(handoff_names))) 2>/dev/null | grep -E '^(PASS|FAIL)'; \
+	    if [ $$status -ne 0 ]; then grep -E '^(FAIL|make)' $(HANDOFF_CHECK).log | head -20; echo "handoff check: FAIL"; exit 1; fi; \
+	    echo "handoff check: PASS"
+
+$(HANDOFF_CHECK)/fpr_tile_%.figures: $(HANDOFF)/stamps/sdc_fpr_tile scripts/handoff_check.tcl
+	@mkdir -p $(@D)
+	@$(call handoff_check,fpr_tile_$*.sdc,project,$@,$(@:.figures=.project.log)) || { tail -5 $(@:.figures=.project.log); exit 1; }
+
+$(HANDOFF_CHECK)/fpr_%.figures: $(HANDOFF)/stamps/sdc_fpr scripts/handoff_check.tcl
+	@mkdir -p $(@D)
+	@$(call handoff_check,fpr_$*.sdc,project,$@,$(@:.figures=.project.log)) || { tail -5 $(@:.figures=.project.log); exit 1; }
+
+$(HANDOFF_CHECK)/fpr_tile_%.rpt: $(HANDOFF_CHECK)/fpr_tile_%.figures $(HANDOFF)/fpr_tile/sdc/fpr_tile_%.sdc
+	@$(call handoff_check,$(HANDOFF)/fpr_tile/sdc/fpr_tile_$*.sdc,handoff,$<,$@) || { grep '^FAIL' $@; exit 1; }
+
+$(HANDOFF_CHECK)/fpr_%.rpt: $(HANDOFF_CHECK)/fpr_%.figures $(HANDOFF)/fpr/sdc/fpr_%.sdc
+	@$(call handoff_check,$(HANDOFF)/fpr/sdc/fpr_$*.sdc,handoff,$<,$@) || { grep '^FAIL' $@; exit 1; }
+
+# The check must fail on a hand-off file that sources the sign-off's
+# helper, and on one whose input delays are 10 ps late.
+handoff-check-fails: $(HANDOFF_CHECK)/fpr_tile_func_ss.figures
+	@tests/cases/handoff_sdc_faults.sh $(HANDOFF)/fpr_tile/sdc/fpr_tile_func_ss.sdc $(HANDOFF_CHECK)/cases
+	@if $(call handoff_check,$(HANDOFF_CHECK)/cases/sourced/fpr_tile_func_ss.sdc,handoff,$<,$(HANDOFF_CHECK)/cases/sourced.log); then \
+	    echo "handoff check passed a file that sources the helper"; exit 1; fi
+	@grep '^FAIL  standalone' $(HANDOFF_CHECK)/cases/sourced.log
+	@if $(call handoff_check,$(HANDOFF_CHECK)/cases/late/fpr_tile_func_ss.sdc,handoff,$<,$(HANDOFF_CHECK)/cases/late.log); then \
+	    echo "handoff check passed input delays 10 ps late"; exit 1; fi
+	@grep '^FAIL  slack' $(HANDOFF_CHECK)/cases/late.log
+
+# The hand-off folder: database, DEF, GDS, abstract, netlist, Liberty and
+# SPEF of each level, beside its constraints, and the hand-off documents. The top's GDS holds the
+# tile's layout. The kit has one set of extraction rules, so each corner's
+# SPEF is the extraction of the finish stage. The manifest lists every
+# file in the level folders and the documents.
+# $(call handoff_copy,LEVEL)
+handoff_copy = mkdir -p $(HANDOFF)/$(1) && \
+               for suffix in odb def v gds; do cp $(BUILD)/$(1)/final.$$suffix $(HANDOFF)/$(1)/$(1).$$suffix || exit 1; done && \
+               cp $(BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/ && \
+               for corner in $(view_corners); do \
+                   cp $(BUILD)/$(1)/views/$(1)_$$corner.lib $(HANDOFF)/$(1)/ && \
+                   cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
+               done
+
+handoff: $(HANDOFF)/MANIFEST.sha256
+
+$(HANDOFF)/MANIFEST.sha256: $(TILE)/final.odb $(TILE)/final.gds $(TILE)/views/fpr_tile.lef \
+                            $(foreach corner,$(view_corners),$(TILE)/views/fpr_tile_$(corner).lib) \
+                            $(TOP)/final.odb $(TOP)/final.gds $(TOP)/views/fpr.lef \
+                            $(foreach corner,$(view_corners),$(TOP)/views/fpr_$(corner).lib) \
+                            $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_DOCS)
+	@$(call handoff_copy,fpr_tile)
+	@$(call handoff_copy,fpr)
+	@cd $(HANDOFF) && { find fpr_tile fpr -type f; printf '%s\n' $(notdir $(HANDOFF_DOCS)); } | LC_ALL=C sort \
+	    | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF), checksums in $@"

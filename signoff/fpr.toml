@@ -173,3 +173,13 @@ built     = "build/handoff/fpr.chains.rst"
 [[rebuilt]]
 committed = "handoff/fpr.tap.rst"
 built     = "build/handoff/fpr.tap.rst"
+
+# ----------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------
+
+# The committed standalone SDC, one a mode and corner, must equal the ones
+# that flow/handoff/constraints.tcl writes from the routed top.
+[[rebuilt]]
+committed = "handoff/sdc/fpr/*.sdc"
+built     = "build/handoff/fpr/sdc/*.sdc"

@@ -67,6 +67,15 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make tile-place`, `make top-place` | each level through global placement |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each, flat timing, the four-state reset check and the combined drop |
 | `make handoff-docs` | pin order of both levels, scan chains and TAP map from the routed layouts and the RTL into `build/handoff/`; `make handoff-docs-renew` copies them into `handoff/` |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`: database, DEF, GDS, abstract, netlist, and Liberty, SPEF and SDC at each corner, with `MANIFEST.sha256` |
+| `make handoff-check` | each hand-off SDC read alone in sta, and its slacks compared with those of the project's constraints |
+
+The hand-off SDC stand alone: the mean clock arrival, which the
+constraints take from the sign-off's helper, is written into them as
+numbers of the routed layout. They are committed under `handoff/sdc/`
+as `flow/handoff/constraints.tcl` writes them, and the sign-off holds them
+equal to the built ones. `make handoff-sdc-update` renews them after a
+change of the layout or the constraints.
 
 `build/` is a scratch area and is never committed.
 
