@@ -273,6 +273,27 @@ output carries 3 fF, a 12 um channel wire of about 2.3 fF and one input of
 the top. The routed tile's clock tree has an insertion delay of 231 ps at SS,
 162 ps at TT and 123 ps at FF, with at most 11.7 ps of skew (R003).
 
+Each edge pin lies on a track of its layer in every orientation at the
+top, and the top's wire ends on it. The end-of-line rules of M4 and M5
+(0.025 um of spacing, a keep-out of 0.048 um ahead and 0.024 um aside)
+reach past the pin's end and onto the next tracks, so the tile keeps its
+own routing clear there. The table gives the sizes (R009).
+
+=========================================  ==============================
+Item                                       Value
+=========================================  ==============================
+Pin depth into the die                     0.180 um west, 0.192 um east
+                                           and south
+Blocked strip of the pin's layer           0.288 um from the edge
+Free stretch of a pin's own track          0.05 um beyond the pin
+Opening of the abstract around each pin    0.096 um
+=========================================  ==============================
+
+A pin reaches just past the via on the innermost track that crosses it, so
+the pin's own net leaves it by a via that lies whole inside the pin. The
+abstract covers every routed shape except the pins, and its opening around
+a pin stays within the blocked strip.
+
 11.2 Top
 --------
 

@@ -10,6 +10,14 @@ set reports $tile_build/reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Pin keep-outs
+# The routing blockages along the pin edges hold no metal. They are taken
+# out before the checks, so that the final database and the abstract hold
+# only what was drawn.
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+
 # ----------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------

@@ -108,22 +108,32 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Pins
 # ----------------------------------------------------------------------
 
+# Each pin reaches into the die just past the via on the innermost track
+# that crosses it, to M3 or M5 from an M4 pin and to M4 or M6 from an M5
+# pin. The tracks fall differently on each edge. route.tcl keeps the pin's
+# layer free beyond the pin, so that the pin's own net leaves it by such a
+# via, which then lies whole inside the pin.
+set pin_depth [dict create west 0.180 east 0.192 south 0.192]
+
 # Places ports evenly over a stretch of one edge, in the order given.
 proc place_along {ports edge layer from to} {
+    global pin_depth
+    set depth [dict get $pin_depth $edge]
     set count [llength $ports]
     if {$count == 0} { error "place_along: no ports for $edge $from-$to" }
     set step [expr {($to - $from) / $count}]
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set right [expr {double([$die xMax]) / $dbu}]
+    set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $dbu}]
     set at [expr {$from + $step / 2}]
     foreach port $ports {
         switch $edge {
-            west  { set location [list 0 $at] }
-            east  { set location [list $right $at] }
-            south { set location [list $at 0] }
+            west  { set location [list 0 $at];      set size [list $depth $width] }
+            east  { set location [list $right $at]; set size [list $depth $width] }
+            south { set location [list $at 0];      set size [list $width $depth] }
         }
-        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
         set at [expr {$at + $step}]
     }
 }

@@ -21,18 +21,16 @@ unset_case_analysis [get_ports scan_en]
 read_spef build/fpr_tile/final.spef
 
 # ----------------------------------------------------------------------
-# Pin windows of the abstract
+# Pin openings of the abstract
 # ----------------------------------------------------------------------
 
-# The abstract merges nearby shapes into large obstructions, so that one
-# M4 block covers the whole column of edge pins, and the pin's own wire
-# beyond the pin is an obstruction too. The top's wire that ends on such a
-# pin then breaks the end-of-line keep-out against the tile. Around each
-# pin the merged obstruction is therefore replaced by the routed shapes as
-# they are: the pin's own net joins its port, and other nets stay
-# obstructions.
-
-set pin_margin 0.15
+# The abstract grows and merges the routed shapes into obstructions that
+# cover every shape, the pins included, so the top's wire that ends on a
+# pin would meet an obstruction. Around each signal pin the obstructions
+# are opened by 0.096 um, which lies within the strip that route.tcl kept
+# free of other tile metal, and any shape drawn inside an opening is put
+# back as drawn. Supply pins are cut out as drawn.
+set pin_clearance 0.096
 
 proc box_overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1
@@ -61,106 +59,140 @@ proc box_subtract {a b} {
     return $parts
 }
 
-proc lef_rect {box} {
-    return [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$box]
+# Parts of the boxes outside every box of holes
+proc boxes_subtract {boxes holes} {
+    set kept {}
+    foreach box $boxes {
+        set parts [list $box]
+        foreach hole $holes {
+            if {![box_overlap $box $hole]} continue
+            set rest {}
+            foreach part $parts { lappend rest {*}[box_subtract $part $hole] }
+            set parts $rest
+        }
+        lappend kept {*}$parts
+    }
+    return $kept
 }
 
-proc open_pin_windows {lef_file} {
-    global pin_margin
+# Obstructions of a LEF macro, by layer in the file's order
+proc lef_obstructions {lef_file} {
+    set channel [open $lef_file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set found [dict create]
+    set section ""
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} { set section obs; continue }
+        if {$section ne "obs"} continue
+        if {[regexp {^\s*END\s*$} $line]} { return $found }
+        if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            dict set found $layer {}
+        } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+            dict lappend found $layer [list $x0 $y0 $x1 $y1]
+        } elseif {[string trim $line] ne ""} {
+            error "views: unread line in the obstructions of $lef_file: $line"
+        }
+    }
+    error "views: $lef_file has no obstructions"
+}
+
+proc open_pins {lef_file drawn_file} {
+    global pin_clearance
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
     set outline [list 0.0 0.0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 
-    # Windows around the pins, by layer
-    set windows [dict create]
-    set pin_nets [dict create]
+    # Pins and openings by layer
+    set pins [dict create]
+    set openings [dict create]
     foreach bterm [$block getBTerms] {
+        set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 set layer [[$box getTechLayer] getName]
                 set pin [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
                               [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+                dict lappend pins $layer $pin
+                if {$supply} {
+                    dict lappend openings $layer $pin
+                    continue
+                }
                 lassign $pin x0 y0 x1 y1
-                set window [box_clip [list [expr {$x0 - $pin_margin}] [expr {$y0 - $pin_margin}] \
-                                           [expr {$x1 + $pin_margin}] [expr {$y1 + $pin_margin}]] $outline]
-                dict lappend windows $layer [list [$bterm getName] $window $pin]
+                dict lappend openings $layer [box_clip [list [expr {$x0 - $pin_clearance}] [expr {$y0 - $pin_clearance}] \
+                                                             [expr {$x1 + $pin_clearance}] [expr {$y1 + $pin_clearance}]] $outline]
             }
         }
     }
 
-    # Routed shapes inside the windows, with their nets
-    set near [expr {2 * $pin_margin + 0.2}]
-    set found [dict create]
-    set ::pin_window_own 0
+    # Merged obstructions less the openings, and the drawn shapes inside
+    # the openings less the pins
+    set merged [lef_obstructions $lef_file]
+    set drawn [lef_obstructions $drawn_file]
+    set put_back 0
+    dict for {layer boxes} $merged {
+        if {![dict exists $openings $layer]} continue
+        set layer_openings [dict get $openings $layer]
+        set kept [boxes_subtract $boxes $layer_openings]
+        if {[dict exists $drawn $layer]} {
+            foreach shape [dict get $drawn $layer] {
+                foreach opening $layer_openings {
+                    if {![box_overlap $shape $opening]} continue
+                    set parts [boxes_subtract [list [box_clip $shape $opening]] [dict get $pins $layer]]
+                    lappend kept {*}$parts
+                    incr put_back [llength $parts]
+                }
+            }
+        }
+        dict set merged $layer $kept
+    }
+
+    # Cuts of the tile's own vias at the pins
+    # The pin's own net leaves it by a via inside the pin, and the merged
+    # abstract holds no cut layer, so a top via that lands on the same pin
+    # could stand closer to it than the cut spacing. The cuts of every via
+    # on a signal pin's layer that touch the pin's opening are added as
+    # obstructions of their cut layer.
+    set cuts [dict create]
     set itr [odb::dbWireShapeItr]
     set shape [odb::dbShape]
     foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        set boxes {}
         $itr begin $wire
         while {[$itr next $shape]} {
-            if {[$shape isVia]} {
-                lassign [$shape getViaXY] vx vy
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                foreach part [$via getBoxes] {
-                    set part_layer [$part getTechLayer]
-                    if {$part_layer eq "NULL" || [$part_layer getType] ne "ROUTING"} continue
-                    lappend boxes [list [$part_layer getName] [expr {$vx + [$part xMin]}] [expr {$vy + [$part yMin]}] \
-                                       [expr {$vx + [$part xMax]}] [expr {$vy + [$part yMax]}]]
-                }
-            } else {
-                lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-        }
-        foreach item $boxes {
-            lassign $item layer x0 y0 x1 y1
-            if {![dict exists $windows $layer]} continue
-            set box [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
-            lassign $box bx0 by0 bx1 by1
-            lassign $outline ox0 oy0 ox1 oy1
-            if {$bx0 > $ox0 + $near && $by0 > $oy0 + $near && $bx1 < $ox1 - $near && $by1 < $oy1 - $near} continue
-            foreach entry [dict get $windows $layer] {
-                lassign $entry pin_name window pin
-                if {![box_overlap $box $window]} continue
-                set piece [box_clip $box $window]
-                if {$pin_name ne [$net getName]} {
-                    # A net's own metal in a neighbour's window stays out of
-                    # the obstruction where its own window covers it.
-                    set rest [list $piece]
-                    foreach own [dict get $windows $layer] {
-                        if {[lindex $own 0] ne [$net getName]} continue
-                        set cut {}
-                        foreach part $rest { lappend cut {*}[box_subtract $part [lindex $own 1]] }
-                        set rest $cut
+            if {![$shape isVia]} continue
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lassign [$shape getViaXY] vx vy
+            set metals [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+            foreach part [$via getBoxes] {
+                set cut_layer [$part getTechLayer]
+                if {$cut_layer eq "NULL" || [$cut_layer getType] ne "CUT"} continue
+                set cut [list [expr {double($vx + [$part xMin]) / $dbu}] [expr {double($vy + [$part yMin]) / $dbu}] \
+                              [expr {double($vx + [$part xMax]) / $dbu}] [expr {double($vy + [$part yMax]) / $dbu}]]
+                foreach metal $metals {
+                    if {![dict exists $pins $metal]} continue
+                    foreach opening [dict get $openings $metal] {
+                        if {[box_overlap $cut $opening]} {
+                            dict lappend cuts [$cut_layer getName] $cut
+                            break
+                        }
                     }
-                    foreach part $rest { dict lappend found $layer [list obs $part] }
-                    continue
                 }
-                incr ::pin_window_own
             }
         }
     }
-
-    # Supply shapes in the windows are kept as obstructions.
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} continue
-        foreach swire [$net getSWires] {
-            foreach sbox [$swire getWires] {
-                set layer [$sbox getTechLayer]
-                if {$layer eq "NULL" || ![dict exists $windows [$layer getName]]} continue
-                set box [list [expr {double([$sbox xMin]) / $dbu}] [expr {double([$sbox yMin]) / $dbu}] \
-                              [expr {double([$sbox xMax]) / $dbu}] [expr {double([$sbox yMax]) / $dbu}]]
-                foreach entry [dict get $windows [$layer getName]] {
-                    lassign $entry pin_name window
-                    if {[box_overlap $box $window]} {
-                        set owner [expr {$pin_name eq [$net getName] ? $pin_name : "obs"}]
-                        dict lappend found [$layer getName] [list $owner [box_clip $box $window]]
-                    }
-                }
-            }
+    set cut_count 0
+    dict for {layer boxes} $cuts {
+        set boxes [lsort -unique $boxes]
+        incr cut_count [llength $boxes]
+        if {[dict exists $merged $layer]} {
+            dict set merged $layer [concat [dict get $merged $layer] $boxes]
+        } else {
+            dict set merged $layer $boxes
         }
     }
 
@@ -170,32 +202,23 @@ proc open_pin_windows {lef_file} {
     close $channel
     set out {}
     set section ""
-    set layer ""
     foreach line $lines {
-        if {[regexp {^\s*PIN\s} $line]} { set section pin }
-        if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
-        if {$section eq "obs" && [regexp {^\s*END\s*$} $line]} { set section "" }
-        if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
-            set layer $name
+        if {$section eq "" && [regexp {^\s*OBS\s*$} $line]} {
+            set section obs
             lappend out $line
-            if {$section eq "obs" && [dict exists $found $layer]} {
-                foreach item [lsort -unique [dict get $found $layer]] {
-                    lassign $item owner box
-                    if {$owner eq "obs"} { lappend out [lef_rect $box] }
+            dict for {layer boxes} $merged {
+                lappend out "    LAYER $layer ;"
+                foreach box [lsort -unique $boxes] {
+                    lappend out [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$box]
                 }
             }
             continue
         }
-        if {$section eq "obs" && [dict exists $windows $layer] &&
-            [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
-            set parts [list [list $x0 $y0 $x1 $y1]]
-            foreach entry [dict get $windows $layer] {
-                set window [lindex $entry 1]
-                set rest {}
-                foreach part $parts { lappend rest {*}[box_subtract $part $window] }
-                set parts $rest
+        if {$section eq "obs"} {
+            if {[regexp {^\s*END\s*$} $line]} {
+                set section done
+                lappend out $line
             }
-            foreach part $parts { lappend out [lef_rect $part] }
             continue
         }
         lappend out $line
@@ -203,7 +226,8 @@ proc open_pin_windows {lef_file} {
     set channel [open $lef_file w]
     puts -nonewline $channel [join $out "\n"]
     close $channel
-    puts "pin_windows: [dict size $windows] pin layers opened, $::pin_window_own own-net shapes left out"
+    set count [tcl::mathop::+ {*}[lmap layer [dict keys $openings] { llength [dict get $openings $layer] }]]
+    puts "pin_openings: $count pins opened on [join [dict keys $openings] {, }], $put_back drawn shapes put back, $cut_count via cuts at the pins"
 }
 
 # ----------------------------------------------------------------------
@@ -214,8 +238,12 @@ file mkdir build/fpr_tile/views
 set corner_name [string tolower $corner]
 write_timing_model -library_name fpr_tile_$corner_name build/fpr_tile/views/fpr_tile_$corner_name.lib
 if {$corner eq "SS"} {
+    # Drawn shapes near the edges, for the pin openings
+    set drawn_lef build/fpr_tile/views/fpr_tile_drawn.lef
+    write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $drawn_lef
     write_abstract_lef build/fpr_tile/views/fpr_tile.lef
-    open_pin_windows build/fpr_tile/views/fpr_tile.lef
+    open_pins build/fpr_tile/views/fpr_tile.lef $drawn_lef
+    file delete $drawn_lef
 }
 
 # Timing at this corner
