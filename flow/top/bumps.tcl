@@ -8,8 +8,14 @@
 # the feed points for the sign-off's power sources:
 #   tclsh flow/top/bumps.tcl DEF OUT.toml
 
-# Bumps stand at a 50 um pitch, centred on the die, and no 16 um pad
-# overhangs its edge. VDD and VSS alternate along rows and columns.
+# Bumps stand at a 50 um pitch and no 16 um pad overhangs the die's edge.
+# The columns are centred on the die, so that one runs over the value
+# store's spine. The rows start from the south edge, which puts rows at
+# 158 and 208 um, on either side of the value store (168.5 to 196.5 um),
+# the band's densest current. VDD and VSS alternate along rows and
+# columns, VSS on the south-west corner, so that the value store has a
+# VDD bump south and a VSS bump north of it. Centred rows had put a VSS
+# bump over it, 50 um from the nearest VDD bumps.
 set bump_pitch 50.0
 set bump_pad   16.0
 
@@ -21,11 +27,16 @@ set bump_pad   16.0
 set mesh_pitch 1.0
 set mesh_width 0.44
 
-# Centres of the bumps along one side of the die
-proc bump_centres {length} {
+# Centres of the bumps along one side of the die, centred on it or
+# starting from its low edge
+proc bump_centres {length {from centre}} {
     global bump_pitch bump_pad
     set count [expr {int(floor(($length - $bump_pad) / $bump_pitch)) + 1}]
-    set first [expr {($length - ($count - 1) * $bump_pitch) / 2}]
+    if {$from eq "edge"} {
+        set first [expr {$bump_pad / 2}]
+    } else {
+        set first [expr {($length - ($count - 1) * $bump_pitch) / 2}]
+    }
     set centres {}
     for {set i 0} {$i < $count} {incr i} {
         lappend centres [expr {$first + $i * $bump_pitch}]
@@ -51,8 +62,8 @@ proc bump_sources {die_width die_height} {
     set i 0
     foreach x [bump_centres $die_width] {
         set j 0
-        foreach y [bump_centres $die_height] {
-            if {($i + $j) % 2 == 0} {
+        foreach y [bump_centres $die_height edge] {
+            if {($i + $j) % 2 == 1} {
                 set net VDD
                 set first [expr {$x - $mesh_pitch / 4}]
             } else {

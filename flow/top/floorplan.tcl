@@ -88,9 +88,12 @@ proc on_grid {count} { global grid_rows; return [expr {$grid_rows * int(ceil($co
 # runs east and west, so the read and write buses of the outer macros
 # (some 1,000 nets towards the loader at the centre) need the two strips
 # beside the row: with 2.8 um under it, they crowded into the mouths of
-# the input channels and the router could not close there.
+# the input channels and the router could not close there. Once the
+# tile's abstract covered all its metal, the strip under the row lost the
+# room the router had taken over the south tiles' north edge, and 6.48 um
+# left 1,600 markers at the west input channel's mouth, so it is 10.8 um.
 set edge_rows      8
-set south_gap_rows 24
+set south_gap_rows 40
 set logic_gap_rows 40
 set north_gap_rows 8
 set south_rows   $edge_rows
@@ -221,11 +224,16 @@ set centre_gap [expr {[lindex [[$program_ram(3) getBBox] xMin] 0] / double($dbu)
 # Value store
 # RAM 0 and 1 face each other across a spine of 200 sites at the centre,
 # which holds the read address, write-back and window fan-out. RAM 2 and
-# 3 sit outside them with a pin gap each.
+# 3 sit outside them with a pin gap each. The spine stands 20 sites west
+# of the die's centre, which puts two VDD straps and one VSS strap of the
+# top's M7 on its rows. Centred, the rows held one strap of each net, and
+# their ends drew the value store's logic current 4.5 um along the M2
+# rails, where the top's worst drop lay on both nets.
 set spine [across 200]
+set spine_shift [across 20]
 set value_step [expr {[sites $value_width] + [sites $pin_gap]}]
-set spine_west [expr {$centre_x - $spine / 2}]
-set spine_east [expr {$centre_x + $spine / 2}]
+set spine_west [expr {$centre_x - $spine_shift - $spine / 2}]
+set spine_east [expr {$centre_x - $spine_shift + $spine / 2}]
 place_macro -macro_name [$value_ram(0) getName] -orientation MY -exact \
     -location [list [across [expr {[sites $spine_west] - [sites $value_width]}]] $value_y]
 place_macro -macro_name [$value_ram(2) getName] -orientation MY -exact \

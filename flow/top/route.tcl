@@ -22,10 +22,12 @@ detailed_route {*}$route_args
 # Repair on extracted wires
 # Each round extracts, repairs setup and hold and routes the changed nets
 # again, and a round that makes timing worse is taken back. The
-# electrical repair is left out for the reason given at global route.
-# The repair prices most nets quickly, and a full extraction read hold
-# at the fast corner up to 15 ps worse than it did, hence the margin.
-repair_routed_timing -setup_margin 5 -hold_margin 15 -skip_design -route_args $route_args
+# electrical repair runs in the rounds where extracted wires break a slew
+# or load limit, as where the router takes a net round a crowded strip. On
+# global-route wires it is left out, for the reason given there. The
+# repair prices most nets quickly, and a full extraction read hold at the
+# fast corner up to 15 ps worse than it did, hence the margin.
+repair_routed_timing -setup_margin 5 -hold_margin 15 -route_args $route_args
 
 # ----------------------------------------------------------------------
 # Markers at macro pins
