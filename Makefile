@@ -571,6 +571,7 @@ handoff_check = export CHECK_SDC=$(1) CHECK_SIDE=$(2) CHECK_FIGURES=$(3); $(STA)
 .PHONY: handoff-check handoff-check-fails
 
 handoff-check:
+	@mkdir -p $(HANDOFF_CHECK)
 	@$(MAKE) --no-print-directory -j $(THREADS) $(addprefix $(HANDOFF_CHECK)/,$(addsuffix .rpt,$(handoff_names))) \
 	    > $(HANDOFF_CHECK).log 2>&1; status=$$?; \
 	    cat $(addprefix $(HANDOFF_CHECK)/,$(addsuffix .rpt,$(handoff_names))) 2>/dev/null | grep -E '^(PASS|FAIL)'; \
@@ -628,3 +629,22 @@ $(HANDOFF)/MANIFEST.sha256: $(TILE)/final.odb $(TILE)/final.gds $(TILE)/views/fp
 	@cd $(HANDOFF) && { find fpr_tile fpr -type f; printf '%s\n' $(notdir $(HANDOFF_DOCS)); } | LC_ALL=C sort \
 	    | xargs sha256sum > MANIFEST.sha256
 	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF), checksums in $@"
+
+# ----------------------------------------------------------------------
+# Windows of the sampled DRC
+# ----------------------------------------------------------------------
+
+.PHONY: drc-windows drc-windows-fails
+
+# The deck checks a sample of the die's windows in each run. DRC_RUNS
+# names the sign-off folders of the runs with further --seed values.
+DRC_RUNS ?= $(BUILD)/signoff/fpr
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS)
+
+drc-windows-fails:
+	@tests/cases/drc_windows_partial.sh $(BUILD)/cases/drc_windows_partial
+	@if $(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/cases/drc_windows_partial; then \
+	    echo "drc_windows passed a run with two windows unchecked"; exit 1; fi
+	@echo "drc_windows fails on tests/cases/drc_windows_partial.sh, as it must"
