@@ -102,14 +102,25 @@ slack,electrical,routing -j 4 --out build/signoff/power_timing``, in which
 slack and routing passed and electrical failed (section 5). ``make
 top-check`` passed every item.
 
-5. Not checked or open
-----------------------
+5. Final layout
+---------------
 
-The same layout carries the keep-outs of R010, and the electrical check
-found 18 pins over the slew limit at SS (worst remap26088/A2, 0.509 ns
-against 0.32 ns). Their nets run along the strip under the program store
-and detour about 265 um, which R010 traces to the M6 keep-outs beside the
-tile's supply straps. The drop figures do not depend on those wires. The
-SRAM figures rest on the 5 mW estimate and a typical-only model, so every
-drop here is an estimate. Flat timing and the four-state check were not
-rerun on the new layout.
+The trial layout above carried the top-side keep-outs of R010, which were
+later replaced by the tile's own abstract (R009), with the strip under the
+program row widened by 4.32 um. That shifts the band and the value store
+4.32 um north, still between the bump rows at 158 and 208 um. On the layout
+of commit b8542bc, ``signoff run signoff/fpr.toml --only
+lvs,routing,slack,electrical,ir -j 6 --out build/signoff/int_top`` gave::
+
+   PASS  drop/VDD  1.7031 % (at most 1.8), 11.9 mV at u_values.u_ram_3.u_macro (153.112, 186.72)
+   PASS  drop/VSS  1.5523 % (at most 1.8), 10.9 mV at hold29220 (126.819, 187.92)
+
+The whole sign-off of that layout, with the combined drop, is R014.
+
+6. Not checked
+--------------
+
+The SRAM figures rest on the 5 mW estimate and a typical-only model, so
+every drop here is an estimate. Only the static drop was solved, and no
+dynamic drop or current density was checked, since the kit gives no
+current limits.

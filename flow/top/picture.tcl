@@ -28,4 +28,10 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
     }
 }
-save_image -resolution 0.5 $::env(PICTURE_PNG)
+# Metal layers are hidden too: the top's supply pins are the M9 straps,
+# which cover the die, and the tile abstract covers the tiles on M1 to M6.
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.5 {*}$hidden $::env(PICTURE_PNG)
