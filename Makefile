@@ -638,7 +638,8 @@ $(HANDOFF)/MANIFEST.sha256: $(TILE)/final.odb $(TILE)/final.gds $(TILE)/views/fp
 
 # The deck checks a sample of the die's windows in each run. DRC_RUNS
 # names the sign-off folders of the runs with further --seed values.
-DRC_RUNS ?= $(BUILD)/signoff/fpr
+DRC_RUNS   ?= $(BUILD)/signoff/fpr
+PYTHON_EXE ?= python3
 
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS)

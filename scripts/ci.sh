@@ -54,6 +54,9 @@ step top-floorplan-check        make top-check THREADS="$threads"
 step top-checks-fail-when-bad   make top-check-fails THREADS="$threads"
 step top-early signoff run signoff/fpr.toml --early build/fpr/3_place.def --out "$out/top_early"
 
+# Own checks that need no layout, on their failing cases
+step drc-windows-fails make drc-windows-fails
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

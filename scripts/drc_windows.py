@@ -47,25 +47,30 @@ def die_of(run):
 def window_of(path, die, columns, rows):
     layout = db.Layout()
     layout.read(path)
-    box = db.DBox()
+    x0, y0, x1, y1 = die
+    width = (x1 - x0) / columns
+    height = (y1 - y0) / rows
+
+    # Every shape of the clip touches its window, and only those in the
+    # border touch a neighbour, so the window is the one that the most
+    # short shapes overlap. Long shapes such as supply straps cross many
+    # windows and are left out.
     limit = int(SHORT_UM / layout.dbu)
+    counts = {}
     for top in layout.top_cells():
         for layer in layout.layer_indexes():
             shapes = db.Region(top.begin_shapes_rec(layer))
             shapes.merged_semantics = False
             short = shapes.with_bbox_width(0, limit, False).with_bbox_height(0, limit, False)
-            if not short.is_empty():
-                box += short.bbox().to_dtype(layout.dbu)
-    if box.empty():
+            for polygon in short.each():
+                box = polygon.bbox().to_dtype(layout.dbu)
+                for column in range(int((box.left - x0) // width), int((box.right - x0) // width) + 1):
+                    for row in range(int((box.bottom - y0) // height), int((box.top - y0) // height) + 1):
+                        if 0 <= column < columns and 0 <= row < rows:
+                            counts[(column, row)] = counts.get((column, row), 0) + 1
+    if not counts:
         fail(f"{path}: no short shape to place the window by")
-    x0, y0, x1, y1 = die
-    width = (x1 - x0) / columns
-    height = (y1 - y0) / rows
-    column = int((box.center().x - x0) // width)
-    row = int((box.center().y - y0) // height)
-    if not (0 <= column < columns and 0 <= row < rows):
-        fail(f"{path}: clip centre {box.center()} lies outside the die")
-    return column, row
+    return max(counts, key=lambda window: (counts[window], window))
 
 
 def markers_of(run):
