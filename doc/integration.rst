@@ -46,24 +46,33 @@ later sections refer to them.
 2.1 Top
 -------
 
-The top's figures are listed below.
+The top's figures are listed below. Its slack is the sign-off's, with the
+tiles timed by their own timing views.
 
-==========================================  ======================================  =====
-Figure                                      Value                                   Run
-==========================================  ======================================  =====
-Die                                         261.684 x 301.860 um                    R008
-Signal pins                                 396 (west 130, east 130, south 136)     R008
-Bumps                                       30 (15 VDD, 15 VSS) at 50 um pitch      R008
-First bump centre (VDD, south-west)         (30.842, 25.930) um                     R008
-Placed cells of its own                     36,056                                  R008
-Power at TT, workload run (estimate)        203.7 mW                                R008
-Static drop at the peak load, VDD           2.176% (15.2 mV), limit 1.8%            R008
-Static drop at the peak load, VSS           1.413% (9.89 mV), limit 1.8%            R008
-Setup slack at SS, flat across both levels  +37.2 ps beyond the lockup latches      R008
-Hold slack at FF, flat across both levels   +9.1 ps                                 R008
-Scan chains                                 64 of 356 to 357 flip-flops             R008
-BIST run, ``host_in_ready`` low             1,285 ``clk`` cycles                    R008
-==========================================  ======================================  =====
+==========================================  ============================================  =====
+Figure                                      Value                                         Run
+==========================================  ============================================  =====
+Die                                         261.684 x 306.180 um                          R014
+Signal pins                                 396 (west 130, east 130, south 136)           R014
+Bumps                                       30 (15 VDD, 15 VSS) at 50 um pitch            R014
+First bump centre (VSS, south-west)         (30.842, 8.000) um                            R014
+Placed cells of its own                     38,206                                        R014
+Power at TT, workload run (estimate)        203.9 mW                                      R014
+Static drop at the peak load, VDD           1.798% (12.6 mV), limit 1.8%                  R014
+Static drop at the peak load, VSS           1.602% (11.2 mV), limit 1.8%                  R014
+Setup slack at SS                           0 ps at the entry lockup latches, which       R014
+                                            borrow, and +13.3 ps beyond them
+Hold slack at FF                            +14.9 ps                                      R014
+Setup and hold slack, flat across levels    +13.4 ps at SS beyond the latches, +9.1 ps at   R014
+                                            FF
+Scan chains                                 64 of 356 to 357 flip-flops                   R014
+BIST run, ``host_in_ready`` low             1,285 ``clk`` cycles                          R014
+==========================================  ============================================  =====
+
+The placed cells are the standard cells of the routed DEF, without fillers,
+tap cells and macros. The worst setup path beyond the lockup latches runs
+from a program store macro (``u_programs.u_ram_0``), so its slack is an
+estimate.
 
 2.2 Tile
 --------
@@ -73,14 +82,14 @@ The tile's figures are listed below.
 ==========================================  ======================================  =====
 Figure                                      Value                                   Run
 ==========================================  ======================================  =====
-Die                                         50.436 x 100.872 um                     R008
-Signal pins                                 470 (west 404, east 44, south 22)       R008
-Placed cells                                18,697                                  R008
-Power at TT, workload run                   9.96 mW                                 R008
-Static drop at the peak load, VDD and VSS   0.359% and 0.343%, limit 0.5%           R008
-Setup and hold slack                        +19.3 ps at SS, +9.2 ps at FF           R008
-Port skew at SS                             5.2 ps                                  R008
-Scan chains                                 8 of 287 to 288 flip-flops              R008
+Die                                         50.436 x 100.872 um                     R014
+Signal pins                                 470 (west 404, east 44, south 22)       R014
+Placed cells                                18,585                                  R014
+Power at TT, workload run                   10.01 mW                                R014
+Static drop at the peak load, VDD and VSS   0.269% and 0.300%, limit 0.5%           R014
+Setup and hold slack                        +22.6 ps at SS, +7.6 ps at FF           R014
+Port skew                                   4.9 ps at SS, 5.2 ps at FF              R014
+Scan chains                                 8 of 287 to 288 flip-flops              R014
 ==========================================  ======================================  =====
 
 2.3 Clock at each corner
@@ -89,20 +98,25 @@ Scan chains                                 8 of 287 to 288 flip-flops          
 The clock figures of both levels are listed below in ps, from the edge at
 the ``clk`` pin of the top. The top's insertion delay is the sign-off's mean
 arrival at the top's registers, from which the port budgets count. The
-flow's own clock report gives the top's flip-flops alone a mean 6.5 ps
-earlier at SS (421.7 ps).
+tile rows come from the flow's own clock reports, on the flow's extraction.
+The top's report gives its flip-flops alone a mean 4.8 ps earlier at SS
+(415.9 ps), and the hand-off constraints, written on the same extraction,
+count from a mean of 415.4 ps at SS.
 
 ===============================================  ===============  ===============  ===============  =====
 Figure                                           SS               TT               FF               Run
 ===============================================  ===============  ===============  ===============  =====
-Top insertion delay, mean arrival at registers   428.2            306.3            237.6            R008
-Tile ``clk`` pin arrival, earliest to latest     202.2 to 211.9   146.7 to 155.8   115.6 to 123.9   R008
-Tile insertion delay, pin to its registers       231.0            161.8            123.0            R008
-Tile registers against the top's flip-flops      +11.5 to +21.2   +7.7 to +16.8    +6.1 to +14.3    R008
-Skew across both levels (flat timing)            42.0             32.8             32.9             R008
-Port skew of the top                             43.0             30.4             22.8             R008
-``tck`` mean arrival at the TAP                  156.8            113.4            88.1             R008
+Top insertion delay, mean arrival at registers   420.7            301.1            233.6            R014
+Tile ``clk`` pin arrival, earliest to latest     195.8 to 209.8   140.1 to 156.9   108.1 to 126.9   R014
+Tile insertion delay, pin to its registers       216.2            151.3            115.1            R014
+Tile registers against the top's flip-flops      -3.9 to +10.1    -5.3 to +11.5    -6.2 to +12.6    R014
+Skew across both levels (flat timing)            49.9             41.3             38.6             R014
+Port skew of the top                             16.7             16.9             17.2             R014
+``tck`` mean arrival at the TAP                  177.1            123.9            94.0             R014
 ===============================================  ===============  ===============  ===============  =====
+
+The flow's clock report puts the skew across the registers of the top and
+of all tiles at 30.4 ps at SS, 28.6 ps at TT and 30.2 ps at FF.
 
 3. Supplies and bumps
 =====================
@@ -118,29 +132,34 @@ TT      0.70 V   25 C
 FF      0.77 V   0 C
 ======  =======  ===========
 
-Bumps of 16 um stand at a 50 um pitch, centred on the die, with ``VDD`` and
-``VSS`` alternating along rows and columns. Each bump lands on the M9 straps
-of its own net, which are the top's supply pins. The bump map below is seen
-from above, north at the top, with the centres in um.
+Bumps of 16 um stand at a 50 um pitch. The columns are centred on the die,
+and the rows start from its south edge, with the first row's centres 8 um
+from it, so that the value store lies between the rows at 158 and 208 um.
+``VDD`` and ``VSS`` alternate along rows and columns, with ``VSS`` on the
+south-west site. Each bump lands on the M9 straps of its own net, which are
+the top's supply pins. The bump map below is seen from above, north at the
+top, with the centres in um.
 
 =========  ======  ======  =======  =======  =======
 y \\ x     30.842  80.842  130.842  180.842  230.842
 =========  ======  ======  =======  =======  =======
-275.930    VSS     VDD     VSS      VDD      VSS
-225.930    VDD     VSS     VDD      VSS      VDD
-175.930    VSS     VDD     VSS      VDD      VSS
-125.930    VDD     VSS     VDD      VSS      VDD
-75.930     VSS     VDD     VSS      VDD      VSS
-25.930     VDD     VSS     VDD      VSS      VDD
+258.000    VDD     VSS     VDD      VSS      VDD
+208.000    VSS     VDD     VSS      VDD      VSS
+158.000    VDD     VSS     VDD      VSS      VDD
+108.000    VSS     VDD     VSS      VDD      VSS
+58.000     VDD     VSS     VDD      VSS      VDD
+8.000      VSS     VDD     VSS      VDD      VSS
 =========  ======  ======  =======  =======  =======
 
 The static drop of the two levels adds, and the specification's limit is
-3% at 1.25 times the peak load of the power workload, in which every tile
-evaluates in each cycle, half the window toggles and each SRAM draws an
-estimated 5 mW. The drop of each level is given in section 2. Together
-they are 2.54% at the peak load, which is 3.17% at 1.25 times the load
-(``make ir-combined``, R008), over the limit (section 10). The power
-workload draws 203.7 mW at TT, about 0.29 A (R008, an estimate).
+under 3% at 1.25 times the peak load of the power workload, in which every
+tile evaluates in each cycle, half the window toggles and each SRAM draws
+an estimated 5 mW. The drop of each level is given in section 2. On
+``VDD`` they add to 2.07% at the peak load, which is 2.58% at 1.25 times
+the load, and on ``VSS`` to 1.90% and 2.38% (R014). ``make ir-combined``
+adds the worse net of each level (0.300% and 1.798%) and gives 2.62% at
+1.25 times the load, under the limit. The power workload draws 203.9 mW
+at TT, about 0.29 A at 0.70 V (an estimate, R014).
 
 4. Clocks
 =========
@@ -293,10 +312,11 @@ through a two-stage synchronizer and an edge register, and
 ``host_in_ready`` falls five cycles after Update-DR. The march takes 1,280
 cycles and the compare pipeline drains in two more. The done bit then
 crosses into ``tck`` through two stages. ``make bist-timing`` runs this
-procedure on the RTL and on the routed netlists of R008, and both show
+procedure on the RTL and on the routed netlists of R014, and both show
 ``host_in_ready`` low from 5 to 1,290 cycles after Update-DR (1,285
-cycles) and a clean status after 28 ``tck`` cycles in Run-Test/Idle. After
-27 cycles the status still reads 0 (``make bist-timing-fails``).
+cycles) and a clean status after 28 ``tck`` cycles in Run-Test/Idle. On
+the routed netlists of R008, the status still read 0 after 27 cycles
+(``make bist-timing-fails``).
 
 8.1 Status
 ----------
@@ -356,19 +376,24 @@ the tile.
 10. Known limits and open items
 ===============================
 
-The limits below apply to the current layouts.
+The limits below apply to the layouts of R014.
 
 * The SRAM timing and power views are typical only. Their paths carry a 10%
   derate and their power is the specification's estimate of 5 mW each, so
-  power, drop and the timing of SRAM paths are estimates.
-* The top is not signed off. Its VDD drop is 2.176% against its share of
-  1.8%, and the drop of both levels 3.17% at 1.25 times the load against
-  3% (R008).
-* The top has 39 DRC markers along the band's south edge and four shorts
-  in LVS, three of them into tiles, because the tile abstract leaves out
-  each pin's own metal within 0.15 um of the pin (R008).
-* The DRC deck ran on a sample of the top's windows (168 of 837), and the
-  SRAM macros are checked as their LEF pins only.
+  power, drop and the timing of SRAM paths are estimates. Only the static
+  drop is analysed.
+* The DRC deck checks a sample of the windows in each draw, 168 of the
+  top's 837 and 36 of the tile's 66. Further draws with other seeds are
+  checked on the same layouts, and the count of windows checked over all
+  draws is given in R014.
+* The SRAM macros are checked in DRC and LVS as their LEF pins only. The
+  kit has no LVS deck, so LVS traces the layout's metal and vias to the
+  cells' pins and extracts no device.
+* The mutant check leaves survivors that the benches do not catch yet. The
+  tile's bench catches 29 of its 30 mutants, and the survivor inverts the
+  clock at the ``CLK`` pin of one of a bank's clock gates. The top's
+  benches catch 28 of 30 and 16 of 20, and its six survivors are listed in
+  R014.
 * The TAP has no boundary-scan register. The IDCODE manufacturer field is
   0 and is replaced by chip integration. ``tdo`` drives 0 outside Shift-IR
   and Shift-DR and has no output enable.

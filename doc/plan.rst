@@ -297,25 +297,33 @@ a pin stays within the blocked strip.
 11.2 Top
 --------
 
-The top's die follows from the tile and the band (R002).
+The top's die follows from the tile and the band. The table gives the
+floorplan of the final layout (R014, ``build/fpr/reports/floorplan.rpt``).
 
 =======================================  ==============================
 Item                                     Value
 =======================================  ==============================
-Tile pitch                               50.436 x 100.98 um
-Channels and side margins                11.988 um (222 sites)
-North and south margins                  5.4 um
-Band                                     85.86 um
-Die                                      261.684 x 298.62 um
+Tile                                     50.436 x 100.872 um
+Channels between tile columns            11.880, 11.664 and 11.880 um
+West and east margins                    11.988 and 12.528 um
+North and south margins                  2.16 um
+Band                                     99.90 um
+Die                                      261.684 x 306.180 um (80,123 um2)
 Bumps                                    30 (15 VDD, 15 VSS), 50 um
 =======================================  ==============================
 
-The band holds a row of program macros (46.98 um), a strip of logic
-(6.48 um) and the row of value-store register files (28.08 um), with a tile
-gap of 2.16 um on each side. The program macros sit flush with the die's
-west and east edges with a 40.5 um gap at the centre for the loader. The
-register files face a 10.8 um spine at the die's centre, and the
-previous-value store lies east of it.
+From south to north the band holds a strip of 40 rows under the program
+macros (11.45 um to the south tiles), the row of program macros
+(46.8 um), a strip of logic (11.52 um), the row of value-store register
+files (28.0 um) and a gap of 2.24 um to the north tiles. The strip under the
+program row carries the outer macros' buses towards the loader, because
+only M6 runs east and west over the macros. It was widened from 24 to 40
+rows once the tile abstract covered all the tile's metal (R010). The
+program macros sit flush with the die's west and east edges with a 39.65 um
+gap at the centre for the loader. The register files face a 10.8 um spine
+20 sites west of the die's centre, so that the spine's rows hold two VDD
+and one VSS M7 strap (R011), and the previous-value store lies east of it.
+The outline goal of the specification is at most 80,600 um2.
 
 The host input budget of 355 ps and output budget of 445 ps count from the
 mean clock arrival at the top's registers. The input stream is driven by a
@@ -333,6 +341,10 @@ bus 266 ps (R002), so the three reserve cycles are not needed.
 =========
 
 Bumps at 50 um pitch, alternating VDD and VSS, cover the die and land on M9.
+The columns are centred on the die and the rows start from its south edge,
+with VSS on the south-west site, so that the value store, the band's
+densest current, lies between a VDD bump to its south and a VSS bump to its
+north (R011).
 M9 and M8 form the mesh under them, M7 straps run over the tiles and the band,
 and each tile's grid ends in M6 straps that the top reaches with M7 vias.
 Tiles route signals on M1 to M6 and the top on M2 to M7.

@@ -90,3 +90,18 @@ seed 1 only. The netlists were not run from random two-state starts, nor in
 test mode or with ``scan_en`` high. The sign-off command's own gate
 simulation, which runs the twelve listed runs and not this one, was not run
 here.
+
+Final netlists
+--------------
+
+``make signoff`` of run R014 ran the same target on the final routed
+netlists (top ``fe2a7581b0c5``, tile ``41ab8a44e2de``), with the same
+result: both designs ended ``BENCH PASS``, and all eleven planted faults
+were caught at their macro and first failing address::
+
+   netlist: BIST from the TAP PASS in 27 s, see build/fpr/netlist_bist/netlist.log
+   11 of 11 macros caught at the planted address
+   port held 1285 cycles a run, 1290 to 1291 cycles from the start update to the end
+
+The failing case (``make netlist-bist-fails``) was run again on the final
+top netlist, and failed on macro 6's row alone, as it must.

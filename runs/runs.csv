@@ -8,7 +8,13 @@ R006,fpr,5dde2b3,signoff,0.0,0.0,14.2,0,308,-,SIGNOFF FAIL: crossings equiv rtl 
 R007,fpr,-,ir trials,37.0,0.0,15.0,0,0,-,VDD 6.91/2.79/2.11% VSS 22.89/1.77/1.40% over three grids
 R008,fpr_tile,99df11f,signoff,19.3,0.0,9.2,0,0,2711,SIGNOFF PASS; drop 0.359%
 R008,fpr,99df11f,signoff,0.0,0.0,10.5,0,39,4774,SIGNOFF FAIL: ir (VDD 2.176%) drc (39) lvs (4 shorts)
+R009,fpr_tile,-,signoff,22.6,0.0,7.6,0,0,2711,tile abstract covers all its metal; tile SIGNOFF PASS; top lvs without shorts
+R010,fpr,-,drc,-,-,-,0,0,-,cause in the abstract's pin windows; via cuts in the abstract and a 40-row strip; default draw clean
+R011,fpr,-,ir trials,0.0,0.0,12.3,0,0,-,bump rows from the south edge and spine 20 sites west; VDD 1.645% VSS 1.651% on the trial layout
 R012,fpr_tile,-,eco,16.4,0.0,9.7,-,0,-,no violation in any mode; routed database passed unchanged
 R012,fpr,-,eco,37.0,0.0,15.0,-,0,-,no violation in any mode; routed database passed unchanged
 R012,fpr_tile,-,eco (damaged copy),5.1,0.0,6.4,-,0,-,from setup -58.1 and hold -21.7 ps; sign-off +10.0 / +4.4 ps
 R012,fpr,-,eco (damaged copy),9.1,0.0,8.3,-,0,-,from setup -92.8 and hold -1.0 ps; sign-off hold +4.4 ps
+R013,fpr,-,netlist bist,-,-,-,-,-,-,BIST from the TAP passes on all 11 macros; 11 planted faults caught at their address
+R014,fpr_tile,b8542bc,signoff,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS; drop 0.300%
+R014,fpr,b8542bc,signoff,0.0,0.0,14.9,0,0,4889,SIGNOFF PASS; drop 1.798%; flat skew 49.9 ps at SS
