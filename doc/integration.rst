@@ -314,9 +314,8 @@ cycles and the compare pipeline drains in two more. The done bit then
 crosses into ``tck`` through two stages. ``make bist-timing`` runs this
 procedure on the RTL and on the routed netlists of R014, and both show
 ``host_in_ready`` low from 5 to 1,290 cycles after Update-DR (1,285
-cycles) and a clean status after 28 ``tck`` cycles in Run-Test/Idle. On
-the routed netlists of R008, the status still read 0 after 27 cycles
-(``make bist-timing-fails``).
+cycles) and a clean status after 28 ``tck`` cycles in Run-Test/Idle. After
+27 cycles the status still reads 0 (``make bist-timing-fails``, R014).
 
 8.1 Status
 ----------

@@ -244,7 +244,7 @@ The floorplan script sizes the die to the width that comes nearest 52%. The
 specification's outline goal (4,990 to 5,190 um2) is this die, with one
 point of utilization either way. Placement buffers take the figure to
 54.21%, and the routed tile, with its clock tree and the buffers of timing
-repair, reaches 57.5% (R008). The routed figure is given for reference and
+repair, reaches 57.5% (R014). The routed figure is given for reference and
 is not the one the goal bounds. Signals route on M2 to M6, because M1
 carries the rails and cell pins, and the supply pins are the M6 straps
 (0.288 um every 5.4 um).
