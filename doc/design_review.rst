@@ -102,7 +102,7 @@ last run of that test on the frozen RTL (commit 99df11f).
      - low
      - Top 1.8% and tile 0.5%, and the tile is fed at the top's via sites.
      - drop check at both levels and the combined figure
-     - open: top 2.11% against 1.8%
+     - done (R011, R014): top 1.798%, tile 0.300%, both 2.62% at 1.25 times the load
    * - R11
      - Counted from the ``clk`` pin, the top's insertion delay exceeds the
        host output budget.

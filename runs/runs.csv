@@ -18,3 +18,5 @@ R012,fpr,-,eco (damaged copy),9.1,0.0,8.3,-,0,-,from setup -92.8 and hold -1.0 p
 R013,fpr,-,netlist bist,-,-,-,-,-,-,BIST from the TAP passes on all 11 macros; 11 planted faults caught at their address
 R014,fpr_tile,b8542bc,signoff,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS; drop 0.300%
 R014,fpr,b8542bc,signoff,0.0,0.0,14.9,0,0,4889,SIGNOFF PASS; drop 1.798%; flat skew 49.9 ps at SS
+R015,fpr_tile,b8542bc,release,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS with --release
+R015,fpr,b8542bc,release,0.0,0.0,14.9,0,0,4889,SIGNOFF PASS with --release

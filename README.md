@@ -14,45 +14,50 @@ eleven SRAMs and an IEEE 1149.1 TAP.
 
 ## Status
 
-This repository is not signed off. The table below compares the
-specification's targets with the measured results and names the run that
-gave each figure (see `runs/`).
+Release 1.0. Both levels are signed off: `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean checkout of commit b8542bc gave
+**SIGNOFF PASS** for the tile (`fpr_tile`) and the top (`fpr`), and the
+project's own checks passed on the same layouts (run R014,
+`runs/R014-signoff.rst`). `signoff run ... --release` then passed at both
+levels on that build (run R015, `runs/R015-release.rst`). Later commits
+change only documents, run records, the layout picture's script, the own
+DRC-window script and CI, not the design, its constraints or its flow. The
+RTL is frozen at commit 99df11f.
 
-The figures come from `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
-commit 99df11f's RTL, recorded as run R008 (`runs/R008-signoff.rst`). The
-tile gave **SIGNOFF PASS**. The top gave **SIGNOFF FAIL** on three checks
-(ir, drc, lvs), which stand in `signoff/pending` with their figures, so the
-design is not signed off.
+The table compares the specification's targets with the results of R014.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | met in all modes: tile +19.3 ps, top 0 ps at lockup latches that borrow, +37.2 ps flat at every other end | R008 |
-| Hold at FF | met | tile +9.2 ps, top +10.5 ps, flat +9.1 ps | R008 |
-| Modes | func, shift, capture, mbist closed | slack passes in every mode at both levels | R008 |
-| Evaluations per cycle | at least 128 | 128.0 | bench `+test=workload` |
-| Lone round | at most 10 cycles | 10.0 | bench `+test=lone` |
-| Host input / output delay | 355 / 445 ps | met (sign-off sdc and slack) | R008 |
-| Core-clock skew across both levels | 100 ps | 42.0 ps at SS, 32.9 ps at FF (flat timing) | R008 |
-| Port skew | within the sign-off's bar | top 43.0 ps, tile 5.2 ps | R008 |
-| Tile utilization | 52% | 52.05% at the floorplan, 57.5% routed | R001, R008 |
-| Channels between tiles | at most 12 um | 11.664 and 11.88 um | R008 |
-| SLVT share per level | at most 25% | 0% at both levels | R008 |
-| Scan chains | 64, within 2% | 64 of 356-357 flip-flops (0.28%), shift simulation passes | R008 |
-| Static IR drop, tile share | 0.5% | 0.359% | R008 |
-| Static IR drop, top share | 1.8% | **2.176% VDD** (VSS 1.40%), open | R007, R008 |
-| IR drop of both levels at 1.25 times the load | under 3% | **3.17%**, open | R008 |
-| DRC, LVS | clean | tile clean; **top: 39 DRC markers, 4 shorts**, open | R008 |
-| Instances | about 222,000 (estimate) | 140,391 synthesized, 185,632 placed cells (8 x 18,697 + 36,056) | R008 |
-| Coverage | 90% lines and branches | top 99.8% / 99.5%, tile 100% / 100% | R008 |
-| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20 | R008 |
+| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | tile +22.6 ps; top 0 ps at the lockup latches that borrow, +13.4 ps flat beyond them | R014 |
+| Hold at FF | met | tile +7.6 ps, top +14.9 ps, flat +9.1 ps | R014 |
+| Modes | func, shift, capture, mbist closed | slack passes in every mode and corner at both levels and flat | R014 |
+| Evaluations per cycle | at least 128 | 128.0 | R014 (`+test=workload`) |
+| Lone round | at most 10 cycles | 10.0 | R014 (`+test=lone`) |
+| Host input / output delay | 355 / 445 ps | met | R014 |
+| Core-clock skew across both levels | 100 ps | 49.9 ps at SS, 38.6 ps at FF (flat timing) | R014 |
+| Tile utilization | 52% | 52.05% at the floorplan (57.5% routed); die 5,087.6 um2 against 4,990 to 5,190 | R014 |
+| Top outline | at most 80,600 um2 | 80,122 um2 (261.684 x 306.180 um) | R014 |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um | R014 |
+| SLVT share per level | at most 25% | 0% at both levels | R014 |
+| Scan chains | 64, lengths within 2% | 64 of 356 to 357 flip-flops (0.28%), shift simulation passes | R014 |
+| Static IR drop, tile | at most 0.5% | VDD 0.269%, VSS 0.300% | R014 |
+| Static IR drop, top | at most 1.8% | VDD 1.798%, VSS 1.602% | R014 |
+| IR drop of both levels at 1.25 times the load | under 3% | 2.62% | R014 |
+| DRC, LVS | clean | clean at both levels (sampled DRC windows, see below) | R014 |
+| Memory BIST from the TAP, routed netlists | every macro passes | 11 of 11 pass; 11 of 11 planted faults caught at their address | R014, R013 |
+| Instances | about 222,000 (estimate) | 186,886 placed cells (8 x 18,585 + 38,206), 140,367 synthesized | R014 |
+| Coverage | 90% lines and branches | top 99.8% / 99.5%, tile 100% / 100% | R014 |
+| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20 | R014 |
 
-The RTL is frozen at commit 99df11f. Later RTL changes need a reason from a
-report, a review or a failing test.
+Open and known limits:
 
-Known weaknesses, beyond the open items: the tile abstract hides each pin's
-own metal within 0.15 um of the pin (the cause of the top's shorts), the
-SRAM timing and power views are typical only, so every figure that rests on
-them is an estimate, and the DRC deck checks a sample of the top's windows.
+- The DRC deck checks a sample of windows in each draw. Over the default
+  draw and further seeds, some windows of the top were never checked
+  (`signoff/pending`, R014 section 3).
+- The top's VDD drop leaves 0.002 points to its limit.
+- The SRAM timing and power views are typical only, so every figure that
+  rests on them (SRAM paths, power, drop) is an estimate.
+- Seven mutants survive (R014 section 4).
 
 ## Use
 
@@ -65,7 +70,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | --- | --- |
 | `make ci` | the test command (`scripts/ci.sh`): benches, coverage and mutants of both levels, both levels through global placement, equivalence, the own checks and their failing cases, early sign-off |
 | `make tile-place`, `make top-place` | each level through global placement |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each, flat timing, the four-state reset check and the combined drop |
+| `make signoff` | both levels from a clean checkout to GDS through the ECO stage, then `signoff` on each, flat timing, the four-state reset check, the combined drop, BIST from the TAP on the routed netlists and the hand-off views with their check |
 | `make handoff-docs` | pin order of both levels, scan chains and TAP map from the routed layouts and the RTL into `build/handoff/`; `make handoff-docs-renew` copies them into `handoff/` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: database, DEF, GDS, abstract, netlist, and Liberty, SPEF and SDC at each corner, with `MANIFEST.sha256` |
 | `make handoff-check` | each hand-off SDC read alone in sta, and its slacks compared with those of the project's constraints |
