@@ -81,23 +81,35 @@ of the SRAM power estimate or the workload can take it over the limit.
 3. Windows of the sampled DRC
 -----------------------------
 
-The deck checks a sample of windows in each draw. Further draws were run
-on the layouts of this run, built in the working folder, with ``signoff
-run ... --only drc --seed N``, and ``scripts/drc_windows.py`` counted the
-windows checked over all draws. Every draw passed.
+The deck checks a sample of windows in each draw, 36 of the tile's 66 and
+168 of the top's 837, and the draw follows the layout. Further draws were
+run on the layouts of this run, built in the working folder, with
+``signoff run ... --only drc --seed N``, and ``scripts/drc_windows.py``
+counted the windows that the draws checked together. Every draw passed,
+with no marker.
 
-=======  ======================  ======================  =================
-Level    Draws                   Windows checked         Never checked
-=======  ======================  ======================  =================
-Tile     default, seeds 1 to 8   see below               see below
-Top      default, seeds 1 to 4   see below               see below
-=======  ======================  ======================  =================
+=======  ======================  ================  ================
+Level    Draws                   Windows checked   Never checked
+=======  ======================  ================  ================
+Tile     default, seeds 1 to 8   65 of 66          1
+Top      default, seeds 1 to 6   389 of 837        448
+=======  ======================  ================  ================
+
+The tile's window (5, 0), at (42.03, 0.00) to (50.44, 9.17) um, was in no
+draw. The top's draws added 61, 42, 42, 34, 28 and 14 new windows in turn,
+so further seeds would take many more runs of about 25 minutes each to reach
+every window. They favour the band: of the 297 windows in rows 10 to 20,
+which span the band, 74 were never checked, against 374 of the 540 over
+the tiles. The tile's own metal in those windows is the layout that the
+tile's draws cover. The top's M7 straps and vias, the M8 and M9 mesh and
+the top's signal wires over the tiles are not checked there. The count
+stands as the project row ``drc_windows`` in ``signoff/pending``.
 
 4. Not checked
 --------------
 
 The SRAM timing and power views are typical only, so SRAM paths, power and
-drop are estimates. The DRC deck did not check every window of the top
+drop are estimates. The DRC deck did not check every window of either level
 (section 3). LVS traces metal and vias to the cells' pins and extracts no
 device, and the SRAMs are checked as their LEF pins.
 

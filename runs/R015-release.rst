@@ -22,9 +22,10 @@ items at the tile and 20 at the top. As in R014, the lock check had no
 locked copy to compare in that checkout and read N/A. It passed in the
 working folder on the same commit.
 
-``signoff/pending`` holds no row under any check of either level. Its only
-row is the project's own count of DRC windows that no draw has yet checked
-(R014 section 3).
+At commit b8542bc ``signoff/pending`` was empty. The file now holds one
+row, with the project's own key ``drc_windows``, for the DRC windows that
+no draw has checked yet (R014 section 3). It names no check of the
+sign-off command, and no run was made with it in place.
 
 The hand-off of the release is ``make handoff`` on that build:
 ``build/handoff`` with ``MANIFEST.sha256``, 47 files. It holds both levels'
