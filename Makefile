@@ -257,14 +257,15 @@ signoff-top: top-gds top-check top-scan-sim
 	signoff run signoff/fpr.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fpr
 
 # ----------------------------------------------------------------------
-# Layout picture for the README
+# Placement picture for the README
 # ----------------------------------------------------------------------
 
 .PHONY: picture
 
 picture: $(TOP)/final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(CURDIR)/doc/images/fpr_routed.png \
-	    openroad -no_splash -exit flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
+	@mkdir -p doc/images
+	PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(CURDIR)/doc/images/fpr_placement.png \
+	    openroad -python -no_splash -exit flow/top/picture.py > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------
 # Checks across both levels

@@ -1,0 +1,162 @@
+# ======================================================================
+#  picture.py
+#  Placement picture of the top level for the README
+# ======================================================================
+
+# Run in openroad -python. Environment: PICTURE_DEF (layout), PICTURE_PNG
+# (output). Cells are drawn as filled boxes coloured by the unit that holds
+# them, so that the band's logic shows at a small size. Wires, the supply
+# mesh and physical cells (fill, taps, decaps) are left out.
+
+import os
+import struct
+import zlib
+
+import numpy
+
+from openroad import Design, Tech
+
+UM_PER_PIXEL = 0.4
+
+UNIT_COLOURS = [
+    ("u_values",    (255, 150, 40)),
+    ("u_results",   (70, 200, 90)),
+    ("u_scheduler", (220, 80, 220)),
+    ("u_input",     (255, 90, 90)),
+    ("u_output",    (90, 170, 255)),
+    ("u_programs",  (160, 110, 255)),
+    ("u_collect",   (220, 220, 60)),
+    ("u_mbist",     (255, 190, 200)),
+    ("u_tap",       (255, 190, 200)),
+    ("u_status",    (255, 190, 200)),
+    ("u_reset",     (255, 190, 200)),
+]
+LOGIC_COLOUR = (165, 165, 165)
+REPAIR_COLOUR = (95, 100, 125)
+HOLD_COLOUR = (40, 130, 130)
+CLOCK_COLOUR = (255, 255, 255)
+TILE_COLOUR = (55, 55, 62)
+MACRO_COLOUR = (30, 50, 120)
+TILE_PIN_COLOUR = (255, 230, 0)
+MACRO_PIN_COLOUR = (0, 230, 230)
+EDGE_COLOUR = (170, 170, 170)
+PHYSICAL_PREFIXES = ("FILLER", "TAPCELL", "DECAP", "FILLERxp")
+
+# Libraries and layout
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+tech = Tech()
+tech.readLef(os.path.join(platform, "asap7_tech_1x_201209.lef"))
+for name in sorted(os.listdir(platform)):
+    if name.startswith("asap7sc7p5t_28_") and name.endswith("_1x_220121a.lef"):
+        tech.readLef(os.path.join(platform, name))
+for macro in ("fakeregfile_64x64", "fakeram7_64x256", "fakeram7_128x64"):
+    tech.readLef(os.path.join(platform, macro + ".lef"))
+tech.readLef("build/fpr_tile/views/fpr_tile.lef")
+
+design = Design(tech)
+design.readDef(os.environ["PICTURE_DEF"])
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+die = block.getDieArea()
+width = int(die.dx() / dbu / UM_PER_PIXEL) + 1
+height = int(die.dy() / dbu / UM_PER_PIXEL) + 1
+image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
+
+
+def pixels(box):
+    x0 = int((box.xMin() - die.xMin()) / dbu / UM_PER_PIXEL)
+    x1 = max(x0 + 1, int(round((box.xMax() - die.xMin()) / dbu / UM_PER_PIXEL)))
+    y0 = int((box.yMin() - die.yMin()) / dbu / UM_PER_PIXEL)
+    y1 = max(y0 + 1, int(round((box.yMax() - die.yMin()) / dbu / UM_PER_PIXEL)))
+    return height - y1, height - y0, x0, x1
+
+
+def fill(box, colour):
+    top, bottom, left, right = pixels(box)
+    image[top:bottom, left:right] = colour
+
+
+def frame(box, colour):
+    top, bottom, left, right = pixels(box)
+    image[top, left:right] = colour
+    image[bottom - 1, left:right] = colour
+    image[top:bottom, left] = colour
+    image[top:bottom, right - 1] = colour
+
+
+def draw_pins(inst, colour):
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        fill(iterm.getBBox(), colour)
+
+
+# Blocks and macros
+blocks = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if not master.isBlock():
+        continue
+    blocks.append(inst)
+    fill(inst.getBBox(), TILE_COLOUR if master.getName() == "fpr_tile" else MACRO_COLOUR)
+
+# Standard cells
+counts = {}
+layers = {}
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or master.getName().startswith(PHYSICAL_PREFIXES):
+        continue
+    if master.getType() in ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP"):
+        continue
+    name = inst.getName()
+    if name.startswith("clkbuf"):
+        colour, unit = CLOCK_COLOUR, "clock tree"
+    elif name.startswith("hold"):
+        colour, unit = HOLD_COLOUR, "hold buffers"
+    elif name.startswith(("rebuffer", "max_length", "load_slew", "wire", "remap", "input", "output")):
+        colour, unit = REPAIR_COLOUR, "repair buffers"
+    else:
+        colour, unit = LOGIC_COLOUR, "other logic"
+    for prefix, unit_colour in UNIT_COLOURS:
+        if name.startswith(prefix + "/") or name.startswith(prefix + "."):
+            colour = unit_colour
+            unit = prefix
+            break
+    counts[unit] = counts.get(unit, 0) + 1
+    layers.setdefault(unit, []).append((inst.getBBox(), colour))
+
+# Buffers first, then logic, the units' registers and the clock tree on top
+order = ["repair buffers", "hold buffers", "other logic"]
+order += [unit for unit, colour in UNIT_COLOURS] + ["clock tree"]
+for unit in order:
+    for box, colour in layers.get(unit, []):
+        fill(box, colour)
+
+# Pin sides and outlines
+for inst in blocks:
+    is_tile = inst.getMaster().getName() == "fpr_tile"
+    frame(inst.getBBox(), EDGE_COLOUR)
+    draw_pins(inst, TILE_PIN_COLOUR if is_tile else MACRO_PIN_COLOUR)
+frame(die, EDGE_COLOUR)
+
+# PNG output
+rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+
+def chunk(kind, data):
+    body = kind + data
+    return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+
+with open(os.environ["PICTURE_PNG"], "wb") as png:
+    png.write(b"\x89PNG\r\n\x1a\n")
+    png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    png.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+    png.write(chunk(b"IEND", b""))
+
+for unit in sorted(counts):
+    print(f"cells {unit:15s} {counts[unit]}")
+print(f"cells total {sum(counts.values())}")
+print(f"picture {width} x {height} pixels at {UM_PER_PIXEL} um a pixel")

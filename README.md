@@ -10,7 +10,17 @@ completes 128 evaluations per cycle at 1.125 GHz in the ASAP7 kit. The block
 has a 128-bit host stream each way, production scan, memory BIST for its
 eleven SRAMs and an IEEE 1149.1 TAP.
 
-![Routed top level, tiles and macros without wiring](doc/images/fpr_routed.png)
+![Placed cells of the top level, coloured by unit, with the tiles and macros](doc/images/fpr_placement.png)
+
+The picture shows the top's 38,206 placed cells of run R014 without wires,
+drawn by `make picture` (`flow/top/picture.py`). The eight tiles are dark
+grey, with their pins in yellow, and the SRAMs are blue, with their pins in
+cyan. Registers and named cells take their unit's colour: value store orange
+(west of its four SRAMs and along the spine between them), result
+engine green, scheduler magenta, host input red, host output light blue,
+program store violet, collector yellow, and TAP, BIST, status and reset pink.
+Synthesized logic is light grey, timing-repair buffers slate, hold buffers
+teal and the clock tree white.
 
 ## Status
 
