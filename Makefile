@@ -245,7 +245,7 @@ ci:
 # the project's own checks of the routed layouts. The tile is signed off
 # first, as the top reads its views and its report.
 signoff: signoff-tile signoff-top
-	$(MAKE) --no-print-directory flat-timing xcheck ir-combined netlist-bist handoff handoff-check
+	$(MAKE) --no-print-directory flat-timing xcheck ir-combined netlist-bist mutant-proofs handoff handoff-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -396,6 +396,76 @@ netlist-bist-fails: $(XCHECK)/cells.v $(TOP_NETLIST) $(TILE_NETLIST) $(BIST_BENC
 	@grep -m 1 'ERROR: .*BIST macro 6 fail 0, expected 1' $(NETLIST_BIST)/fail_bit_tied.log
 	@grep -E '^macro_faults: +6 .*FAIL$$' $(NETLIST_BIST)/fail_bit_tied.log
 	@echo "netlist-bist fails on tests/cases/bist_fail_bit_tied.sh, as it must"
+
+# ----------------------------------------------------------------------
+# Proofs of equivalent mutants
+# ----------------------------------------------------------------------
+
+.PHONY: mutant-proofs mutant-proofs-fails
+
+# Each proof is a miter of the RTL against a copy with one file edited,
+# from a start of zeros. The listed modules, the macros and the kit cells
+# are cut out: their outputs are inputs shared by both copies, and every
+# pin that drives them is compared like the outputs of the top. A proof
+# passes only on PASS from the prover.
+FORMAL          := $(BUILD)/formal
+MUTANT_PROOFS   := boundary_word tile0_reset west_cfg_valid
+MUTANT_FAILURES := boundary_word_written tile1_reset
+TOP_CUT         := fpr_reset_sync fpr_tap fpr_mbist fpr_host_input fpr_scheduler fpr_value_store \
+                   fpr_collect fpr_result_engine fpr_status fpr_host_output fpr_ram_64x256 \
+                   fpr_tile_bank fpr_tile_lane
+
+# Bit 0 of the boundary write address cleared while no write is taken
+boundary_word_top  := fpr_value_store
+boundary_word_file := fpr_value_store.sv
+boundary_word_edit := s/if \(boundary_write\) begin\s*boundary_word <= boundary_address;\s*end/boundary_word <= boundary_write ? boundary_address : {boundary_word[5:1], 1\x27b0};/
+
+# Tile 0 never reset
+tile0_reset_top  := fpr
+tile0_reset_file := fpr.sv
+tile0_reset_edit := s/\.rst_n      \(tile_reset_n_q\[0\]\)/.rst_n      (1\x27b1)/
+tile0_reset_cut  := $(TOP_CUT)
+
+# West configuration valid set by the reset
+west_cfg_valid_top  := fpr
+west_cfg_valid_file := fpr_program_store.sv
+west_cfg_valid_edit := s/(if \(!rst_n\) begin\n\s*west_cfg_valid <= )1\x27b0;/$${1}1\x27b1;/
+west_cfg_valid_cut  := $(TOP_CUT)
+
+# Port-visible edits that the proofs must refute
+boundary_word_written_top  := fpr_value_store
+boundary_word_written_file := fpr_value_store.sv
+boundary_word_written_edit := s/boundary_word <= boundary_address;/boundary_word <= {boundary_address[5:1], 1\x27b0};/
+
+tile1_reset_top  := fpr
+tile1_reset_file := fpr.sv
+tile1_reset_edit := s/\.rst_n      \(tile_reset_n_q\[1\]\)/.rst_n      (1\x27b1)/
+tile1_reset_cut  := $(TOP_CUT)
+
+# $(call mutant_proof,NAME) leaves PASS, FAIL or the prover's other word
+# in FORMAL/NAME/verdict
+define mutant_proof
+	@rm -rf $(FORMAL)/$(1) && mkdir -p $(FORMAL)/$(1)
+	@perl -0pe '$($(1)_edit)' rtl/$($(1)_file) > $(FORMAL)/$(1)/$($(1)_file)
+	@if cmp -s rtl/$($(1)_file) $(FORMAL)/$(1)/$($(1)_file); then \
+	    echo "$(1): the edit matched nothing in rtl/$($(1)_file)"; exit 1; fi
+	@MITER_TOP=$($(1)_top) MITER_MUTANT=$(FORMAL)/$(1)/$($(1)_file) MITER_CUT="$($(1)_cut)" \
+	    MITER_OUTPUT=$(FORMAL)/$(1)/miter.il yosys -q -l $(FORMAL)/$(1)/miter.log -c tb/formal/mutant_miter.tcl
+	@cp tb/formal/mutant_miter.sby $(FORMAL)/$(1)/
+	@cd $(FORMAL)/$(1) && { sby -f mutant_miter.sby > sby.log 2>&1 || true; }
+	@sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $(FORMAL)/$(1)/sby.log > $(FORMAL)/$(1)/verdict
+	@echo "$(1): $$(cat $(FORMAL)/$(1)/verdict), see $(FORMAL)/$(1)/sby.log"
+
+endef
+
+mutant-proofs: $(TOP_RTL) tb/formal/mutant_miter.tcl tb/formal/mutant_miter.sby tb/formal/macro_pins.sv
+	$(foreach name,$(MUTANT_PROOFS),$(call mutant_proof,$(name)))
+	@for name in $(MUTANT_PROOFS); do grep -qx PASS $(FORMAL)/$$name/verdict || exit 1; done
+
+mutant-proofs-fails: $(TOP_RTL) tb/formal/mutant_miter.tcl tb/formal/mutant_miter.sby tb/formal/macro_pins.sv
+	$(foreach name,$(MUTANT_FAILURES),$(call mutant_proof,$(name)))
+	@for name in $(MUTANT_FAILURES); do grep -qx FAIL $(FORMAL)/$$name/verdict || exit 1; done
+	@echo "mutant-proofs fails on $(MUTANT_FAILURES), as it must"
 
 # ----------------------------------------------------------------------
 # Static drop of both levels

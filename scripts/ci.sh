@@ -32,7 +32,7 @@ step() {
 }
 
 # Tools needed
-for tool in signoff make python3; do
+for tool in signoff make python3 yosys sby; do
     command -v "$tool" > /dev/null || { echo "FAIL  tools  ($tool is not installed)"; exit 1; }
 done
 
@@ -56,6 +56,8 @@ step top-early signoff run signoff/fpr.toml --early build/fpr/3_place.def --out 
 
 # Own checks that need no layout, on their failing cases
 step drc-windows-fails make drc-windows-fails
+step mutant-proofs make mutant-proofs
+step mutant-proofs-fail-when-bad make mutant-proofs-fails
 
 echo
 if [ "$failed" -gt 0 ]; then
