@@ -245,7 +245,7 @@ ci:
 # the project's own checks of the routed layouts. The tile is signed off
 # first, as the top reads its views and its report.
 signoff: signoff-tile signoff-top
-	$(MAKE) --no-print-directory flat-timing xcheck ir-combined netlist-bist mutant-proofs handoff handoff-check
+	$(MAKE) --no-print-directory flat-timing xcheck ir-combined netlist-bist mutant-proofs tile-gate-proof handoff handoff-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -315,6 +315,43 @@ flat-timing-fails: $(TOP_NETLIST) $(TILE_NETLIST) scripts/flat_timing.tcl
 	@if $(call flat_timing,func,SS,$(FLAT)/cases/no_parasitics.log,,$(FLAT)/cases/no_parasitics); then \
 	    echo "flat timing passed without the tile's parasitics"; exit 1; fi
 	@grep '^FAIL  inputs/func/SS' $(FLAT)/cases/no_parasitics.log
+
+# ----------------------------------------------------------------------
+# Tile clock-gate mutant proof
+# ----------------------------------------------------------------------
+
+.PHONY: tile-gate-proof tile-gate-proof-fails
+
+# The tile's mutant with the clock of bank 0, beat 1's gate inverted is
+# proved to change no result under the loading rule (tb/README.rst).
+# A task counts only with the verdict it must give: a time-out, an error
+# or an undecided proof fails the target.
+GATE_PROOF := $(TILE)/gate_proof
+GATE_FILES := tb/fpr_tile_gate.sby tb/fpr_tile_gate_miter.sv $(TILE_RTL)
+
+# $(call gate_task,TASK,VERDICT)
+gate_task = rm -rf $(GATE_PROOF)/$(1); start=$$(date +%s); \
+    (cd tb && sby -f -d $(abspath $(GATE_PROOF))/$(1) fpr_tile_gate.sby $(1)) > $(GATE_PROOF)/$(1).log 2>&1; \
+    verdict=$$(cut -d ' ' -f 1 $(GATE_PROOF)/$(1)/status 2>/dev/null || echo NONE); \
+    echo "$(1): $$verdict in $$(( $$(date +%s) - start )) s, expected $(2)"; \
+    test "$$verdict" = $(2)
+
+tile-gate-proof: $(GATE_FILES)
+	@mkdir -p $(GATE_PROOF)
+	@status=0; \
+	{ $(call gate_task,proof,PASS); } || status=1; \
+	{ $(call gate_task,reach,PASS); } || status=1; \
+	exit $$status
+
+# Without the loading rule, with only its first edge, or with the test
+# pin inverted in place of the clock, the miter must show a difference.
+tile-gate-proof-fails: $(GATE_FILES)
+	@mkdir -p $(GATE_PROOF)
+	@status=0; \
+	{ $(call gate_task,no_rule,FAIL); } || status=1; \
+	{ $(call gate_task,same_edge,FAIL); } || status=1; \
+	{ $(call gate_task,test_pin,FAIL); } || status=1; \
+	exit $$status
 
 # Four-state reset check of the RTL and of the routed netlists, with the
 # kit's gate models

@@ -63,8 +63,8 @@ Static drop at the peak load, VSS           1.602% (11.2 mV), limit 1.8%        
 Setup slack at SS                           0 ps at the entry lockup latches, which       R014
                                             borrow, and +13.3 ps beyond them
 Hold slack at FF                            +14.9 ps                                      R014
-Setup and hold slack, flat across levels    +13.4 ps at SS beyond the latches, +9.1 ps at   R014
-                                            FF
+Setup and hold slack, flat across levels    +13.4 ps at SS beyond the latches, +9.1 ps    R014
+                                            at FF
 Scan chains                                 64 of 356 to 357 flip-flops                   R014
 BIST run, ``host_in_ready`` low             1,285 ``clk`` cycles                          R014
 ==========================================  ============================================  =====

@@ -24,26 +24,26 @@ field, and reserved bits are sent as 0 and ignored on receipt.
 The top-level ports are listed below. Every input except ``rst_n``,
 ``trst_n``, ``tck`` and ``clk`` is sampled on the rising edge of its clock.
 
-=====================  =====  =========  ====================================================
-Port                   Dir    Clock      Function
-=====================  =====  =========  ====================================================
-``clk``                in     --         core clock, 1.125 GHz (0.8888 ns)
-``rst_n``              in     async      core reset, active low, at least 16 ``clk`` cycles
-``host_in_data[127:0]`` in    ``clk``    input beat
-``host_in_valid``      in     ``clk``    input beat valid
-``host_in_ready``      out    ``clk``    input beat accepted when valid and ready are high
-``host_out_data[127:0]`` out  ``clk``    output beat
-``host_out_valid``     out    ``clk``    output beat valid
-``host_out_ready``     in     ``clk``    output beat taken when valid and ready are high
-``tck``                in     --         test clock, up to 25 MHz, asynchronous to ``clk``
-``tms``                in     ``tck``    TAP mode select, sampled on the rising edge
-``tdi``                in     ``tck``    TAP data in, sampled on the rising edge
-``tdo``                out    ``tck``    TAP data out, changes on the falling edge
-``trst_n``             in     async      TAP reset, active low, at least 2 ``tck`` cycles
-``scan_en``            in     ``clk``    scan shift enable (test mode only)
-``scan_in[63:0]``      in     ``clk``    scan chain inputs
-``scan_out[63:0]``     out    ``clk``    scan chain outputs
-=====================  =====  =========  ====================================================
+========================  =====  =========  ====================================================
+Port                      Dir    Clock      Function
+========================  =====  =========  ====================================================
+``clk``                   in     --         core clock, 1.125 GHz (0.8888 ns)
+``rst_n``                 in     async      core reset, active low, at least 16 ``clk`` cycles
+``host_in_data[127:0]``   in     ``clk``    input beat
+``host_in_valid``         in     ``clk``    input beat valid
+``host_in_ready``         out    ``clk``    input beat accepted when valid and ready are high
+``host_out_data[127:0]``  out    ``clk``    output beat
+``host_out_valid``        out    ``clk``    output beat valid
+``host_out_ready``        in     ``clk``    output beat taken when valid and ready are high
+``tck``                   in     --         test clock, up to 25 MHz, asynchronous to ``clk``
+``tms``                   in     ``tck``    TAP mode select, sampled on the rising edge
+``tdi``                   in     ``tck``    TAP data in, sampled on the rising edge
+``tdo``                   out    ``tck``    TAP data out, changes on the falling edge
+``trst_n``                in     async      TAP reset, active low, at least 2 ``tck`` cycles
+``scan_en``               in     ``clk``    scan shift enable (test mode only)
+``scan_in[63:0]``         in     ``clk``    scan chain inputs
+``scan_out[63:0]``        out    ``clk``    scan chain outputs
+========================  =====  =========  ====================================================
 
 ``host_in_ready`` and ``host_out_valid`` come straight from registers. A beat
 is transferred in each ``clk`` cycle in which valid and ready are both high
@@ -315,6 +315,14 @@ done, the memory contents are undefined, and the host port resumes after the
 reset. The TAP is not affected, and a start bit left at 1 does not start a
 new run: only a new rising edge of the start bit does.
 
+A core reset also clears the done bits of a run that had ended. A Capture-DR
+three or more ``tck`` cycles after the core enters reset reads 0 until a new
+run has ended. The start bit is synchronized to ``clk`` in two stages. An
+Update-DR that raises it before the core leaves reset (the third rising edge
+of ``clk`` after ``rst_n`` rises) starts no run, and one more than a cycle
+after that edge starts a run. An Update-DR within the cycle after that edge
+may or may not start a run.
+
 6.2 TAP reset ``trst_n``
 ------------------------
 
@@ -373,6 +381,15 @@ with solid backgrounds: up (w0), up (r0, w1), up (r1, w0), down (r0, w1),
 down (r1, w0), up (r0). The first failing address is that of the first read
 in the run that returned a wrong word.
 
+The sequencer steps through the 128 addresses of the largest macro with one
+operation in each ``clk`` cycle, and the 64-word macros are idle at addresses
+64 to 127. A run is therefore ten operations on each of 128 addresses, or
+1,280 cycles. When the core is idle at the request, ``host_in_ready`` is low
+for exactly 1,285 cycles, which are the march and five cycles for the idle
+check, the read pipeline and the end of the request. A Capture-DR before
+``host_in_ready`` rises reads 0, and one three or more ``tck`` cycles after it
+rises reads every done bit as 1.
+
 8. Test mode and scan
 =====================
 
@@ -388,6 +405,8 @@ functional mode.
 
 The hardened tile ``fpr_tile`` has the ports below. Every port is registered
 inside the tile, and results appear exactly three cycles after their window.
+``res_tag``, ``res_bank``, ``res_value`` and ``res_change`` carry a result only
+in a cycle with ``res_valid`` high, and their values in other cycles are free.
 
 ======================  =====  ======================================================
 Port                    Dir    Function
@@ -418,6 +437,8 @@ Lane *k* of the tile with index *t* evaluates loop net 16 *t* + *k* and
 compares it with window bit 16 *t* + *k*. A beat with ``cfg_tile`` equal to
 the tile's index and ``cfg_beat`` *b* writes bits [128 *b* + 127 : 128 *b*]
 of bank ``cfg_bank``. A bank is never loaded while a window that uses it is in
-the tile. A window or beat sampled while ``rst_n`` is low is dropped, and one
-sampled at the first edge after ``rst_n`` rises is taken. Reset clears the
-tile's valid bits and leaves the banks as they are.
+the tile, so a beat that writes a bank is never sampled at the edge that
+samples a window on that bank, at the edge before it or at the two edges after
+it. A window or beat sampled while ``rst_n`` is low is dropped, and one sampled at
+the first edge after ``rst_n`` rises is taken. Reset clears the tile's valid
+bits and leaves the banks as they are.

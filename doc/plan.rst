@@ -58,18 +58,18 @@ cycle whose number is *s* modulo 10, so a lone instance completes a round
 every ten cycles and ten instances complete 128 evaluations in every cycle.
 The stages of one round are listed below.
 
-=====  ============================================  =========================
-Cycle  Stage                                         Place
-=====  ============================================  =========================
-0      slot issue, instance address at the read port  band centre
-1      value store read into the window registers    band centre
-2      window, tag and bank to the tiles' inputs     band and input channels
-3      gather, first stage                           tile
-4      gather second stage, truth table, compare     tile
+=====  ==============================================  =========================
+Cycle  Stage                                           Place
+=====  ==============================================  =========================
+0      slot issue, instance address at the read port   band centre
+1      value store read into the window registers      band centre
+2      window, tag and bank to the tiles' inputs       band and input channels
+3      gather, first stage                             tile
+4      gather second stage, truth table, compare       tile
 5      values and change bits to the collect register  output channels, band
-6      decision, round count, write-back             band centre
-7-9    reserve                                       --
-=====  ============================================  =========================
+6      decision, round count, write-back               band centre
+7-9    reserve                                         --
+=====  ==============================================  =========================
 
 The write-back of cycle 6 lands four cycles before the same instance is read
 again, so no bypass is needed. Two instances on the wheel are never the same

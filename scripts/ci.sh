@@ -58,6 +58,8 @@ step top-early signoff run signoff/fpr.toml --early build/fpr/3_place.def --out 
 step drc-windows-fails make drc-windows-fails
 step mutant-proofs make mutant-proofs
 step mutant-proofs-fail-when-bad make mutant-proofs-fails
+step tile-gate-proof make tile-gate-proof
+step tile-gate-proof-fail-when-bad make tile-gate-proof-fails
 
 echo
 if [ "$failed" -gt 0 ]; then

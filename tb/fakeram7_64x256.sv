@@ -21,7 +21,7 @@ module fakeram7_64x256 (
   string           instance_path;
 
   initial begin
-    instance_path = $sformatf("%m");
+    instance_path = plain_path($sformatf("%m"));
   end
 
   function automatic logic [BITS-1:0] with_faults(int word_address, logic [BITS-1:0] word);

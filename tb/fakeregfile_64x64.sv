@@ -24,7 +24,7 @@ module fakeregfile_64x64 (
   string           instance_path;
 
   initial begin
-    instance_path = $sformatf("%m");
+    instance_path = plain_path($sformatf("%m"));
   end
 
   function automatic logic [BITS-1:0] with_faults(int word_address, logic [BITS-1:0] word);

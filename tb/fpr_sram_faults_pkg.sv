@@ -36,8 +36,9 @@ package fpr_sram_faults_pkg;
 
   // Path match on whole instance names
   // A flattened netlist names a macro as one escaped identifier, such as
-  // \u_u_values.u_ram_1.u_macro, so escape characters and spaces are
-  // dropped first, and the suffix may also follow an underscore.
+  // \u_u_values.u_ram_1.u_macro, so the models drop escape characters and
+  // spaces once through plain_path, and the suffix may also follow an
+  // underscore. The match runs on every read of a faulted address.
   function automatic string plain_path(string instance_path);
     string plain;
     plain = "";
@@ -49,10 +50,8 @@ package fpr_sram_faults_pkg;
     return plain;
   endfunction
 
-  function automatic bit path_matches(string instance_path, string suffix);
-    string path;
-    int    start;
-    path = plain_path(instance_path);
+  function automatic bit path_matches(string path, string suffix);
+    int start;
     if (suffix.len() == 0 || suffix.len() > path.len()) begin
       return 1'b0;
     end

@@ -17,6 +17,9 @@ module fpr_tb;
 
   localparam real TCK_PERIOD = 40.0;
 
+  // host_in_ready low through a BIST run that finds the core idle
+  localparam int  BIST_HELD_CYCLES = 1285;
+
   real           period_ns;
   logic          clk;
   logic          rst_n;
@@ -81,6 +84,8 @@ module fpr_tb;
   string         test_name;
   int            seed;
   int            cycle;
+  real           clk_edge_ns;
+  real           clk_period_ns;
   int            errors;
   string         trace [$];
 
@@ -174,6 +179,8 @@ module fpr_tb;
     beat_t header;
 
     cycle++;
+    clk_period_ns = $realtime - clk_edge_ns;
+    clk_edge_ns   = $realtime;
 
     // Reset window: the core is in reset from the third edge after rst_n falls
     // to the third edge after it rises
@@ -432,12 +439,20 @@ module fpr_tb;
   task automatic core_reset(int low_cycles, fpr_packet access);
     @(posedge clk);
     #(period_ns * (0.15 + 0.007 * random.below(100)));
-    rst_n         = 1'b0;
-    in_abort      = 1'b1;
-    fall_cycle    = cycle;
+    core_reset_fall();
+    #(period_ns * low_cycles);
+    core_reset_rise(access);
+  endtask
+
+  function automatic void core_reset_fall();
+    rst_n      = 1'b0;
+    in_abort   = 1'b1;
+    fall_cycle = cycle;
     send_queue.delete();
     note("rst_n falls");
-    #(period_ns * low_cycles);
+  endfunction
+
+  function automatic void core_reset_rise(fpr_packet access);
     rst_n = 1'b1;
     note({"rst_n rises; unknown now:", model.core_reset(fall_cycle, cycle, bist_running)});
     bist_running  = 1'b0;
@@ -448,7 +463,7 @@ module fpr_tb;
       access_latency = -1;
       send(access);
     end
-  endtask
+  endfunction
 
   task automatic tap_reset_pulse();
     @(negedge tck);
@@ -648,9 +663,12 @@ module fpr_tb;
 
   // Runs the BIST from the TAP with the host port idle; returns the status read after the run
   task automatic bist_run(output bit [98:0] status, input bit clean);
-    bit [98:0] during;
-    int        start_cycle;
-    int        end_cycle;
+    bit [98:0]  during;
+    bit [127:0] data_in;
+    bit [127:0] data_out;
+    bit         idle;
+    int         start_cycle;
+    int         end_cycle;
 
     capture_in_run = 1'b0;
     wait_sent();
@@ -661,22 +679,38 @@ module fpr_tb;
     model.bist_started();
     bist_running = 1'b1;
     note("BIST start");
+    idle = model.pending_total == 0 && model.statuses.size() == 0 && out_beats.size() == 0 && !out_hold &&
+           start_cycle - model.last_any_delivery > SETTLE_CYCLES && start_cycle - header_accept_cycle > SETTLE_CYCLES;
 
     // Ready falls from the request and rises when the run has ended
     while (ready_fall_cycle < start_cycle && cycle - start_cycle < 400)
       @(posedge clk);
     check(ready_fall_cycle >= start_cycle, "host_in_ready did not fall after the BIST start");
 
-    // A capture in the run reads zero
-    mbist_access(1'b1, during);
+    // A capture in the run reads zero. With the core idle the end is known, and the
+    // capture is placed 2 to 47 cycles before it.
+    if (idle)
+      while (real'(ready_fall_cycle + BIST_HELD_CYCLES - cycle) > 4.0 * TCK_PERIOD / clk_period_ns + 2.0)
+        @(posedge tck);
+    data_in    = {random.next(), random.next()};
+    data_in[0] = 1'b1;
+    tap_dr(99, data_in, data_out);
+    during = data_out[98:0];
+    if (idle)
+      check(capture_in_run, "BIST run ended before the capture placed ahead of its stated end");
     if (capture_in_run)
       check(during == '0, $sformatf("BIST status %025h during the run, expected 0", during));
     while (ready_rise_cycle < ready_fall_cycle)
       @(posedge clk);
     end_cycle    = ready_rise_cycle;
     bist_running = 1'b0;
-    check(end_cycle - ready_fall_cycle >= 1280,
-          $sformatf("BIST held the port for only %0d cycles", end_cycle - ready_fall_cycle));
+    if (idle)
+      check(end_cycle - ready_fall_cycle == BIST_HELD_CYCLES,
+            $sformatf("BIST held the idle port for %0d cycles, expected %0d", end_cycle - ready_fall_cycle,
+                      BIST_HELD_CYCLES));
+    else
+      check(end_cycle - ready_fall_cycle >= BIST_HELD_CYCLES,
+            $sformatf("BIST held the port for only %0d cycles", end_cycle - ready_fall_cycle));
     check(model.pending_total == 0, "results still outstanding after the BIST run");
     model.bist_finished(clean);
     note($sformatf("BIST end after %0d cycles", end_cycle - ready_fall_cycle));
@@ -1410,6 +1444,29 @@ module fpr_tb;
       bist_run(status, 1'b0);
       check_bist_status(status, failing, addresses);
     end
+
+    // Two faults in one macro. A bit stuck at 1 fails first in up (r0, w1) and one
+    // stuck at 0 in up (r1, w0), so of two alike the lower address is reported, and a
+    // stuck-at-1 above a stuck-at-0 is reported before it.
+    clear_faults();
+    failing = '0;
+    addresses[2] = random.below(63);
+    plant_fault(macro_name(2), addresses[2], random.below(64), 1'b1);
+    plant_fault(macro_name(2), random.range(addresses[2] + 1, 63), random.below(64), 1'b1);
+    addresses[4] = random.below(64);
+    plant_fault(macro_name(4), addresses[4], random.below(64), 1'b0);
+    plant_fault(macro_name(4), random.range(64, 127), random.below(64), 1'b0);
+    addresses[7] = random.range(1, 63);
+    plant_fault(macro_name(7), random.below(addresses[7]), random.below(256), 1'b0);
+    plant_fault(macro_name(7), addresses[7], random.below(256), 1'b1);
+    failing[2] = 1'b1;
+    failing[4] = 1'b1;
+    failing[7] = 1'b1;
+    for (int f = 0; f < fault_count; f++)
+      $display("fault: %s address %0d bit %0d stuck at %0d", fault_path[f], fault_address[f], fault_bit[f],
+               fault_value[f]);
+    bist_run(status, 1'b0);
+    check_bist_status(status, failing, addresses);
     clear_faults();
 
     // A clean run afterwards clears every fail
@@ -1627,6 +1684,7 @@ module fpr_tb;
     check(ready_fall_cycle < start, "a BIST run started again after the core reset");
     get_status(header, counters);
     check(header[27] == 1'b0, "status shows BIST after a core reset ended the run");
+    reset_at_bist_end();
     write_program(0, PROGRAM_SETTLE);
     for (int i = 0; i < 4; i++) begin
       write_values(i, random.beat(), random.beat());
@@ -1649,6 +1707,60 @@ module fpr_tb;
       wait_quiet();
     end
     quiet_status();
+  endtask
+
+  // rst_n falls in each of the last seven cycles of a BIST run and in the first two
+  // after it, timed from the stated length of the run. Every one leaves the status
+  // not done, the port open and no new run.
+  task automatic reset_at_bist_end();
+    bit [3:0]   captured;
+    bit [127:0] data_in;
+    bit [127:0] data_out;
+    bit [98:0]  status;
+    int         end_cycle;
+    string      level;
+
+    wait_quiet();
+    wait_cycles(SETTLE_CYCLES + 2);
+    tap_reset_pulse();
+    tap_move(1'b0);
+    for (int offset = -7; offset <= 1; offset++) begin
+      tap_ir(4'b1000, captured);
+      data_in    = {random.next(), random.next()};
+      data_in[0] = 1'b1;
+      tap_dr(99, data_in, data_out);
+      start_bit = 1'b1;
+      model.bist_started();
+      bist_running = 1'b1;
+      for (int m = 0; m < 11 && offset > -7; m++)
+        check(data_out[9 * m +: 2] == 2'b00, $sformatf("BIST macro %0d status %02b after a core reset at the end of a run",
+                                                       m, data_out[9 * m +: 2]));
+      while (ready_fall_cycle < update_cycle)
+        @(posedge clk);
+      end_cycle = ready_fall_cycle + BIST_HELD_CYCLES;
+      repeat (end_cycle + offset - cycle)
+        @(posedge clk);
+      #(period_ns * 0.2);
+      level = ready_rise_cycle > ready_fall_cycle ? "high" : "low";
+      $display("rst_n falls %0d cycles from the stated end of the BIST run, host_in_ready %s", offset, level);
+      core_reset_fall();
+      repeat (16)
+        @(posedge clk);
+      #(period_ns * 0.3);
+      core_reset_rise(status_request());
+      wait_quiet();
+      check(access_latency >= 0 && access_latency <= 16,
+            $sformatf("first request after a core reset at the end of a BIST run taken after %0d cycles",
+                      access_latency));
+      wait_cycles(40);
+      check(ready_fall_cycle < release_cycle, "a BIST run started again after a core reset at the end of a run");
+      tap_reset_pulse();
+      tap_move(1'b0);
+    end
+    mbist_access(1'b0, status);
+    for (int m = 0; m < 11; m++)
+      check(status[9 * m +: 2] == 2'b00, $sformatf("BIST macro %0d status %02b after a core reset at the end of a run",
+                                                    m, status[9 * m +: 2]));
   endtask
 
   // trst_n in each clk cycle of the BIST start transfer, and in a run
@@ -1736,11 +1848,121 @@ module fpr_tb;
     for (int m = 0; m < 11; m++)
       check(status[9 * m +: 2] == 2'b01, $sformatf("BIST macro %0d status %02b after trst_n in the run", m,
                                                     status[9 * m +: 2]));
+    start_across_core_reset();
     write_program(6, PROGRAM_COPY);
     write_values(40, random.beat(), random.beat());
     send(resolve(40, 6));
     wait_quiet();
     quiet_status();
+  endtask
+
+  // rst_n low for 16 cycles around the Update-DR that raises the start bit. The
+  // core leaves reset (third clk edge after the release) from two cycles after the
+  // update to six before it, and from 17 to 27 cycles before it, where rst_n falls
+  // up to eight cycles after the update and the run is under way. A start that rose
+  // before the core left reset starts no run, one more than a cycle after it does,
+  // and one in the cycle after may.
+  task automatic start_across_core_reset();
+    bit [3:0]   captured;
+    bit [127:0] data_in;
+    bit [127:0] data_out;
+    bit [98:0]  status;
+    bit         ran;
+    bit         ran_before;
+    real        update_ns;
+    int         update_edge;
+    int         leave_edge;
+    int         runs;
+    string      side;
+    string      outcome;
+
+    ran_before = 1'b0;
+    runs       = 0;
+    for (int offset = -2; offset <= 27; offset++) begin
+      if (offset == 7)
+        offset = 17;
+      tap_ir(4'b1000, captured);
+      data_in    = {random.next(), random.next()};
+      data_in[0] = 1'b1;
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      for (int b = 0; b < 99; b++)
+        tap_step(b == 98, data_in[b], data_out[b]);
+
+      // What the capture read of the previous step's end
+      for (int m = 0; m < 11 && offset > -2; m++)
+        check(data_out[9 * m +: 2] == (ran_before ? 2'b01 : 2'b00),
+              $sformatf("BIST macro %0d status %02b after the start before step %0d, expected %02b", m,
+                        data_out[9 * m +: 2], offset, ran_before ? 2'b01 : 2'b00));
+
+      // Exit1-DR now; Update-DR is the falling tck edge after next
+      update_ns   = $realtime + 1.5 * TCK_PERIOD;
+      update_edge = cycle + int'($floor((update_ns - clk_edge_ns) / clk_period_ns));
+      leave_edge  = update_edge + offset;
+      fork
+        begin
+          tap_move(1'b1);
+          @(negedge tck);
+          update_cycle = cycle;
+          start_bit    = 1'b1;
+          model.bist_started();
+          bist_running = 1'b1;
+          tms = 1'b0;
+          @(posedge tck);
+        end
+        begin
+          repeat (leave_edge - 19 - cycle)
+            @(posedge clk);
+          #(period_ns * 0.2);
+          core_reset_fall();
+          repeat (16)
+            @(posedge clk);
+          #(period_ns * 0.3);
+          core_reset_rise(status_request());
+        end
+      join
+      check(update_cycle == update_edge, $sformatf("Update-DR after clk edge %0d, placed after %0d", update_cycle,
+                                                   update_edge));
+
+      // A run holds host_in_ready low, which may not rise at all between the reset
+      // and the run
+      while (cycle < (update_cycle > leave_edge ? update_cycle : leave_edge) + 40)
+        @(posedge clk);
+      ran = host_in_ready !== 1'b1;
+      side    = offset < 0 ? "before" : "after";
+      outcome = ran ? "run" : "no run";
+      $display("core leaves reset %0d cycles %s the start update: %s", offset < 0 ? -offset : offset, side,
+               outcome);
+      if (offset < 0)
+        check(ran, $sformatf("no BIST run from a start %0d cycles after the core left reset", -offset));
+      if (offset > 0)
+        check(!ran, $sformatf("BIST run from a start %0d cycles before the core left reset", offset));
+      if (ran) begin
+        runs++;
+        while (host_in_ready !== 1'b1)
+          @(posedge clk);
+        check(cycle - update_cycle > BIST_HELD_CYCLES,
+              $sformatf("BIST after a core reset ended %0d cycles after its start", cycle - update_cycle));
+        model.bist_finished(1'b1);
+      end else begin
+        check(access_latency >= 0 && access_latency <= 16,
+              $sformatf("first request after the core reset taken after %0d cycles", access_latency));
+        if (bist_running)
+          model.bist_flag = 1'b0;
+      end
+      bist_running = 1'b0;
+      wait_quiet();
+      ran_before = ran;
+      tap_reset_pulse();
+      tap_move(1'b0);
+    end
+    check(runs >= 2, "fewer than two runs where the start came after the core left reset");
+
+    mbist_access(1'b0, status);
+    for (int m = 0; m < 11; m++)
+      check(status[9 * m +: 2] == 2'b00, $sformatf("BIST macro %0d status %02b after a core reset in the run", m,
+                                                    status[9 * m +: 2]));
   endtask
 
   // ====================================================================
@@ -1758,6 +1980,8 @@ module fpr_tb;
     model  = new();
 
     cycle               = 0;
+    clk_edge_ns         = 0.0;
+    clk_period_ns       = 0.0;
     errors              = 0;
     current             = null;
     beat_index          = 0;
