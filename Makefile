@@ -495,14 +495,53 @@ define mutant_proof
 
 endef
 
-mutant-proofs: $(TOP_RTL) tb/formal/mutant_miter.tcl tb/formal/mutant_miter.sby tb/formal/macro_pins.sv
-	$(foreach name,$(MUTANT_PROOFS),$(call mutant_proof,$(name)))
-	@for name in $(MUTANT_PROOFS); do grep -qx PASS $(FORMAL)/$$name/verdict || exit 1; done
+# BIST drain register never reset
+# The miter in tb/formal/bist_drain_miter.sv keeps the core reset
+# synchronizer and both BIST copies. It compares the status only while
+# bist_done is 1, so it is a task of its own beside the miters above.
+DRAIN         := $(FORMAL)/bist_drain
+DRAIN_FILES   := tb/formal/bist_drain.sby tb/formal/bist_drain_miter.sv rtl/fpr_sync.sv \
+                 rtl/fpr_reset_sync.sv rtl/fpr_mbist.sv
+drain_edit    := s/if \(!rst_n_sync\) begin\s*draining <= 2\x27b00;\s*end else begin\s*(draining <= \{draining\[0\], last_operation\};)\s*end/$$1/
+done_edit     := s/(if \(!rst_n_sync\) begin\s*bist_request <= 1\x27b0;)\s*bist_done    <= 1\x27b0;/$$1/
 
-mutant-proofs-fails: $(TOP_RTL) tb/formal/mutant_miter.tcl tb/formal/mutant_miter.sby tb/formal/macro_pins.sv
+$(DRAIN)/fpr_mbist_drain.sv $(DRAIN)/fpr_mbist_done.sv: $(DRAIN_FILES)
+	@mkdir -p $(DRAIN)
+	@cp $(DRAIN_FILES) $(DRAIN)/
+	@perl -0pe '$(drain_edit)' rtl/fpr_mbist.sv > $(DRAIN)/fpr_mbist_drain.sv
+	@perl -0pe '$(done_edit)' rtl/fpr_mbist.sv > $(DRAIN)/fpr_mbist_done.sv
+	@for copy in drain done; do \
+	    if cmp -s rtl/fpr_mbist.sv $(DRAIN)/fpr_mbist_$$copy.sv; then \
+	        echo "bist_drain: the $$copy edit matched nothing in rtl/fpr_mbist.sv"; exit 1; fi; done
+
+# Tasks run one at a time, because they share the prover's status file.
+# $(call drain_task,TASK,VERDICT)
+drain_task = rm -rf $(DRAIN)/bist_drain_$(1); start=$$(date +%s); \
+    (cd $(DRAIN) && sby -f bist_drain.sby $(1)) > $(DRAIN)/$(1).log 2>&1; \
+    verdict=$$(cut -d ' ' -f 1 $(DRAIN)/bist_drain_$(1)/status 2>/dev/null || echo NONE); \
+    echo "bist_drain $(1): $$verdict in $$(( $$(date +%s) - start )) s, expected $(2)"; \
+    test "$$verdict" = $(2)
+
+mutant-proofs: $(TOP_RTL) tb/formal/mutant_miter.tcl tb/formal/mutant_miter.sby tb/formal/macro_pins.sv \
+               $(DRAIN)/fpr_mbist_drain.sv
+	$(foreach name,$(MUTANT_PROOFS),$(call mutant_proof,$(name)))
+	@status=0; \
+	for name in $(MUTANT_PROOFS); do grep -qx PASS $(FORMAL)/$$name/verdict || status=1; done; \
+	{ $(call drain_task,proof,PASS); } || status=1; \
+	exit $$status
+
+# The drain miter must also fail with the status compared in every cycle,
+# without the reset length, and on a copy that loses the reset of bist_done.
+mutant-proofs-fails: $(TOP_RTL) tb/formal/mutant_miter.tcl tb/formal/mutant_miter.sby tb/formal/macro_pins.sv \
+                     $(DRAIN)/fpr_mbist_drain.sv
 	$(foreach name,$(MUTANT_FAILURES),$(call mutant_proof,$(name)))
-	@for name in $(MUTANT_FAILURES); do grep -qx FAIL $(FORMAL)/$$name/verdict || exit 1; done
-	@echo "mutant-proofs fails on $(MUTANT_FAILURES), as it must"
+	@status=0; \
+	for name in $(MUTANT_FAILURES); do grep -qx FAIL $(FORMAL)/$$name/verdict || status=1; done; \
+	{ $(call drain_task,status_always,FAIL); } || status=1; \
+	{ $(call drain_task,no_reset_length,FAIL); } || status=1; \
+	{ $(call drain_task,done_reset,FAIL); } || status=1; \
+	exit $$status
+	@echo "mutant-proofs fails on $(MUTANT_FAILURES) and the three drain tasks, as it must"
 
 # ----------------------------------------------------------------------
 # Static drop of both levels
