@@ -495,53 +495,70 @@ define mutant_proof
 
 endef
 
-# BIST drain register never reset
-# The miter in tb/formal/bist_drain_miter.sv keeps the core reset
-# synchronizer and both BIST copies. It compares the status only while
-# bist_done is 1, so it is a task of its own beside the miters above.
-DRAIN         := $(FORMAL)/bist_drain
-DRAIN_FILES   := tb/formal/bist_drain.sby tb/formal/bist_drain_miter.sv rtl/fpr_sync.sv \
-                 rtl/fpr_reset_sync.sv rtl/fpr_mbist.sv
-drain_edit    := s/if \(!rst_n_sync\) begin\s*draining <= 2\x27b00;\s*end else begin\s*(draining <= \{draining\[0\], last_operation\};)\s*end/$$1/
-done_edit     := s/(if \(!rst_n_sync\) begin\s*bist_request <= 1\x27b0;)\s*bist_done    <= 1\x27b0;/$$1/
+# BIST mutants
+# The miter in tb/formal/bist_miter.sv keeps the core reset synchronizer
+# and two BIST copies, the second read from an edited copy of one file.
+# Its tasks stand beside the miters above, in tb/formal/bist_*.sby.
+BIST        := $(FORMAL)/bist
+BIST_FILES  := tb/formal/bist_miter.sv tb/formal/bist_drain.sby tb/formal/bist_start.sby \
+               tb/formal/bist_element.sby rtl/fpr_sync.sv rtl/fpr_reset_sync.sv rtl/fpr_mbist.sv
+BIST_COPIES := fpr_mbist_drain fpr_mbist_done fpr_sync_start fpr_sync_stages fpr_mbist_element \
+               fpr_mbist_run_start
 
-$(DRAIN)/fpr_mbist_drain.sv $(DRAIN)/fpr_mbist_done.sv: $(DRAIN_FILES)
-	@mkdir -p $(DRAIN)
-	@cp $(DRAIN_FILES) $(DRAIN)/
-	@perl -0pe '$(drain_edit)' rtl/fpr_mbist.sv > $(DRAIN)/fpr_mbist_drain.sv
-	@perl -0pe '$(done_edit)' rtl/fpr_mbist.sv > $(DRAIN)/fpr_mbist_done.sv
-	@for copy in drain done; do \
-	    if cmp -s rtl/fpr_mbist.sv $(DRAIN)/fpr_mbist_$$copy.sv; then \
-	        echo "bist_drain: the $$copy edit matched nothing in rtl/fpr_mbist.sv"; exit 1; fi; done
+# Drain register never reset, and bist_done never reset
+fpr_mbist_drain_edit     := s/if \(!rst_n_sync\) begin\s*draining <= 2\x27b00;\s*end else begin\s*(draining <= \{draining\[0\], last_operation\};)\s*end/$$1/
+fpr_mbist_done_edit      := s/(if \(!rst_n_sync\) begin\s*bist_request <= 1\x27b0;)\s*bist_done    <= 1\x27b0;/$$1/
+
+# Second stage of the start synchronizer never reset, and both stages
+fpr_sync_start_edit      := s/(g_sync_reset.*?if \(!reset_n\) begin\s*first_stage  <= RESET_VALUE;\s*second_stage <= )RESET_VALUE;/$$1first_stage;/s
+fpr_sync_stages_edit     := s/(g_sync_reset.*?if \(!reset_n\) begin\s*first_stage  <= )RESET_VALUE;(\s*second_stage <= )RESET_VALUE;/$$1data_in;$$2first_stage;/s
+
+# Bit 1 of the next element inverted out of reset, and only at a run start
+fpr_mbist_element_edit   := s/(always_ff \@\(posedge clk\) begin\n)(\s*if \(!rst_n_sync\) begin\n\s*element     <= 3\x27d0;)/$$1    element <= element ^ 3\x27d2;\n$$2/; \
+                            s/(end else if \(run_start\) begin\n\s*element     <= )3\x27d0;/$${1}3\x27d2;/; \
+                            s/(element     <= next_element);/$$1 ^ 3\x27d2;/
+fpr_mbist_run_start_edit := s/(end else if \(run_start\) begin\n\s*element     <= )3\x27d0;/$${1}3\x27d2;/
+
+$(BIST)/%.sv: $(BIST_FILES)
+	@mkdir -p $(BIST)
+	@cp $(BIST_FILES) $(BIST)/
+	@original=rtl/$(firstword $(subst _, ,$*))_$(word 2,$(subst _, ,$*)).sv; \
+	perl -0pe '$($*_edit)' $$original > $@; \
+	if cmp -s $$original $@; then echo "$*: the edit matched nothing in $$original"; rm -f $@; exit 1; fi
 
 # Tasks run one at a time, because they share the prover's status file.
-# $(call drain_task,TASK,VERDICT)
-drain_task = rm -rf $(DRAIN)/bist_drain_$(1); start=$$(date +%s); \
-    (cd $(DRAIN) && sby -f bist_drain.sby $(1)) > $(DRAIN)/$(1).log 2>&1; \
-    verdict=$$(cut -d ' ' -f 1 $(DRAIN)/bist_drain_$(1)/status 2>/dev/null || echo NONE); \
-    echo "bist_drain $(1): $$verdict in $$(( $$(date +%s) - start )) s, expected $(2)"; \
-    test "$$verdict" = $(2)
+# $(call bist_task,FILE,TASK,VERDICT)
+bist_task = rm -rf $(BIST)/$(1)_$(2); start=$$(date +%s); \
+    (cd $(BIST) && sby -f $(1).sby $(2)) > $(BIST)/$(1)_$(2).log 2>&1; \
+    verdict=$$(cut -d ' ' -f 1 $(BIST)/$(1)_$(2)/status 2>/dev/null || echo NONE); \
+    echo "$(1) $(2): $$verdict in $$(( $$(date +%s) - start )) s, expected $(3)"; \
+    test "$$verdict" = $(3)
 
 mutant-proofs: $(TOP_RTL) tb/formal/mutant_miter.tcl tb/formal/mutant_miter.sby tb/formal/macro_pins.sv \
-               $(DRAIN)/fpr_mbist_drain.sv
+               $(BIST_COPIES:%=$(BIST)/%.sv)
 	$(foreach name,$(MUTANT_PROOFS),$(call mutant_proof,$(name)))
 	@status=0; \
 	for name in $(MUTANT_PROOFS); do grep -qx PASS $(FORMAL)/$$name/verdict || status=1; done; \
-	{ $(call drain_task,proof,PASS); } || status=1; \
+	{ $(call bist_task,bist_drain,proof,PASS); } || status=1; \
+	{ $(call bist_task,bist_start,proof,PASS); } || status=1; \
+	{ $(call bist_task,bist_element,proof,PASS); } || status=1; \
 	exit $$status
 
 # The drain miter must also fail with the status compared in every cycle,
 # without the reset length, and on a copy that loses the reset of bist_done.
+# The start and element miters must fail on the variants in their files.
 mutant-proofs-fails: $(TOP_RTL) tb/formal/mutant_miter.tcl tb/formal/mutant_miter.sby tb/formal/macro_pins.sv \
-                     $(DRAIN)/fpr_mbist_drain.sv
+                     $(BIST_COPIES:%=$(BIST)/%.sv)
 	$(foreach name,$(MUTANT_FAILURES),$(call mutant_proof,$(name)))
 	@status=0; \
 	for name in $(MUTANT_FAILURES); do grep -qx FAIL $(FORMAL)/$$name/verdict || status=1; done; \
-	{ $(call drain_task,status_always,FAIL); } || status=1; \
-	{ $(call drain_task,no_reset_length,FAIL); } || status=1; \
-	{ $(call drain_task,done_reset,FAIL); } || status=1; \
+	{ $(call bist_task,bist_drain,status_always,FAIL); } || status=1; \
+	{ $(call bist_task,bist_drain,no_reset_length,FAIL); } || status=1; \
+	{ $(call bist_task,bist_drain,done_reset,FAIL); } || status=1; \
+	{ $(call bist_task,bist_start,stages,FAIL); } || status=1; \
+	{ $(call bist_task,bist_element,run_start,FAIL); } || status=1; \
 	exit $$status
-	@echo "mutant-proofs fails on $(MUTANT_FAILURES) and the three drain tasks, as it must"
+	@echo "mutant-proofs fails on $(MUTANT_FAILURES) and the five BIST tasks, as it must"
 
 # ----------------------------------------------------------------------
 # Static drop of both levels

@@ -1,6 +1,6 @@
 // ======================================================================
-//  bist_drain_miter.sv
-//  Miter of the BIST and its drain-reset mutant
+//  bist_miter.sv
+//  Miter of the BIST and one mutant copy
 // ======================================================================
 
 // Reset bypass cell, (A1 | A2) & (B1 | B2)
@@ -16,7 +16,7 @@ module OA22x2_ASAP7_75t_R (
 
 endmodule
 
-module bist_drain_miter (
+module bist_miter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -62,10 +62,11 @@ module bist_drain_miter (
   logic        mutant_expect;
   logic        mutant_end;
 
-  // at_end is cut in both copies. Each copy's register is compared, and
-  // its readers take the shared element_end instead, so that an element
-  // can end after any number of addresses and a run ends within a few
-  // cycles. A full march would put every difference some 2,600 steps deep.
+  // at_end is cut in both copies unless AT_END_KEPT is defined. Each
+  // copy's register is compared, and its readers take the shared
+  // element_end instead, so that an element can end after any number of
+  // addresses and a run ends within a few cycles. A full march would put
+  // every difference some 2,600 steps deep.
   fpr_mbist gold (
     .clk          (clk),
     .rst_n_sync   (core_reset_n),
@@ -82,9 +83,19 @@ module bist_drain_miter (
     .bist_pattern (gold_pattern),
     .bist_check   (gold_check),
     .bist_expect  (gold_expect),
-    .bist_error   (bist_error),
+`ifndef AT_END_KEPT
     .at_end       (gold_end),
-    .at_end_i     (element_end)
+    .at_end_i     (element_end),
+`endif
+`ifdef ELEMENT_PARITY
+    .running      (gold_running),
+    .element      (gold_element),
+    .writes_only  (gold_writes_only),
+    .reads_only   (gold_reads_only),
+    .second_half  (gold_second_half),
+    .address      (gold_sequence_address),
+`endif
+    .bist_error   (bist_error)
   );
 
   fpr_mbist_mutant mutant (
@@ -103,10 +114,40 @@ module bist_drain_miter (
     .bist_pattern (mutant_pattern),
     .bist_check   (mutant_check),
     .bist_expect  (mutant_expect),
-    .bist_error   (bist_error),
+`ifndef AT_END_KEPT
     .at_end       (mutant_end),
-    .at_end_i     (element_end)
+    .at_end_i     (element_end),
+`endif
+`ifdef ELEMENT_PARITY
+    .element      (mutant_element),
+`endif
+    .bist_error   (bist_error)
   );
+
+`ifdef ELEMENT_PARITY
+  logic       gold_running;
+  logic [2:0] gold_element;
+  logic       gold_writes_only;
+  logic       gold_reads_only;
+  logic       gold_second_half;
+  logic [6:0] gold_sequence_address;
+  logic [2:0] mutant_element;
+  logic       element_parity;
+
+  // Element parity
+  // A strengthening, proved with the other assertions. While a run is on,
+  // the mutant's element differs in bit 1 exactly after an odd number of
+  // steps into the current element. A one-operation element takes one step
+  // per address from an even address, a two-operation element two.
+  assign element_parity = (gold_writes_only | gold_reads_only) ? !gold_sequence_address[0] : !gold_second_half;
+
+  always @* begin
+    assert (mutant_element[0] == gold_element[0]);
+    assert (mutant_element[2] == gold_element[2]);
+    if (gold_running)
+      assert (mutant_element[1] == (gold_element[1] ^ element_parity));
+  end
+`endif
 
   // Clock, one phase per step, low first
   logic phase;
@@ -156,8 +197,12 @@ module bist_drain_miter (
     assert (gold_pattern == mutant_pattern);
     assert (gold_check == mutant_check);
     assert (gold_expect == mutant_expect);
-    assert (gold_end == mutant_end);
   end
+
+`ifndef AT_END_KEPT
+  always @*
+    assert (gold_end == mutant_end);
+`endif
 
   // Equal status while done is 1
 `ifdef STATUS_ALWAYS
