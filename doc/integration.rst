@@ -375,7 +375,7 @@ the tile.
 10. Known limits and open items
 ===============================
 
-The limits below apply to the layouts of R014.
+The limits below apply to the layouts of R014, which R016 rebuilt unchanged.
 
 * The SRAM timing and power views are typical only. Their paths carry a 10%
   derate and their power is the specification's estimate of 5 mW each, so
@@ -384,15 +384,16 @@ The limits below apply to the layouts of R014.
 * The DRC deck checks a sample of the windows in each draw, 168 of the
   top's 837 and 36 of the tile's 66. Further draws with other seeds are
   checked on the same layouts, and the count of windows checked over all
-  draws is given in R014.
+  draws is given in R016. Every window of the tile has been checked.
 * The SRAM macros are checked in DRC and LVS as their LEF pins only. The
   kit has no LVS deck, so LVS traces the layout's metal and vias to the
   cells' pins and extracts no device.
-* The mutant check leaves survivors that the benches do not catch yet. The
-  tile's bench catches 29 of its 30 mutants, and the survivor inverts the
-  clock at the ``CLK`` pin of one of a bank's clock gates. The top's
-  benches catch 28 of 30 and 16 of 20, and its six survivors are listed in
-  R014.
+* The mutant check leaves seven survivors, one in the tile (the clock at the
+  ``CLK`` pin of one of a bank's clock gates inverted) and six at the top.
+  None changes a behaviour that the interface specification fixes, and each
+  is proved masked under the specified use (``tb/README.rst`` section 5).
+  The proof of the BIST drain mutant holds for core resets of the specified
+  length only, and the tile's for functional mode.
 * The TAP has no boundary-scan register. The IDCODE manufacturer field is
   0 and is replaced by chip integration. ``tdo`` drives 0 outside Shift-IR
   and Shift-DR and has no output enable.

@@ -20,3 +20,7 @@ R014,fpr_tile,b8542bc,signoff,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS; drop 0.300%
 R014,fpr,b8542bc,signoff,0.0,0.0,14.9,0,0,4889,SIGNOFF PASS; drop 1.798%; flat skew 49.9 ps at SS
 R015,fpr_tile,b8542bc,release,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS with --release
 R015,fpr,b8542bc,release,0.0,0.0,14.9,0,0,4889,SIGNOFF PASS with --release
+R016,fpr_tile,be99d3a,signoff,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS; mutants 29/30 and 20/20; survivor proved masked
+R016,fpr,be99d3a,signoff,0.0,0.0,14.9,0,0,4889,SIGNOFF PASS; mutants 28/30 and 16/20; six survivors proved masked
+R017,fpr_tile,6841120,release,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS with --release
+R017,fpr,6841120,release,0.0,0.0,14.9,0,0,4889,SIGNOFF PASS with --release

@@ -24,50 +24,59 @@ teal and the clock tree white.
 
 ## Status
 
-Release 1.0. Both levels are signed off: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on a clean checkout of commit b8542bc gave
-**SIGNOFF PASS** for the tile (`fpr_tile`) and the top (`fpr`), and the
-project's own checks passed on the same layouts (run R014,
-`runs/R014-signoff.rst`). `signoff run ... --release` then passed at both
-levels on that build (run R015, `runs/R015-release.rst`). Later commits
-change only documents, run records, the layout picture's script, the own
-DRC-window script and CI, not the design, its constraints or its flow. The
-RTL is frozen at commit 99df11f.
+Release 1.0.1. Both levels are signed off: `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean checkout of commit be99d3a, with
+`build/` and `HOME` empty, gave **SIGNOFF PASS** for the tile (`fpr_tile`)
+and the top (`fpr`), and the project's own checks passed on the same
+layouts (run R016, `runs/R016-signoff.rst`). `signoff run ... --release`
+then passed at both levels on that build, at commit 6841120, which
+adds two mutant proofs (run R017, `runs/R017-release.rst`). Later commits
+change only documents and run records. Release 1.0.1 changes the benches,
+their proofs and the specification's wording against release 1.0 (R014,
+R015), and keeps its RTL, constraints, flow and layouts: the RTL is frozen
+at commit 99df11f, and both levels' routed DEF equal R014's.
 
-The table compares the specification's targets with the results of R014.
+The table compares the specification's targets with the results of R016,
+whose figures equal those of R014.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | tile +22.6 ps; top 0 ps at the lockup latches that borrow, +13.4 ps flat beyond them | R014 |
-| Hold at FF | met | tile +7.6 ps, top +14.9 ps, flat +9.1 ps | R014 |
-| Modes | func, shift, capture, mbist closed | slack passes in every mode and corner at both levels and flat | R014 |
-| Evaluations per cycle | at least 128 | 128.0 | R014 (`+test=workload`) |
-| Lone round | at most 10 cycles | 10.0 | R014 (`+test=lone`) |
-| Host input / output delay | 355 / 445 ps | met | R014 |
-| Core-clock skew across both levels | 100 ps | 49.9 ps at SS, 38.6 ps at FF (flat timing) | R014 |
-| Tile utilization | 52% | 52.05% at the floorplan (57.5% routed); die 5,087.6 um2 against 4,990 to 5,190 | R014 |
-| Top outline | at most 80,600 um2 | 80,122 um2 (261.684 x 306.180 um) | R014 |
-| Channels between tiles | at most 12 um | 11.664 and 11.880 um | R014 |
-| SLVT share per level | at most 25% | 0% at both levels | R014 |
-| Scan chains | 64, lengths within 2% | 64 of 356 to 357 flip-flops (0.28%), shift simulation passes | R014 |
-| Static IR drop, tile | at most 0.5% | VDD 0.269%, VSS 0.300% | R014 |
-| Static IR drop, top | at most 1.8% | VDD 1.798%, VSS 1.602% | R014 |
-| IR drop of both levels at 1.25 times the load | under 3% | 2.62% | R014 |
-| DRC, LVS | clean | clean at both levels (sampled DRC windows, see below) | R014 |
-| Memory BIST from the TAP, routed netlists | every macro passes | 11 of 11 pass; 11 of 11 planted faults caught at their address | R014, R013 |
-| Instances | about 222,000 (estimate) | 186,886 placed cells (8 x 18,585 + 38,206), 140,367 synthesized | R014 |
-| Coverage | 90% lines and branches | top 99.8% / 99.5%, tile 100% / 100% | R014 |
-| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20 | R014 |
+| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | tile +22.6 ps; top 0 ps at the lockup latches that borrow, +13.4 ps flat beyond them | R016 |
+| Hold at FF | met | tile +7.6 ps, top +14.9 ps, flat +9.1 ps | R016 |
+| Modes | func, shift, capture, mbist closed | slack passes in every mode and corner at both levels and flat | R016 |
+| Evaluations per cycle | at least 128 | 128.0 | R016 (`+test=workload`) |
+| Lone round | at most 10 cycles | 10.0 | R016 (`+test=lone`) |
+| Host input / output delay | 355 / 445 ps | met | R016 |
+| Core-clock skew across both levels | 100 ps | 49.9 ps at SS, 38.6 ps at FF (flat timing) | R016 |
+| Tile utilization | 52% | 52.05% at the floorplan (57.5% routed); die 5,087.6 um2 against 4,990 to 5,190 | R016 |
+| Top outline | at most 80,600 um2 | 80,122 um2 (261.684 x 306.180 um) | R016 |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um | R016 |
+| SLVT share per level | at most 25% | 0% at both levels | R016 |
+| Scan chains | 64, lengths within 2% | 64 of 356 to 357 flip-flops (0.28%), shift simulation passes | R016 |
+| Static IR drop, tile | at most 0.5% | VDD 0.269%, VSS 0.300% | R016 |
+| Static IR drop, top | at most 1.8% | VDD 1.798%, VSS 1.602% | R016 |
+| IR drop of both levels at 1.25 times the load | under 3% | 2.62% | R016 |
+| DRC, LVS | clean | clean at both levels (sampled DRC windows, see below) | R016 |
+| Memory BIST from the TAP, routed netlists | every macro passes | 11 of 11 pass; 11 of 11 planted faults caught at their address | R016, R013 |
+| Instances | about 222,000 (estimate) | 186,886 placed cells (8 x 18,585 + 38,206), 140,367 synthesized | R016 |
+| Coverage | 90% lines and branches | top 99.8% / 99.5%, tile 100% / 100% | R016 |
+| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20; the seven survivors are proved equivalent under the specified use | R016 |
 
 Open and known limits:
 
 - The DRC deck checks a sample of windows in each draw. Over the default
-  draw and further seeds, some windows of the top were never checked
-  (`signoff/pending`, R014 section 3).
+  draw and further seeds every window of the tile was checked, but
+  462 of the top's 837 were never checked (`signoff/pending`, R016
+  section 5).
 - The top's VDD drop leaves 0.002 points to its limit.
 - The SRAM timing and power views are typical only, so every figure that
   rests on them (SRAM paths, power, drop) is an estimate.
-- Seven mutants survive (R014 section 4).
+- Seven drawn mutants survive the benches, because none changes a
+  behaviour that the specification fixes. Each is proved equivalent in
+  `make mutant-proofs` or `make tile-gate-proof`. The proof of the BIST
+  drain mutant holds only for core resets of the specified length, and
+  its step through the TAP is argued (`tb/README.rst` section 5, R016
+  section 1).
 
 ## Use
 
@@ -80,7 +89,8 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | --- | --- |
 | `make ci` | the test command (`scripts/ci.sh`): benches, coverage and mutants of both levels, both levels through global placement, equivalence, the own checks and their failing cases, early sign-off |
 | `make tile-place`, `make top-place` | each level through global placement |
-| `make signoff` | both levels from a clean checkout to GDS through the ECO stage, then `signoff` on each, flat timing, the four-state reset check, the combined drop, BIST from the TAP on the routed netlists and the hand-off views with their check |
+| `make signoff` | both levels from a clean checkout to GDS through the ECO stage, then `signoff` on each, flat timing, the four-state reset check, the combined drop, BIST from the TAP on the routed netlists, the mutant proofs and the hand-off views with their check |
+| `make mutant-proofs`, `make tile-gate-proof` | the proofs that the surviving mutants of both levels are masked (`tb/README.rst` section 5); the targets ending in `-fails` run the variants that must fail |
 | `make handoff-docs` | pin order of both levels, scan chains and TAP map from the routed layouts and the RTL into `build/handoff/`; `make handoff-docs-renew` copies them into `handoff/` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: database, DEF, GDS, abstract, netlist, and Liberty, SPEF and SDC at each corner, with `MANIFEST.sha256` |
 | `make handoff-check` | each hand-off SDC read alone in sta, and its slacks compared with those of the project's constraints |
