@@ -144,20 +144,21 @@ folder, with ``signoff run ... --only drc --seed N``, and
 ``scripts/drc_windows.py`` counted the windows checked over all draws.
 Seed 9 of the tile drew window (5, 0), so every window of the tile is now
 checked (``runs/reports/drc-windows-tile-R016.txt``). The top's draws
-repeat R014's counts and went on while cores were free. Every draw passed,
-with no marker.
+repeated R014's counts through seed 6 (389 windows), and seeds 7 and 8 added
+17 and 16 new windows (``runs/reports/drc-windows-top-R016.txt``). Every
+draw passed, with no marker.
 
 =======  ======================  ================  ================
 Level    Draws                   Windows checked   Never checked
 =======  ======================  ================  ================
 Tile     default, seeds 1 to 9   66 of 66          0
-Top      default, seeds 1 to 5   375 of 837        462
+Top      default, seeds 1 to 8   422 of 837        415
 =======  ======================  ================  ================
 
 6. Not checked
 --------------
 
 The SRAM timing and power views are typical only, so SRAM paths, power and
-drop remain estimates. 462 windows of the top's DRC were in no draw.
+drop remain estimates. 415 windows of the top's DRC were in no draw.
 The proofs cut the modules that they do not need and start from zeros, and
 the random start of the bench was argued for mutant 92, not proved.

@@ -66,7 +66,7 @@ Open and known limits:
 
 - The DRC deck checks a sample of windows in each draw. Over the default
   draw and further seeds every window of the tile was checked, but
-  462 of the top's 837 were never checked (`signoff/pending`, R016
+  415 of the top's 837 were never checked (`signoff/pending`, R016
   section 5).
 - The top's VDD drop leaves 0.002 points to its limit.
 - The SRAM timing and power views are typical only, so every figure that
