@@ -245,7 +245,7 @@ ci:
 # the project's own checks of the routed layouts. The tile is signed off
 # first, as the top reads its views and its report.
 signoff: signoff-tile signoff-top
-	$(MAKE) --no-print-directory flat-timing xcheck ir-combined netlist-bist mutant-proofs tile-gate-proof handoff handoff-check
+	$(MAKE) --no-print-directory top-drc-die flat-timing xcheck ir-combined netlist-bist mutant-proofs tile-gate-proof handoff handoff-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -255,6 +255,21 @@ signoff-tile: tile-finish tile-views
 
 signoff-top: top-gds top-check top-scan-sim
 	signoff run signoff/fpr.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fpr
+
+# ----------------------------------------------------------------------
+# Drop map of the top for the README
+# ----------------------------------------------------------------------
+
+# scripts/ir_map.py draws the worst VDD drop in each square micron from
+# the sign-off's solution of the top, on a fixed scale of 0 to 13 mV, so
+# that the pictures of two runs compare. IR_RUN names the run in the
+# file's name.
+IR_RUN ?= latest
+IR_SOLUTION ?= $(BUILD)/signoff/fpr/ir/VDD.voltage.csv
+
+.PHONY: ir-picture
+ir-picture: $(IR_SOLUTION) scripts/ir_map.py
+	python3 scripts/ir_map.py $(IR_SOLUTION) signoff/fpr_bumps.toml VDD 0.7 13 doc/images/fpr_ir_vdd_$(IR_RUN).png
 
 # ----------------------------------------------------------------------
 # Placement picture for the README
@@ -813,3 +828,37 @@ drc-windows-fails:
 	@if $(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/cases/drc_windows_partial; then \
 	    echo "drc_windows passed a run with two windows unchecked"; exit 1; fi
 	@echo "drc_windows fails on tests/cases/drc_windows_partial.sh, as it must"
+
+# ----------------------------------------------------------------------
+# Whole-die DRC of the top
+# ----------------------------------------------------------------------
+
+.PHONY: top-drc-die top-drc-die-fails
+
+# The flow's KLayout deck over every tile of the final GDS (flow/top/
+# drc_die.py): the sign-off's own drc draws only a sample of the windows.
+# The stage fails on any marker of a rule that the sign-off does not count
+# as stock, and on any tile that did not run whole.
+TOP_DRC_DIE ?= $(TOP)/drc_die
+DRC_DECK    := $(PLATFORM_DIR)/drc/asap7.lydrc
+SRAM_LEFS   := $(foreach cell,fakeregfile_64x64 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(cell).lef)
+
+top-drc-die: $(TOP)/final.gds flow/top/drc_die.py
+	$(PYTHON_EXE) flow/top/drc_die.py $(TOP)/final.gds fpr $(TOP_DRC_DIE) --jobs $(THREADS) --deck $(DRC_DECK) \
+	    --black-box-lef $(SRAM_LEFS) > $(TOP_DRC_DIE).log 2>&1 || { tail -40 $(TOP_DRC_DIE).log; exit 1; }
+	@tail -1 $(TOP_DRC_DIE).log
+
+# The stage must fail on a layout with an M2 wire under the minimum width,
+# and on a deck that is not there.
+top-drc-die-fails: flow/top/drc_die.py tests/cases/drc_die_bad.py
+	@mkdir -p $(BUILD)/cases/drc_die
+	@$(PYTHON_EXE) tests/cases/drc_die_bad.py $(BUILD)/cases/drc_die/bad.gds
+	@if $(PYTHON_EXE) flow/top/drc_die.py $(BUILD)/cases/drc_die/bad.gds bad $(BUILD)/cases/drc_die/out \
+	        --jobs 4 --tile 6 --deck $(DRC_DECK) > $(BUILD)/cases/drc_die/bad.log 2>&1; then \
+	    echo "drc_die passed an M2 wire under the minimum width"; exit 1; fi
+	@grep -q '^M2.W.1 .*VIOLATION' $(BUILD)/cases/drc_die/out/summary.txt
+	@if $(PYTHON_EXE) flow/top/drc_die.py $(BUILD)/cases/drc_die/bad.gds bad $(BUILD)/cases/drc_die/nodeck \
+	        --deck $(BUILD)/cases/drc_die/missing.lydrc > $(BUILD)/cases/drc_die/nodeck.log 2>&1; then \
+	    echo "drc_die passed without its deck"; exit 1; fi
+	@grep -q '^FAIL  drc_die  the deck' $(BUILD)/cases/drc_die/nodeck.log
+	@echo "drc_die fails on tests/cases/drc_die_bad.py and on a missing deck, as it must"

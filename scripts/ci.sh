@@ -56,6 +56,7 @@ step top-early signoff run signoff/fpr.toml --early build/fpr/3_place.def --out 
 
 # Own checks that need no layout, on their failing cases
 step drc-windows-fails make drc-windows-fails
+step drc-die-fails make top-drc-die-fails
 step mutant-proofs make mutant-proofs
 step mutant-proofs-fail-when-bad make mutant-proofs-fails
 step tile-gate-proof make tile-gate-proof
