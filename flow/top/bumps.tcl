@@ -9,33 +9,44 @@
 #   tclsh flow/top/bumps.tcl DEF OUT.toml
 
 # Bumps stand at a 50 um pitch and no 16 um pad overhangs the die's edge.
-# The columns are centred on the die, so that one runs over the value
-# store's spine. The rows start from the south edge, which puts rows at
-# 158 and 208 um, on either side of the value store (168.5 to 196.5 um),
-# the band's densest current. VDD and VSS alternate along rows and
-# columns, VSS on the south-west corner, so that the value store has a
-# VDD bump south and a VSS bump north of it. Centred rows had put a VSS
-# bump over it, 50 um from the nearest VDD bumps.
+# The columns stand 10 um east of centred, which puts the middle column at
+# 140.8 um, on the centre of the value store's and previous-value store's
+# current (103 to 181 um); centred, it ran over the spine's west half at
+# 130.8 um, and the worst VDD drop lay 17 to 22 um from it, on the SRAM
+# clock buffers of the west pin gap (runs/R018). The rows start from the
+# south edge, which puts rows at 158 and 208 um, on either side of the
+# value store (172.8 to 200.8 um), the band's densest current. VDD and VSS
+# alternate along rows and columns, VSS on the south-west corner, so that
+# the value store has a VDD bump south and a VSS bump north of it.
+# Centred rows had put a VSS bump over it, 50 um from the nearest VDD
+# bumps. A shift of whole microns keeps the M9 straps where they are.
 set bump_pitch 50.0
 set bump_pad   16.0
+set column_shift 10.0
 
 # M9 straps run north, one VDD and one VSS 0.5 um apart in each 1 um, so
 # that each 16 um pad lies over sixteen whole straps of its own net, the
-# nearest 0.25 um off its centre. Straps under 0.5 um wide may stand
-# 0.04 um apart, where wider ones need 0.5 to 1 um, so narrow straps put
-# 88% of M8 and M9 under metal against 58% with 1.44 um straps.
+# nearest 0.25 um off its centre. Straps of 0.46 um leave the deck's
+# minimum gap of 0.04 um (M8.S.1, M9.S.1) and put 92% of M8 and M9 under
+# metal, against 58% with 1.44 um straps at the 0.5 um spacing of wide
+# metal. The mesh was 65% of the top's worst drop (runs/R018), so its
+# straps grew from 0.44 to 0.46 um.
 set mesh_pitch 1.0
-set mesh_width 0.44
+set mesh_width 0.46
 
 # Centres of the bumps along one side of the die, centred on it or
 # starting from its low edge
 proc bump_centres {length {from centre}} {
-    global bump_pitch bump_pad
+    global bump_pitch bump_pad column_shift
     set count [expr {int(floor(($length - $bump_pad) / $bump_pitch)) + 1}]
     if {$from eq "edge"} {
         set first [expr {$bump_pad / 2}]
     } else {
-        set first [expr {($length - ($count - 1) * $bump_pitch) / 2}]
+        set first [expr {($length - ($count - 1) * $bump_pitch) / 2 + $column_shift}]
+    }
+    set last [expr {$first + ($count - 1) * $bump_pitch}]
+    if {$first < $bump_pad / 2 || $last > $length - $bump_pad / 2} {
+        error "bumps.tcl: pads from $first to $last um overhang a side of $length um"
     }
     set centres {}
     for {set i 0} {$i < $count} {incr i} {
