@@ -148,6 +148,20 @@ to     = ["u_tap.data_shift"]
 reason = "the BIST status is held from the end of a run, and the TAP captures it only while its synchronized done is 1"
 
 # ----------------------------------------------------------------------
+# Bars tightened by the project
+# ----------------------------------------------------------------------
+
+# The top's static drop keeps 10% of margin under its 1.8% share of the
+# supply, so that an ECO, a changed SRAM estimate or workload leaves it
+# within the share (release 1.1). The figure is the worse of VDD and VSS.
+# The bar stands as a goal: the sign-off refuses ir_drop_pct in [limits]
+# here, since the included limits file sets it ("limits.ir_drop_pct is
+# already set, to another value, by an included file").
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.62
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 
