@@ -61,8 +61,9 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # The value store's four macros and the previous-value store stand side by
 # side in the band and draw 5 mW each, 25 mW in 77 by 28 um, where the
 # top's worst drop lay (u_values.u_ram_3, runs/R018). Over them the M6
-# straps are 0.864 um wide, three times the 0.288 um of the program macros:
-# at 0.288 um the M6 straps and the M6 to M7 cuts were 1.5 of its 12.5 mV.
+# straps are 0.576 um wide, twice the 0.288 um of the program macros: at
+# 0.288 um the M6 straps and the M6 to M7 cuts were 1.5 of its 12.5 mV.
+# The deck allows M6 no wider than 0.64 um (M6.W.2).
 # Over the program macros M6 carries the read and write buses east and
 # west, so their straps stay narrow.
 define_pdn_grid -name program_srams -macro -cells {fakeram7_64x256} -voltage_domains CORE
@@ -74,7 +75,7 @@ add_pdn_connect -grid program_srams -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name value_srams -macro -cells {fakeregfile_64x64 fakeram7_128x64} -voltage_domains CORE
 add_pdn_stripe -grid value_srams -layer M5 -width 0.216 -pitch 1.08 -offset 0.54
-add_pdn_stripe -grid value_srams -layer M6 -width 0.864 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid value_srams -layer M6 -width 0.576 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid value_srams -layers {M4 M5}
 add_pdn_connect -grid value_srams -layers {M5 M6}
 add_pdn_connect -grid value_srams -layers {M6 M7} -cut_pitch 0.078
