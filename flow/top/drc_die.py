@@ -27,6 +27,12 @@
 # pin merge with it as they would with the macro's metal. Without them,
 # each 96 nm pad that the grid's vias put on an SRAM's 96 nm supply pin
 # stands alone and breaks M4.W.3 (48,556 markers on the layout of R016).
+# The kit's abstracts have pins closer than the deck allows, such as the
+# 24 nm between a supply pin's end and a signal pin of fakeram7_128x64
+# (M4.S.2). A marker of a metal rule whose every part lies on a macro pin
+# of its layer is made by the kit's abstract alone: it is listed as
+# "macro pins" with its count, and is not a violation. Any marker with a
+# part on the top's own metal off the pins is judged as usual.
 #
 # Rules that the sign-off counts as stock (its drc_stock_markers) are read
 # from the installed sign-off, and their markers are listed with their
@@ -217,6 +223,23 @@ def draw_black_boxes(layout, top, lef_files, layers, out_dir):
     return path, pins, drawn
 
 
+def value_parts(value):
+    """Boxes of a marker's parts in um: both edges of an edge pair, else its box."""
+    if value.is_edge_pair():
+        pair = value.edge_pair()
+        return [pair.first.bbox(), pair.second.bbox()]
+    return [value_box(value)]
+
+
+def on_macro_pins(rule, parts, pins):
+    """True when every part of a marker of a metal rule lies on a macro pin of its layer."""
+    layer = rule.split(".", 1)[0]
+    shapes = [pin.enlarged(0.001, 0.001) for pin_layer, pin in pins if pin_layer == layer]
+    if not shapes:
+        return False
+    return all(any(part.inside(shape) for shape in shapes) for part in parts)
+
+
 def run_tile(task):
     index, core, grown, gds, top_cell, deck, out_dir = task
     report = os.path.join(out_dir, f"tile{index}.lyrdb")
@@ -270,7 +293,7 @@ def main():
     if tops != [args.top_cell]:
         fail(f"{args.gds} has top cells {tops}, not {args.top_cell}")
     die = layout.top_cell().dbbox()
-    gds, _, drawn = draw_black_boxes(layout, layout.top_cell(), args.black_box_lef,
+    gds, pins, drawn = draw_black_boxes(layout, layout.top_cell(), args.black_box_lef,
                                         deck_layers(source), args.out_dir)
     del layout
     columns = max(1, math.ceil(die.width() / args.tile))
@@ -295,6 +318,7 @@ def main():
           f"{args.jobs} jobs, deck {args.deck}", flush=True)
 
     by_rule = collections.Counter()
+    macro_pins = collections.Counter()
     violations = []
     rule_sets = {}
     failed = []
@@ -329,7 +353,12 @@ def main():
                 if not (core[0] <= cx < core[2] and core[1] <= cy < core[3]):
                     continue
                 by_rule[rule] += 1
-                if rule not in stock:
+                if rule in stock:
+                    continue
+                parts = [part for value in item.each_value() for part in value_parts(value)]
+                if on_macro_pins(rule, parts, pins):
+                    macro_pins[rule] += 1
+                else:
                     window = (int((cx - die.left) // WINDOW_UM), int((cy - die.bottom) // WINDOW_UM))
                     violations.append((rule, box, window))
             print(f"drc_die  tile {index} done in {seconds:.0f} s", flush=True)
@@ -359,10 +388,17 @@ def main():
         f"{'rule':24s} {'markers':>8s}  class",
     ]
     for rule in sorted(by_rule):
-        lines.append(f"{rule:24s} {by_rule[rule]:8d}  {'stock' if rule in stock else 'VIOLATION'}")
+        if rule in stock:
+            lines.append(f"{rule:24s} {by_rule[rule]:8d}  stock")
+            continue
+        if macro_pins[rule]:
+            lines.append(f"{rule:24s} {macro_pins[rule]:8d}  macro pins (the kit's abstract alone)")
+        if by_rule[rule] > macro_pins[rule]:
+            lines.append(f"{rule:24s} {by_rule[rule] - macro_pins[rule]:8d}  VIOLATION")
     stock_count = sum(count for rule, count in by_rule.items() if rule in stock)
     lines += ["",
               f"stock markers  {stock_count} in {len([r for r in by_rule if r in stock])} rules",
+              f"macro pins     {sum(macro_pins.values())} in {len(macro_pins)} rules",
               f"violations     {len(violations)} in {len({v[0] for v in violations})} rules",
               f"windows with violations  {len({v[2] for v in violations})}"]
     lines += [f"not run        {entry}" for entry in failed]
