@@ -55,7 +55,7 @@ Figure                                      Value                               
 Die                                         261.684 x 306.180 um                          R014
 Signal pins                                 396 (west 130, east 130, south 136)           R014
 Bumps                                       30 (15 VDD, 15 VSS) at 50 um pitch            R014
-First bump centre (VSS, south-west)         (30.842, 8.000) um                            R014
+First bump centre (VSS, south-west)         (40.842, 8.000) um                            R018
 Placed cells of its own                     38,206                                        R014
 Power at TT, workload run (estimate)        203.9 mW                                      R014
 Static drop at the peak load, VDD           1.798% (12.6 mV), limit 1.8%                  R014
@@ -132,16 +132,18 @@ TT      0.70 V   25 C
 FF      0.77 V   0 C
 ======  =======  ===========
 
-Bumps of 16 um stand at a 50 um pitch. The columns are centred on the die,
-and the rows start from its south edge, with the first row's centres 8 um
-from it, so that the value store lies between the rows at 158 and 208 um.
+Bumps of 16 um stand at a 50 um pitch. The columns stand 10 um east of
+centred on the die, so that the middle one runs over the centre of the
+value-store row's current, and the rows start from its south edge, with
+the first row's centres 8 um from it, so that the value store lies between
+the rows at 158 and 208 um.
 ``VDD`` and ``VSS`` alternate along rows and columns, with ``VSS`` on the
 south-west site. Each bump lands on the M9 straps of its own net, which are
 the top's supply pins. The bump map below is seen from above, north at the
 top, with the centres in um.
 
 =========  ======  ======  =======  =======  =======
-y \\ x     30.842  80.842  130.842  180.842  230.842
+y \\ x     40.842  90.842  140.842  190.842  240.842
 =========  ======  ======  =======  =======  =======
 258.000    VDD     VSS     VDD      VSS      VDD
 208.000    VSS     VDD     VSS      VDD      VSS

@@ -341,19 +341,26 @@ bus 266 ps (R002), so the three reserve cycles are not needed.
 =========
 
 Bumps at 50 um pitch, alternating VDD and VSS, cover the die and land on M9.
-The columns are centred on the die and the rows start from its south edge,
-with VSS on the south-west site, so that the value store, the band's
-densest current, lies between a VDD bump to its south and a VSS bump to its
-north (R011).
-M9 and M8 form the mesh under them, M7 straps run over the tiles and the band,
-and each tile's grid ends in M6 straps that the top reaches with M7 vias.
+The columns stand 10 um east of centred, so that the middle one runs over
+the centre of the value-store row's current (R018), and the rows start from
+the south edge, with VSS on the south-west site, so that the value store,
+the band's densest current, lies between a VDD bump to its south and a VSS
+bump to its north (R011).
+M9 and M8 form the mesh under them, of 0.46 um straps at 1 um for each net,
+M7 straps run over the tiles and the band, and each tile's grid ends in M6
+straps that the top reaches with M7 vias. Over the SRAMs, M5 and M6 straps
+join the macros' M4 pins to the M7 straps; over the value store and the
+previous-value store the M6 straps are twice as wide as over the program
+store, whose M6 carries its buses (R018).
 Tiles route signals on M1 to M6 and the top on M2 to M7.
 
 The static drop must stay under 3% per rail at 1.25 times the peak load,
 which is 2.4% at the peak load of the power workload (every tile evaluating
 in each cycle, half the window toggling, each SRAM at 5 mW). The drops of the
 levels add, so the top is given 1.8% and the tile 0.5%, 2.3% in all, or
-2.875% at 1.25 times the load. The tile's analysis is fed at the sites of the
+2.875% at 1.25 times the load. From release 1.1 the sign-off holds the top
+to 1.62%, 10% under its share, so that an ECO or a changed estimate keeps
+it within the share. The tile's analysis is fed at the sites of the
 top's M7 vias, so that the drop along its straps between vias is counted.
 
 13. RTL freeze
