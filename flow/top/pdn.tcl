@@ -82,5 +82,87 @@ add_pdn_connect -grid value_srams -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# ----------------------------------------------------------------------
+# More M7 straps over the value store
+# ----------------------------------------------------------------------
+
+# Over the value store's four macros and the previous-value store each net
+# gets a second M7 strap 1.35 um east of each of the core's, so that each
+# net has two straps in 5.4 um there, where the top's worst drop lay on
+# both nets (runs/R018). They stand wholly over the macros, between the
+# core's straps, which run on, and take the vias of the core's straps of
+# the same net: to the M8 mesh at the same heights as the strap 1.35 um
+# west, and to the value store's M6 straps at the same heights as the
+# core's straps over that macro. pdngen cannot draw them: a macro grid
+# with M7 of its own takes the core's M7 out of its area, with the straps
+# that overlap its edges.
+# The core's M7 straps as add_pdn_stripe draws them above (scripts/
+# tile_feed_points.tcl reads that line's numbers as written)
+set m7_width  0.544
+set m7_pitch  5.4
+set m7_offset 2.7
+
+proc extra_value_straps {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set m7    [[ord::get_db_tech] findLayer M7]
+    set pitch [expr {round($::m7_pitch * $dbu)}]
+    set half  [expr {round($::m7_width / 2 * $dbu)}]
+    set step  [expr {round($::m7_pitch / 4 * $dbu)}]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni {fakeregfile_64x64 fakeram7_128x64}} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] + round(0.1 * $dbu)}]
+        set x1 [expr {[$box xMax] - round(0.1 * $dbu)}]
+        set y0 [expr {[$box yMin] + round(0.47 * $dbu)}]
+        set y1 [expr {[$box yMax] - round(0.47 * $dbu)}]
+        # The core grid starts with VDD at m7_offset, and VSS half a pitch on.
+        set vdd_base [expr {round($::m7_offset * $dbu) % $pitch}]
+        set vss_base [expr {($vdd_base + $pitch / 2) % $pitch}]
+        foreach net_name {VSS VDD} base [list $vss_base $vdd_base] {
+            set net   [$block findNet $net_name]
+            set swire [lindex [$net getSWires] 0]
+            # core straps of this net from a pitch west of the macro on
+            set first [expr {int(floor(double($x0 - $base) / $pitch) - 1) * $pitch + $base}]
+            for {set xc $first} {$xc <= $x1} {incr xc $pitch} {
+                set xn [expr {$xc + $step}]
+                if {$xn - $half < $x0 || $xn + $half > $x1} continue
+                odb::dbSBox_create $swire $m7 [expr {$xn - $half}] $y0 [expr {$xn + $half}] $y1 STRIPE
+                incr added
+                # The M8 vias of the core strap at xc, and the M6 vias of
+                # any of the core's straps of this net over the macro,
+                # between y0 and y1, moved to xn.
+                foreach sw [$net getSWires] {
+                    foreach sbox [$sw getWires] {
+                        if {![$sbox isVia]} continue
+                        set via [$sbox getBlockVia]
+                        if {$via eq "NULL"} continue
+                        set name [$via getName]
+                        set vb [$sbox getBox]
+                        set cx [expr {([$vb xMin] + [$vb xMax]) / 2}]
+                        set cy [expr {([$vb yMin] + [$vb yMax]) / 2}]
+                        if {$cy < $y0 || $cy > $y1} continue
+                        if {[string match via7_8_* $name] && $cx == $xc} {
+                            set key "$name $cy"
+                        } elseif {[string match via6_7_* $name] && $cx >= $x0 && $cx <= $x1 &&
+                                  ($cx - $base) % $pitch == 0} {
+                            set key "$name $cy"
+                        } else {
+                            continue
+                        }
+                        if {[info exists done($xn,$key)]} continue
+                        set done($xn,$key) 1
+                        lassign [$sbox getViaXY] vx vy
+                        odb::dbSBox_create $sw $via $xn $vy STRIPE
+                    }
+                }
+            }
+        }
+    }
+    puts "pdn: $added more M7 straps over the value store"
+}
+extra_value_straps
+
 write_db $top_build/2_pdn.odb
 write_def $top_build/2_pdn.def
