@@ -56,23 +56,24 @@ Die                                         261.684 x 306.180 um                
 Signal pins                                 396 (west 130, east 130, south 136)           R014
 Bumps                                       30 (15 VDD, 15 VSS) at 50 um pitch            R014
 First bump centre (VSS, south-west)         (40.842, 8.000) um                            R018
-Placed cells of its own                     38,206                                        R014
-Power at TT, workload run (estimate)        203.9 mW                                      R014
-Static drop at the peak load, VDD           1.798% (12.6 mV), limit 1.8%                  R014
-Static drop at the peak load, VSS           1.602% (11.2 mV), limit 1.8%                  R014
-Setup slack at SS                           0 ps at the entry lockup latches, which       R014
-                                            borrow, and +13.3 ps beyond them
-Hold slack at FF                            +14.9 ps                                      R014
-Setup and hold slack, flat across levels    +13.4 ps at SS beyond the latches, +9.1 ps    R014
+Placed cells of its own                     38,850                                        R018
+Power at TT, workload run (estimate)        204.5 mW                                      R018
+Static drop at the peak load, VDD           1.561% (10.9 mV), limit 1.8%, project 1.62%   R018
+Static drop at the peak load, VSS           1.512% (10.6 mV), limit 1.8%, project 1.62%   R018
+Setup slack at SS                           0 ps at the entry lockup latches, which       R018
+                                            borrow, and +11.8 ps beyond them (the
+                                            flow's final report)
+Hold slack at FF                            +13.7 ps                                      R018
+Setup and hold slack, flat across levels    +30.6 ps at SS beyond the latches, +9.1 ps    R018
                                             at FF
 Scan chains                                 64 of 356 to 357 flip-flops                   R014
 BIST run, ``host_in_ready`` low             1,285 ``clk`` cycles                          R014
 ==========================================  ============================================  =====
 
 The placed cells are the standard cells of the routed DEF, without fillers,
-tap cells and macros. The worst setup path beyond the lockup latches runs
-from a program store macro (``u_programs.u_ram_0``), so its slack is an
-estimate.
+tap cells and macros. The worst flat setup path beyond the lockup latches
+ends at ``u_programs.east_cfg_data[105]`` (R018). Paths that touch an SRAM
+are estimates, since the SRAMs' timing views are typical only.
 
 2.2 Tile
 --------
@@ -99,24 +100,24 @@ The clock figures of both levels are listed below in ps, from the edge at
 the ``clk`` pin of the top. The top's insertion delay is the sign-off's mean
 arrival at the top's registers, from which the port budgets count. The
 tile rows come from the flow's own clock reports, on the flow's extraction.
-The top's report gives its flip-flops alone a mean 4.8 ps earlier at SS
-(415.9 ps), and the hand-off constraints, written on the same extraction,
-count from a mean of 415.4 ps at SS.
+The top's report gives its flip-flops alone a mean 3.6 ps earlier at SS
+(430.4 ps), and the hand-off constraints, written on the same extraction,
+count from a mean of 429.8 ps at SS.
 
 ===============================================  ===============  ===============  ===============  =====
 Figure                                           SS               TT               FF               Run
 ===============================================  ===============  ===============  ===============  =====
-Top insertion delay, mean arrival at registers   420.7            301.1            233.6            R014
-Tile ``clk`` pin arrival, earliest to latest     195.8 to 209.8   140.1 to 156.9   108.1 to 126.9   R014
+Top insertion delay, mean arrival at registers   434.0            311.2            241.7            R018
+Tile ``clk`` pin arrival, earliest to latest     208.1 to 226.9   154.7 to 171.0   124.0 to 138.5   R018
 Tile insertion delay, pin to its registers       216.2            151.3            115.1            R014
-Tile registers against the top's flip-flops      -3.9 to +10.1    -5.3 to +11.5    -6.2 to +12.6    R014
-Skew across both levels (flat timing)            49.9             41.3             38.6             R014
-Port skew of the top                             16.7             16.9             17.2             R014
-``tck`` mean arrival at the TAP                  177.1            123.9            94.0             R014
+Tile registers against the top's flip-flops      -6.1 to +12.8    -1.4 to +14.9    +1.1 to +15.5    R018
+Skew across both levels (flat timing)            70.0             53.4             44.3             R018
+Port skew of the top                             17.9             23.8             24.3             R018
+``tck`` mean arrival at the TAP                  159.7            115.4            89.7             R018
 ===============================================  ===============  ===============  ===============  =====
 
 The flow's clock report puts the skew across the registers of the top and
-of all tiles at 30.4 ps at SS, 28.6 ps at TT and 30.2 ps at FF.
+of all tiles at 53.9 ps at SS, 46.1 ps at TT and 41.2 ps at FF (R018).
 
 3. Supplies and bumps
 =====================
@@ -157,11 +158,11 @@ The static drop of the two levels adds, and the specification's limit is
 under 3% at 1.25 times the peak load of the power workload, in which every
 tile evaluates in each cycle, half the window toggles and each SRAM draws
 an estimated 5 mW. The drop of each level is given in section 2. On
-``VDD`` they add to 2.07% at the peak load, which is 2.58% at 1.25 times
-the load, and on ``VSS`` to 1.90% and 2.38% (R014). ``make ir-combined``
-adds the worse net of each level (0.300% and 1.798%) and gives 2.62% at
-1.25 times the load, under the limit. The power workload draws 203.9 mW
-at TT, about 0.29 A at 0.70 V (an estimate, R014).
+``VDD`` they add to 1.83% at the peak load, which is 2.29% at 1.25 times
+the load, and on ``VSS`` to 1.81% and 2.27% (R018). ``make ir-combined``
+adds the worse net of each level (0.300% and 1.561%) and gives 2.326% at
+1.25 times the load, under the limit. The power workload draws 204.5 mW
+at TT, about 0.29 A at 0.70 V (an estimate, R018).
 
 4. Clocks
 =========
@@ -377,16 +378,17 @@ the tile.
 10. Known limits and open items
 ===============================
 
-The limits below apply to the layouts of R014, which R016 rebuilt unchanged.
+The limits below apply to the layouts of R018 (release 1.1).
 
 * The SRAM timing and power views are typical only. Their paths carry a 10%
   derate and their power is the specification's estimate of 5 mW each, so
   power, drop and the timing of SRAM paths are estimates. Only the static
   drop is analysed.
-* The DRC deck checks a sample of the windows in each draw, 168 of the
-  top's 837 and 36 of the tile's 66. Further draws with other seeds are
-  checked on the same layouts, and the count of windows checked over all
-  draws is given in R016. Every window of the tile has been checked.
+* The sign-off's DRC deck checks a sample of the windows in each draw, 168
+  of the top's 837 and 36 of the tile's 66. Every window of the tile has
+  been checked over further draws (R016). The whole-die stage
+  ``make top-drc-die`` runs the same deck over all 837 windows of the top
+  (R018, section 4).
 * The SRAM macros are checked in DRC and LVS as their LEF pins only. The
   kit has no LVS deck, so LVS traces the layout's metal and vias to the
   cells' pins and extracts no device.

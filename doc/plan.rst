@@ -351,7 +351,8 @@ M7 straps run over the tiles and the band, and each tile's grid ends in M6
 straps that the top reaches with M7 vias. Over the SRAMs, M5 and M6 straps
 join the macros' M4 pins to the M7 straps; over the value store and the
 previous-value store the M6 straps are twice as wide as over the program
-store, whose M6 carries its buses (R018).
+store, whose M6 carries its buses, and each net has a second M7 strap
+1.35 um east of each of the core's, so two in 5.4 um (R018).
 Tiles route signals on M1 to M6 and the top on M2 to M7.
 
 The static drop must stay under 3% per rail at 1.25 times the peak load,
