@@ -26,3 +26,5 @@ R017,fpr_tile,6841120,release,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS with --release
 R017,fpr,6841120,release,0.0,0.0,14.9,0,0,4889,SIGNOFF PASS with --release
 R018,fpr_tile,ebd2af8,signoff,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS; lock passed; every figure equals R016's
 R018,fpr,ebd2af8,signoff,0.0,0.0,13.7,0,0,4998,SIGNOFF PASS; drop VDD 1.561% VSS 1.512% (goal 1.62%); whole-die DRC 0 violations in 837 windows; flat skew 70.0 ps at SS; combined 2.326%
+R019,fpr_tile,480a823,release,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS with --release
+R019,fpr,480a823,release,0.0,0.0,13.7,0,0,4998,SIGNOFF PASS with --release; goal ir_drop_pct 1.561% within 1.62%

@@ -12,7 +12,7 @@ eleven SRAMs and an IEEE 1149.1 TAP.
 
 ![Placed cells of the top level, coloured by unit, with the tiles and macros](doc/images/fpr_placement.png)
 
-The picture shows the top's 38,206 placed cells of run R014 without wires,
+The picture shows the top's 38,850 placed cells of run R018 without wires,
 drawn by `make picture` (`flow/top/picture.py`). The eight tiles are dark
 grey, with their pins in yellow, and the SRAMs are blue, with their pins in
 cyan. Registers and named cells take their unit's colour: value store orange
@@ -24,51 +24,73 @@ teal and the clock tree white.
 
 ## Status
 
-Release 1.0.1. Both levels are signed off: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on a clean checkout of commit be99d3a, with
+Release 1.1. Both levels are signed off: `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean checkout of commit ebd2af8, with
 `build/` and `HOME` empty, gave **SIGNOFF PASS** for the tile (`fpr_tile`)
-and the top (`fpr`), and the project's own checks passed on the same
-layouts (run R016, `runs/R016-signoff.rst`). `signoff run ... --release`
-then passed at both levels on that build, at commit 6841120, which
-adds two mutant proofs (run R017, `runs/R017-release.rst`). Later commits
-change only documents and run records. Release 1.0.1 changes the benches,
-their proofs and the specification's wording against release 1.0 (R014,
-R015), and keeps its RTL, constraints, flow and layouts: the RTL is frozen
-at commit 99df11f, and both levels' routed DEF equal R014's.
+and the top (`fpr`), the lock check among them, and the project's own
+checks passed on the same layouts, the whole-die DRC stage among them (run
+R018, `runs/R018-drop-drc.rst`). `signoff run ... --release` then passed at
+both levels on that build, at commit 480a823 (run R019,
+`runs/R019-release.rst`). Later commits change only documents and run
+records.
 
-The table compares the specification's targets with the results of R016,
-whose figures equal those of R014.
+Release 1.1 gives the top's supply drop a margin and checks every DRC
+window of the top. The project's sign-off configuration holds the top to
+1.62% on each rail, 10% under its 1.8% share (`signoff/fpr.toml`): the
+top's M8 and M9 mesh is wider, its bump columns stand 10 um east of
+centred, and over the value store's SRAMs the M6 straps are twice as wide
+and each net has a second M7 strap beside each of the top's. The top's
+VDD drop fell from 1.798% (R016) to 1.561%, and VSS from 1.602% to
+1.512%. The KLayout deck that the sign-off samples now runs over the whole
+die as a stage of `make signoff` (`make top-drc-die`). The RTL is frozen at
+commit 99df11f, and the tile's flow did not change: each figure of its
+sign-off equals that of release 1.0.1.
+
+The table compares the specification's targets with the results of R018.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | tile +22.6 ps; top 0 ps at the lockup latches that borrow, +13.4 ps flat beyond them | R016 |
-| Hold at FF | met | tile +7.6 ps, top +14.9 ps, flat +9.1 ps | R016 |
-| Modes | func, shift, capture, mbist closed | slack passes in every mode and corner at both levels and flat | R016 |
-| Evaluations per cycle | at least 128 | 128.0 | R016 (`+test=workload`) |
-| Lone round | at most 10 cycles | 10.0 | R016 (`+test=lone`) |
-| Host input / output delay | 355 / 445 ps | met | R016 |
-| Core-clock skew across both levels | 100 ps | 49.9 ps at SS, 38.6 ps at FF (flat timing) | R016 |
-| Tile utilization | 52% | 52.05% at the floorplan (57.5% routed); die 5,087.6 um2 against 4,990 to 5,190 | R016 |
-| Top outline | at most 80,600 um2 | 80,122 um2 (261.684 x 306.180 um) | R016 |
-| Channels between tiles | at most 12 um | 11.664 and 11.880 um | R016 |
-| SLVT share per level | at most 25% | 0% at both levels | R016 |
-| Scan chains | 64, lengths within 2% | 64 of 356 to 357 flip-flops (0.28%), shift simulation passes | R016 |
-| Static IR drop, tile | at most 0.5% | VDD 0.269%, VSS 0.300% | R016 |
-| Static IR drop, top | at most 1.8% | VDD 1.798%, VSS 1.602% | R016 |
-| IR drop of both levels at 1.25 times the load | under 3% | 2.62% | R016 |
-| DRC, LVS | clean | clean at both levels (sampled DRC windows, see below) | R016 |
-| Memory BIST from the TAP, routed netlists | every macro passes | 11 of 11 pass; 11 of 11 planted faults caught at their address | R016, R013 |
-| Instances | about 222,000 (estimate) | 186,886 placed cells (8 x 18,585 + 38,206), 140,367 synthesized | R016 |
-| Coverage | 90% lines and branches | top 99.8% / 99.5%, tile 100% / 100% | R016 |
-| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20; the seven survivors are proved equivalent under the specified use | R016 |
+| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | tile +22.6 ps; top 0 ps at the lockup latches that borrow, +30.6 ps flat beyond them | R018 |
+| Hold at FF | met | tile +7.6 ps, top +13.7 ps, flat +9.1 ps | R018 |
+| Modes | func, shift, capture, mbist closed | slack passes in every mode and corner at both levels and flat | R018 |
+| Evaluations per cycle | at least 128 | 128.0 | R018 (`+test=workload`) |
+| Lone round | at most 10 cycles | 10.0 | R018 (`+test=lone`) |
+| Host input / output delay | 355 / 445 ps | met | R018 |
+| Core-clock skew across both levels | 100 ps | 70.0 ps at SS, 44.3 ps at FF (flat timing) | R018 |
+| Tile utilization | 52% | 52.05% at the floorplan (57.5% routed); die 5,087.6 um2 against 4,990 to 5,190 | R018 |
+| Top outline | at most 80,600 um2 | 80,122 um2 (261.684 x 306.180 um) | R018 |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um | R018 |
+| SLVT share per level | at most 25% | 0% at both levels | R018 |
+| Scan chains | 64, lengths within 2% | 64 of 356 to 357 flip-flops (0.28%), shift simulation passes | R018 |
+| Static IR drop, tile | at most 0.5% | VDD 0.269%, VSS 0.300% | R018 |
+| Static IR drop, top | at most 1.8% (the project holds it to 1.62%) | VDD 1.561%, VSS 1.512% (R016: 1.798%, 1.602%) | R018 |
+| IR drop of both levels at 1.25 times the load | under 3% | 2.33% (R016: 2.62%) | R018 |
+| DRC, LVS | clean | clean at both levels; every window of the top through the deck in the whole-die stage (0 violations in all 837 windows) | R018 |
+| Memory BIST from the TAP, routed netlists | every macro passes | 11 of 11 pass; 11 of 11 planted faults caught at their address | R018, R013 |
+| Instances | about 222,000 (estimate) | 187,530 placed cells (8 x 18,585 + 38,850), 140,367 synthesized | R018 |
+| Coverage | 90% lines and branches | top 99.8% / 99.5%, tile 100% / 100% | R018 |
+| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20; the seven survivors are proved equivalent under the specified use | R018 |
+
+The maps of the top's VDD drop at the power workload's peak, before
+(R016) and after (R018), drawn by `make ir-picture` from the sign-off's
+solution on one scale of 0 to 13 mV, with the VDD bumps as squares:
+
+| R016, 1.798% | R018, 1.561% |
+| --- | --- |
+| ![VDD drop map of R016](doc/images/fpr_ir_vdd_R016.png) | ![VDD drop map of R018](doc/images/fpr_ir_vdd_R018.png) |
 
 Open and known limits:
 
-- The DRC deck checks a sample of windows in each draw. Over the default
-  draw and further seeds every window of the tile was checked, but
-  415 of the top's 837 were never checked (`signoff/pending`, R016
-  section 5).
-- The top's VDD drop leaves 0.002 points to its limit.
+- The sign-off's own DRC runs its deck on a sample of the top's windows in
+  each draw (168 of 837 in the default draw, 422 over nine draws). The
+  whole-die stage `make top-drc-die` runs the same deck over all 837 and
+  stands in for the rest; `signoff/pending` keeps the row `drc_windows`
+  with that reason, which starts with "tool:".
+- The sign-off refuses `ir_drop_pct` in the `[limits]` of the project's
+  configuration, since the locked limits file that it includes sets the
+  same key ("limits.ir_drop_pct is already set, to another value, by an
+  included file"). The project's 1.62% stands there as a `[[goal]]`,
+  which the sign-off judges in its goals check.
 - The SRAM timing and power views are typical only, so every figure that
   rests on them (SRAM paths, power, drop) is an estimate.
 - Seven drawn mutants survive the benches, because none changes a
@@ -89,7 +111,9 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | --- | --- |
 | `make ci` | the test command (`scripts/ci.sh`): benches, coverage and mutants of both levels, both levels through global placement, equivalence, the own checks and their failing cases, early sign-off |
 | `make tile-place`, `make top-place` | each level through global placement |
-| `make signoff` | both levels from a clean checkout to GDS through the ECO stage, then `signoff` on each, flat timing, the four-state reset check, the combined drop, BIST from the TAP on the routed netlists, the mutant proofs and the hand-off views with their check |
+| `make signoff` | both levels from a clean checkout to GDS through the ECO stage, then `signoff` on each, the whole-die DRC of the top, flat timing, the four-state reset check, the combined drop, BIST from the TAP on the routed netlists, the mutant proofs and the hand-off views with their check |
+| `make top-drc-die` | the flow's KLayout deck over the whole final GDS of the top in 99 tiles (`flow/top/drc_die.py`), with the SRAMs' LEF pins drawn in; it lists the sign-off's stock rules and markers of the kit's macro abstract apart, and fails on any other marker; `make top-drc-die-fails` runs its failing cases |
+| `make ir-picture` | the map of the top's VDD drop from the sign-off's solution (`scripts/ir_map.py`) as `doc/images/fpr_ir_vdd_$(IR_RUN).png` |
 | `make mutant-proofs`, `make tile-gate-proof` | the proofs that the surviving mutants of both levels are masked (`tb/README.rst` section 5); the targets ending in `-fails` run the variants that must fail |
 | `make handoff-docs` | pin order of both levels, scan chains and TAP map from the routed layouts and the RTL into `build/handoff/`; `make handoff-docs-renew` copies them into `handoff/` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: database, DEF, GDS, abstract, netlist, and Liberty, SPEF and SDC at each corner, with `MANIFEST.sha256` |
