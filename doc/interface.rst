@@ -122,8 +122,8 @@ to the east tiles, so each word is read once.
 3.4 Register write
 ------------------
 
-A round limit of 1 to 255 replaces the limit. Bit 8 set clears the cycle and
-round counters (section 4.2). A limit of 0 is malformed: the packet is
+A round limit of 1 to 255 replaces the limit. Bit 8 set clears the cycle,
+round and oscillation counters (section 4.2). A limit of 0 is malformed: the packet is
 dropped whole and counted. The limit is 255 after reset.
 
 3.5 Status request
@@ -204,6 +204,8 @@ Beat   Bits        Field
 0      [43:40]     program held by bank 1
 0      [44]        bank 1 valid
 0      [63:48]     error count
+0      [79:64]     oscillation count (release 1.2), saturating at 65,535
+0      [123:80]    reserved, sent as 0
 1      [31:0]      cycle count, every ``clk`` cycle since reset or clear
 1      [63:32]     round count, completed rounds since reset or clear
 1      [127:64]    previous values valid, one bit for each instance
@@ -212,6 +214,41 @@ Beat   Bits        Field
 Each completed round is 128 evaluations, so the evaluation rate over an
 interval is 128 times the change in round count over the change in cycle
 count. Both counters wrap at 2^32.
+
+Bits of beat 0 that the table does not name ([15:13], [31:28], [39:37] and
+[47:45]) are sent as 0, like the reserved field.
+
+4.2.1 Oscillation count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The oscillation count (beat 0 bits [79:64], from release 1.2) is the number
+of result packets with the oscillating bit (beat 0 bit 24) that left on the
+output stream ahead of this status packet, since reset or since the last
+clear. It stops at 65,535. Its timing, in cycles of ``clk``, where "loaded in
+cycle *t*" means loaded into the output register by the edge that ends cycle
+*t*:
+
+- A result whose header is loaded in cycle *t* is counted at the edge that
+  ends cycle *t* + 1; the count shows it from cycle *t* + 2.
+- The beats of a packet leave in consecutive loads, so a status header is
+  loaded in cycle *t* + 3 or later after a result header loaded in cycle *t*.
+  A status header that is loaded in the next cycle after the result's last
+  beat, or later, therefore shows the result counted. A status packet never
+  counts a result behind it in the stream: that result's header is loaded
+  after the status header.
+- A status header shows the count of the cycle in which it is loaded, also
+  when the host takes it later (output backpressure); results counted
+  meanwhile are shown by the next status packet.
+- A register write with bit 8 set clears the count at the edge that ends the
+  cycle in which the write takes effect, cycle *c*, as it clears the cycle and
+  round counters. A count step that falls at that same edge is lost: a
+  result whose header was loaded in cycle *c* - 1 is not counted. Results
+  whose headers are loaded from cycle *c* on are counted, also those that
+  were queued in the result engine or held by backpressure at the clear.
+- A clear between the acceptance of a status request and the loading of its
+  header is shown by that status packet, which shows the state of the cycle
+  in which its header is loaded.
+- Reset clears the count.
 
 5. Ordering and conflicts
 =========================
