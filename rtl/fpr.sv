@@ -614,6 +614,7 @@ module fpr
   logic [127:0] status_header;
   logic [127:0] status_detail;
   logic         output_idle;
+  logic         oscillating_loaded;
 
   fpr_status u_status (
     .clk             (clk),
@@ -624,6 +625,7 @@ module fpr
     .error_increment (error_increment),
     .round_limit     (round_limit),
     .round_complete  (round_complete),
+    .oscillating_loaded (oscillating_loaded),
     .queue_count     (queue_count),
     .slot_occupied   (slot_occupied),
     .loader_busy     (loader_busy),
@@ -652,6 +654,7 @@ module fpr
     .result_changes (result_changes),
     .result_loaded  (result_loaded),
     .result_sent    (result_sent),
+    .oscillating_loaded (oscillating_loaded),
     .idle           (output_idle)
   );
 

@@ -27,6 +27,9 @@ module fpr_host_output (
   output logic         result_loaded,
   output logic         result_sent,
 
+  // One cycle after the header of an oscillating result was loaded
+  output logic         oscillating_loaded,
+
   output logic         idle
 );
 
@@ -122,6 +125,18 @@ module fpr_host_output (
       result_loaded <= 1'b0;
     end else begin
       result_loaded <= advance & (packet == RESULT) & last_beat;
+    end
+  end
+
+  // The status unit counts oscillating results from this pulse. A status
+  // header is loaded three cycles after the result header ahead of it at
+  // the earliest, so the count that it shows includes every result ahead
+  // of it in the stream, one cycle late being safe.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oscillating_loaded <= 1'b0;
+    end else begin
+      oscillating_loaded <= advance & (packet == NONE) & !status_pending & result_header[24];
     end
   end
 

@@ -19,6 +19,9 @@ module fpr_status
   // Rounds
   input  logic                 round_complete,
 
+  // Header of an oscillating result loaded in the previous cycle
+  input  logic                 oscillating_loaded,
+
   // State shown in the status packet
   input  logic [4:0]           queue_count,
   input  logic [SLOTS-1:0]     slot_occupied,
@@ -99,13 +102,28 @@ module fpr_status
     end
   end
 
+  // Oscillating results sent, cleared with the cycle and round counters;
+  // it saturates
+  logic [15:0] oscillation_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oscillation_count <= 16'd0;
+    end else if (counters_clear) begin
+      oscillation_count <= 16'd0;
+    end else if (oscillating_loaded & (oscillation_count != 16'hFFFF)) begin
+      oscillation_count <= oscillation_count + 16'd1;
+    end
+  end
+
   // ====================================================================
   //  Status beats
   // ====================================================================
 
   assign status_header = {
     TYPE_STATUS,
-    60'd0,
+    44'd0,
+    oscillation_count,
     error_count,
     3'd0,
     bank_valid[1],
