@@ -102,17 +102,30 @@ module fpr_status
     end
   end
 
-  // Oscillating results sent, cleared with the cycle and round counters;
-  // it saturates
+  // Oscillating results sent, cleared with the cycle and round counters.
+  // It is split like the others, and a flag registered one count ahead
+  // stops it at 65,535, so that no 16-bit carry or compare lies between
+  // two of its registers.
   logic [15:0] oscillation_count;
+  logic        oscillation_low_full;
+  logic        oscillation_saturated;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      oscillation_count <= 16'd0;
+      oscillation_count     <= 16'd0;
+      oscillation_low_full  <= 1'b0;
+      oscillation_saturated <= 1'b0;
     end else if (counters_clear) begin
-      oscillation_count <= 16'd0;
-    end else if (oscillating_loaded & (oscillation_count != 16'hFFFF)) begin
-      oscillation_count <= oscillation_count + 16'd1;
+      oscillation_count     <= 16'd0;
+      oscillation_low_full  <= 1'b0;
+      oscillation_saturated <= 1'b0;
+    end else if (oscillating_loaded & !oscillation_saturated) begin
+      oscillation_count[7:0] <= oscillation_count[7:0] + 8'd1;
+      oscillation_low_full   <= oscillation_count[7:0] == 8'hFE;
+      oscillation_saturated  <= oscillation_count == 16'hFFFE;
+      if (oscillation_low_full) begin
+        oscillation_count[15:8] <= oscillation_count[15:8] + 8'd1;
+      end
     end
   end
 
