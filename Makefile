@@ -232,6 +232,84 @@ tile-check-fails: $(TILE)/3_place.odb
 include tools/top.mk
 
 # ----------------------------------------------------------------------
+# Functional ECO of the top
+# ----------------------------------------------------------------------
+
+.PHONY: eco-start eco-patch eco-patch-fails
+
+# Release 1.2 is release 1.1's routed top patched with the new RTL's
+# logic: the start is rebuilt from release 1.1's committed netlist and
+# must equal the layout of run R018; eco/patch.py finds the new and
+# changed registers between the two netlists, and eco/apply.tcl copies
+# their cones into the start, places, clocks, stitches and routes them.
+# Timing repair and the finish are the top's own stages.
+ECO_DIR      := $(TOP)/eco
+ECO_LIBERTY  := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeregfile_64x64.lib fakeram7_64x256.lib fakeram7_128x64.lib) \
+                $(TILE_VIEWS)/fpr_tile_ss.lib
+
+# $(call eco_patch,NEW_NETLIST,TCL,REPORT,START_ROUTED_NETLIST)
+eco_patch = python3 eco/patch.py --old $(START_NETLIST) --new $(1) $(if $(4),--start-netlist $(4)) \
+                --liberty $(slow_liberty) --macro-liberty $(ECO_LIBERTY) --tcl $(2) --report $(3)
+
+eco-start: $(ECO_DIR)/start.rpt
+eco-patch: $(TOP)/final.odb
+
+$(ECO_DIR)/start.rpt: $(START)/final.def eco/release-1.1/final.def.sha256
+	@mkdir -p $(@D)
+	@(cd $(START) && sha256sum -c $(CURDIR)/eco/release-1.1/final.def.sha256) > $@ 2>&1 \
+	    || { cat $@; echo "eco: the rebuilt start differs from release 1.1's routed layout"; exit 1; }
+	@echo "eco: $(START)/final.def equals release 1.1's ($$(cut -c1-16 eco/release-1.1/final.def.sha256))"
+
+$(ECO_DIR)/patch.tcl: $(TOP)/synth.v $(START_NETLIST) $(START)/final.v $(ECO_DIR)/start.rpt eco/patch.py
+	$(call eco_patch,$(TOP)/synth.v,$@,$(ECO_DIR)/patch.rpt,$(START)/final.v)
+
+$(TOP)/stamps/eco_apply: $(ECO_DIR)/patch.tcl $(START)/final.odb $(START)/scan_chains.txt eco/apply.tcl \
+                         flow/common/eco.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST) $(THREADS))
+
+$(TOP)/5_route.odb $(TOP)/scan_chains.txt &: $(TOP)/stamps/eco_apply
+	@mkdir -p $(TOP)/logs $(ECO_DIR)
+	@export ECO_START=$(START)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_BUILD=$(TOP) \
+	    ECO_CHAINS=$(START)/scan_chains.txt; $(call layout,eco/apply.tcl,$(TOP)/logs/5_eco_apply.log)
+
+# Repair of the ECO's own cells on extracted wires, then fill, final
+# database, netlist, GDS and parasitics as for the start
+$(TOP)/stamps/eco: $(TOP)/5_route.odb eco/repair.tcl flow/common/eco.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST) $(THREADS))
+
+$(TOP)/5_eco.odb: $(TOP)/stamps/eco
+	@export ECO_BUILD=$(TOP); $(call layout,eco/repair.tcl,$(TOP)/logs/5_eco.log)
+
+$(TOP)/stamps/finish: $(TOP)/5_eco.odb flow/top/finish.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/top_only.gds &: $(TOP)/stamps/finish
+	@export TOP_BUILD=$(TOP); $(call layout,flow/top/finish.tcl,$(TOP)/logs/6_finish.log)
+
+$(TOP)/final.gds: $(TOP)/top_only.gds $(TILE_GDS) flow/top/merge_gds.py
+	$(PYTHON_EXE) flow/top/merge_gds.py $(TOP)/top_only.gds $(TILE_GDS) $@ > $(TOP)/logs/7_merge_gds.log 2>&1 \
+	    || { tail -5 $(TOP)/logs/7_merge_gds.log; exit 1; }
+
+# The patch must fail on a new netlist in which a new register's input
+# cone is missing, and on one that the start already equals.
+eco-patch-fails: $(TOP)/synth.v tests/cases/eco_cone_missing.sh
+	@mkdir -p $(BUILD)/cases/eco
+	@tests/cases/eco_cone_missing.sh $(TOP)/synth.v $(BUILD)/cases/eco/cone_missing.v
+	@if $(call eco_patch,$(BUILD)/cases/eco/cone_missing.v,$(BUILD)/cases/eco/patch.tcl,$(BUILD)/cases/eco/patch.rpt) \
+	    > $(BUILD)/cases/eco/cone_missing.log 2>&1; then echo "the patch took a new register without its cone"; exit 1; fi
+	@grep 'patch: FAIL  new register .* has no cone' $(BUILD)/cases/eco/cone_missing.log
+	@if $(call eco_patch,$(START_NETLIST),$(BUILD)/cases/eco/patch.tcl,$(BUILD)/cases/eco/patch.rpt) \
+	    > $(BUILD)/cases/eco/same.log 2>&1; then echo "the patch found a change between equal netlists"; exit 1; fi
+	@grep 'patch: FAIL  the two netlists have the same logic' $(BUILD)/cases/eco/same.log
+	@echo "eco/patch.py fails on tests/cases/eco_cone_missing.sh and on equal netlists, as it must"
+
+# The floorplan and scan checks of the start's placement, again on the
+# ECO's final database with its chains
+.PHONY: top-check-final
+top-check-final: $(TOP)/final.odb $(TOP)/scan_chains.txt
+	@$(MAKE) --no-print-directory top-check TOP_CHECKED=$(TOP)/final.odb
+
+# ----------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------
 
@@ -253,7 +331,7 @@ SIGNOFF_FLAGS ?=
 signoff-tile: tile-finish tile-views
 	signoff run signoff/fpr_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fpr_tile
 
-signoff-top: top-gds top-check top-scan-sim
+signoff-top: top-gds top-check top-check-final top-scan-sim
 	signoff run signoff/fpr.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fpr
 
 # ----------------------------------------------------------------------
