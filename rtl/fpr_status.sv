@@ -103,20 +103,32 @@ module fpr_status
   end
 
   // Oscillating results sent, cleared with the cycle and round counters.
-  // It is split like the others, and a flag registered one count ahead
-  // stops it at 65,535, so that no 16-bit carry or compare lies between
-  // two of its registers.
+  // The clear comes late in the cycle from the input parser, so it is
+  // registered here, and the status beat shows 0 while the registered
+  // clear is high: the count that a header loads is the same as if the
+  // clear had acted at once. A step in the cycle of the clear is lost,
+  // and the step one cycle later counts from 0. The count is split like
+  // the others, and a flag registered one count ahead stops it at 65,535.
   logic [15:0] oscillation_count;
   logic        oscillation_low_full;
   logic        oscillation_saturated;
+  logic        oscillation_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oscillation_clear <= 1'b0;
+    end else begin
+      oscillation_clear <= counters_clear;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oscillation_count     <= 16'd0;
       oscillation_low_full  <= 1'b0;
       oscillation_saturated <= 1'b0;
-    end else if (counters_clear) begin
-      oscillation_count     <= 16'd0;
+    end else if (oscillation_clear) begin
+      oscillation_count     <= {15'd0, oscillating_loaded};
       oscillation_low_full  <= 1'b0;
       oscillation_saturated <= 1'b0;
     end else if (oscillating_loaded & !oscillation_saturated) begin
@@ -129,6 +141,10 @@ module fpr_status
     end
   end
 
+  logic [15:0] oscillation_shown;
+
+  assign oscillation_shown = oscillation_clear ? 16'd0 : oscillation_count;
+
   // ====================================================================
   //  Status beats
   // ====================================================================
@@ -136,7 +152,7 @@ module fpr_status
   assign status_header = {
     TYPE_STATUS,
     44'd0,
-    oscillation_count,
+    oscillation_shown,
     error_count,
     3'd0,
     bank_valid[1],
