@@ -18,12 +18,13 @@ package fpr_model_pkg;
   localparam bit [3:0] OUT_RESULT    = 4'h1;
   localparam bit [3:0] OUT_STATUS    = 4'h2;
 
-  localparam int INSTANCES     = 64;
-  localparam int PROGRAM_RAMS  = 6;
-  localparam int PROGRAM_WORDS = 64;
-  localparam int TILES         = 8;
-  localparam int TILE_LANES    = 16;
-  localparam int ERROR_MAX     = 65535;
+  localparam int INSTANCES       = 64;
+  localparam int PROGRAM_RAMS    = 6;
+  localparam int PROGRAM_WORDS   = 64;
+  localparam int TILES           = 8;
+  localparam int TILE_LANES      = 16;
+  localparam int ERROR_MAX       = 65535;
+  localparam int OSCILLATION_MAX = 65535;
 
   // A write that was never held has landed this many cycles after its last beat
   localparam int LANDING_CYCLES = 16;
@@ -31,6 +32,11 @@ package fpr_model_pkg;
   // An instance whose result left this recently may still be busy, so its
   // valid bit is not compared and a write to it may have been held
   localparam int SETTLE_CYCLES = 16;
+
+  // A register write takes effect within this many cycles of its acceptance, or of
+  // the next packet's acceptance when it waited in the input buffer behind a held
+  // packet, as the cycle-count window also takes
+  localparam int EFFECT_CYCLES = 8;
 
   typedef bit [127:0] beat_t;
   typedef bit [767:0] tile_config_t;
@@ -127,6 +133,16 @@ package fpr_model_pkg;
     bit          bist_in_window;
     bit          clear_in_window;
     int          clear_origin;
+    int          clears_before;
+  endclass
+
+  // A counter clear; it takes effect in a cycle from its acceptance to latest_cycle
+  class fpr_clear_record;
+    int          accept_cycle;
+    bit          closed;
+    int          latest_cycle;
+    bit          effect_known;
+    int          effect_cycle;
   endclass
 
   class fpr_write_record;
@@ -167,6 +183,11 @@ package fpr_model_pkg;
     bit          resolve_since_clear;
     bit          bist_flag;
 
+    // Header load cycles of the oscillating results that left since reset, in stream
+    // order, and the counter clears since reset
+    int              oscillation_loads [$];
+    fpr_clear_record clears [$];
+
     // Bookkeeping of the output stream
     int          pending        [INSTANCES];
     int          pending_total;
@@ -175,6 +196,8 @@ package fpr_model_pkg;
     int          packet_count;
     int          status_accepted;
     int          status_delivered;
+    int          oscillation_exact;
+    int          oscillation_windows;
 
     fpr_expected_result expected [INSTANCES][$];
     fpr_expected_status statuses [$];
@@ -193,9 +216,11 @@ package fpr_model_pkg;
           program_word[m][w] = '0;
           word_known[m][w]   = 1'b0;
         end
-      packet_count      = 0;
-      status_accepted   = 0;
-      status_delivered  = 0;
+      packet_count        = 0;
+      status_accepted     = 0;
+      status_delivered    = 0;
+      oscillation_exact   = 0;
+      oscillation_windows = 0;
       clear_core(0);
     endfunction
 
@@ -212,6 +237,8 @@ package fpr_model_pkg;
         expected[i].delete();
       end
       statuses.delete();
+      oscillation_loads.delete();
+      clears.delete();
       last_any_delivery    = -1000000;
       status_delivered     = status_accepted;
       pending_total        = 0;
@@ -320,6 +347,7 @@ package fpr_model_pkg;
       fpr_expected_result result;
       fpr_expected_status status;
       fpr_write_record    record;
+      fpr_clear_record    clear_record;
 
       header = beats[0];
       kind   = header[127:124];
@@ -328,8 +356,10 @@ package fpr_model_pkg;
       // A clear taken into the input buffer behind a held packet acts only when that
       // packet has taken effect, which is before the port takes another beat
       if (origin_open) begin
-        counter_origin_late = cycle;
-        origin_open         = 1'b0;
+        counter_origin_late    = cycle;
+        origin_open            = 1'b0;
+        clears[$].closed       = 1'b1;
+        clears[$].latest_cycle = cycle + EFFECT_CYCLES;
       end
 
       case (kind)
@@ -403,6 +433,13 @@ package fpr_model_pkg;
           end else begin
             round_limit = limit;
             if (header[8]) begin
+              clear_record              = new();
+              clear_record.accept_cycle = cycle;
+              clear_record.closed       = 1'b0;
+              clear_record.latest_cycle = cycle + EFFECT_CYCLES;
+              clear_record.effect_known = 1'b0;
+              clear_record.effect_cycle = -1;
+              clears.push_back(clear_record);
               rounds_since_clear = 0;
               rounds_exact       = (pending_total == 0);
               counter_origin      = cycle;
@@ -435,6 +472,7 @@ package fpr_model_pkg;
           status.bist_in_window      = bist_flag;
           status.clear_in_window     = 1'b0;
           status.clear_origin        = cycle;
+          status.clears_before       = clears.size();
           for (int i = 0; i < INSTANCES; i++) begin
             status.valid_bits[i] = previous_valid[i];
             status.valid_mask[i] = (pending[i] == 0) && (cycle - last_delivery[i] >= SETTLE_CYCLES) &&
@@ -560,13 +598,33 @@ package fpr_model_pkg;
     //  Output checks; each returns an empty string when the packet matches
     // ------------------------------------------------------------------
 
-    function string check_result(beat_t header, beat_t values, beat_t changes, int cycle);
+    // Oscillating results that left with a header loaded in from_cycle or later
+    function int oscillations_from(int from_cycle);
+      int low;
+      int high;
+      int middle;
+      low  = 0;
+      high = oscillation_loads.size();
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (oscillation_loads[middle] < from_cycle)
+          low = middle + 1;
+        else
+          high = middle;
+      end
+      return oscillation_loads.size() - low;
+    endfunction
+
+    // load_cycle is the cycle whose closing edge loaded the header into the output register
+    function string check_result(beat_t header, beat_t values, beat_t changes, int cycle, int load_cycle);
       fpr_expected_result result;
       int                 id;
       string              text;
 
       id = header[5:0];
       text = "";
+      if (header[24])
+        oscillation_loads.push_back(load_cycle);
       if (header[123:26] != 0 || header[15:12] != 0 || header[7:6] != 0)
         text = {text, $sformatf(" reserved header bits set (%032h)", header)};
       if (expected[id].size() == 0)
@@ -598,8 +656,18 @@ package fpr_model_pkg;
       return text;
     endfunction
 
-    function string check_status(beat_t header, beat_t counters, int cycle);
+    function string check_status(beat_t header, beat_t counters, int cycle, int load_cycle);
       fpr_expected_status status;
+      fpr_clear_record    clear_record;
+      int                 last_effective;
+      int                 last_possible;
+      int                 first_cycle;
+      int                 last_cycle;
+      int                 effect;
+      bit                 derive;
+      int                 oscillations;
+      int                 oscillations_low;
+      int                 oscillations_high;
       string              text;
       int                 queued;
       bit [9:0]           slots;
@@ -623,7 +691,7 @@ package fpr_model_pkg;
         void'(write_log.pop_front());
       end
 
-      if (header[123:64] != 0 || header[47:45] != 0 || header[39:37] != 0 || header[31:28] != 0 ||
+      if (header[123:80] != 0 || header[47:45] != 0 || header[39:37] != 0 || header[31:28] != 0 ||
           header[15:13] != 0)
         text = {text, $sformatf(" reserved header bits set (%032h)", header)};
 
@@ -672,6 +740,72 @@ package fpr_model_pkg;
       if (status.rounds_known && !status.resolve_in_window && !status.clear_in_window &&
           counters[63:32] != status.rounds[31:0])
         text = {text, $sformatf(" round count %0d, expected %0d", counters[63:32], status.rounds)};
+
+      // Oscillation count. Every clear accepted before the request took effect before
+      // the header load. A later clear took effect when its latest cycle lies before
+      // the load, and may have when it was accepted by the load.
+      last_effective = status.clears_before - 1;
+      last_possible  = last_effective;
+      for (int k = status.clears_before; k < clears.size(); k++) begin
+        if (clears[k].closed && clears[k].latest_cycle < load_cycle)
+          last_effective = k;
+        if (clears[k].accept_cycle <= load_cycle)
+          last_possible = k;
+      end
+
+      // With no later clear in question, the cycle count gives the last clear's
+      // cycle, because the clear restarts it at the same edge (0 in the next cycle)
+      derive = 1'b0;
+      if (last_effective >= 0 && last_possible == last_effective) begin
+        clear_record = clears[last_effective];
+        derive       = !clear_record.effect_known;
+      end
+      if (derive) begin
+        effect = load_cycle - 1 - int'(counters[31:0]);
+        if (effect < clear_record.accept_cycle ||
+            effect >= load_cycle ||
+            (clear_record.closed && effect > clear_record.latest_cycle)) begin
+          text = {text, $sformatf(" cycle count %0d puts the clear of cycle %0d at cycle %0d, outside %0d to %0d",
+                                  counters[31:0], clear_record.accept_cycle, effect, clear_record.accept_cycle,
+                                  clear_record.closed ? clear_record.latest_cycle : load_cycle - 1)};
+        end else begin
+          clear_record.effect_known = 1'b1;
+          clear_record.effect_cycle = effect;
+        end
+      end
+
+      // A result counts when its header was loaded in the clear's cycle or later
+      first_cycle = -1000000;
+      if (last_effective >= 0) begin
+        clear_record = clears[last_effective];
+        first_cycle  = clear_record.effect_known ? clear_record.effect_cycle : clear_record.accept_cycle;
+      end
+      last_cycle = -1000000;
+      if (last_possible >= 0) begin
+        clear_record = clears[last_possible];
+        if (clear_record.effect_known)
+          last_cycle = clear_record.effect_cycle;
+        else if (clear_record.closed && clear_record.latest_cycle < load_cycle)
+          last_cycle = clear_record.latest_cycle;
+        else
+          last_cycle = load_cycle;
+      end
+      oscillations_high = oscillations_from(first_cycle);
+      oscillations_low  = oscillations_from(last_cycle);
+      oscillations_high = oscillations_high > OSCILLATION_MAX ? OSCILLATION_MAX : oscillations_high;
+      oscillations_low  = oscillations_low > OSCILLATION_MAX ? OSCILLATION_MAX : oscillations_low;
+      oscillations      = header[79:64];
+      if (oscillations < oscillations_low || oscillations > oscillations_high) begin
+        if (oscillations_low == oscillations_high)
+          text = {text, $sformatf(" oscillation count %0d, expected %0d", oscillations, oscillations_low)};
+        else
+          text = {text, $sformatf(" oscillation count %0d, expected %0d to %0d", oscillations, oscillations_low,
+                                  oscillations_high)};
+      end
+      if (oscillations_low == oscillations_high)
+        oscillation_exact++;
+      else
+        oscillation_windows++;
 
       // Previous-value valid bits of settled instances
       valid_bits = counters[127:64];
