@@ -110,6 +110,9 @@ module fpr_tb;
   // Output stream
   beat_t         out_beats [$];
   int            out_header_cycle;
+  int            out_beat_loaded;
+  int            out_header_loaded;
+  int            out_budget;
   int            out_ready_percent;
   bit            out_hold;
   bit            last_out_valid;
@@ -120,8 +123,11 @@ module fpr_tb;
   int            statuses_received;
   int            result_arrival_cycle [64];
   beat_t         result_header [64];
+  int            result_loaded [64];
   beat_t         status_header;
   beat_t         status_counters;
+  int            status_loaded;
+  bit            counts_seen [int];
 
   // Resets
   int            low_edges;
@@ -278,6 +284,11 @@ module fpr_tb;
       end
     end
 
+    // A beat that was not on the port in the last cycle, or replaces one taken in
+    // it, was loaded by the edge that ended that cycle
+    if (host_out_valid === 1'b1 && !(last_out_valid && !last_out_ready))
+      out_beat_loaded = cycle - 1;
+
     // Output handshake rules
     if (reset_acted && !reset_zone && last_out_valid && !last_out_ready)
       check(host_out_valid === 1'b1 && host_out_data === last_out_data,
@@ -290,13 +301,17 @@ module fpr_tb;
 
     // Output beat taken
     if (reset_acted && host_out_valid === 1'b1 && host_out_ready === 1'b1) begin
-      if (out_beats.size() == 0)
-        out_header_cycle = cycle;
+      if (out_beats.size() == 0) begin
+        out_header_cycle  = cycle;
+        out_header_loaded = out_beat_loaded;
+      end
       out_beats.push_back(host_out_data);
+      if (out_budget > 0)
+        out_budget--;
       take_output();
     end
 
-    host_out_ready <= !out_hold && random.chance(out_ready_percent);
+    host_out_ready <= !out_hold && out_budget != 0 && random.chance(out_ready_percent);
   end
 
   function automatic void take_output();
@@ -309,7 +324,7 @@ module fpr_tb;
         if (out_beats.size() < 3)
           return;
         id   = header[5:0];
-        text = model.check_result(out_beats[0], out_beats[1], out_beats[2], cycle);
+        text = model.check_result(out_beats[0], out_beats[1], out_beats[2], cycle, out_header_loaded);
         note($sformatf("out result instance %0d program %0d rounds %0d %s", id, header[11:8], header[23:16],
                        header[24] ? "oscillating" : "converged"));
         if (text != "")
@@ -318,18 +333,21 @@ module fpr_tb;
         results_of[id]++;
         result_arrival_cycle[id] = out_header_cycle;
         result_header[id]        = header;
+        result_loaded[id]        = out_header_loaded;
       end
       OUT_STATUS: begin
         if (out_beats.size() < 2)
           return;
-        text = model.check_status(out_beats[0], out_beats[1], out_header_cycle);
-        note($sformatf("out status limit %0d queued %0d slots %03h errors %0d", header[7:0], header[12:8],
-                       header[25:16], header[63:48]));
+        text = model.check_status(out_beats[0], out_beats[1], out_header_cycle, out_header_loaded);
+        note($sformatf("out status limit %0d queued %0d slots %03h errors %0d oscillations %0d", header[7:0],
+                       header[12:8], header[25:16], header[63:48], header[79:64]));
         if (text != "")
           fail({"status packet:", text});
         statuses_received++;
         status_header   = out_beats[0];
         status_counters = out_beats[1];
+        status_loaded   = out_header_loaded;
+        counts_seen[int'(out_beats[0][79:64])] = 1'b1;
       end
       default:
         fail($sformatf("output packet of unknown type %0h (%032h)", header[127:124], header));
@@ -1965,6 +1983,215 @@ module fpr_tb;
                                                     status[9 * m +: 2]));
   endtask
 
+  // Oscillation count: converged results, a clear at a count step, a status held at
+  // the output, a clear between a status request and its header, saturation
+  task automatic test_oscillation();
+    int    expected_count;
+    int    base;
+    int    start;
+    int    release_at;
+    int    clear_at;
+    int    effect;
+    int    distance;
+    int    first_status;
+    bit    distances_seen [int];
+    int    held_status;
+    int    clear_accept;
+    int    second_accept;
+    int    saturating;
+    string text;
+
+    write_program(2, PROGRAM_INVERT);
+    write_program(3, PROGRAM_SETTLE);
+    for (int i = 0; i < 64; i++)
+      write_values(i, random.beat(), random.beat());
+    send(register_write(1, 1'b1));
+    wait_quiet();
+
+    // Converged results are not counted. Program 3 settles within 20 rounds, and
+    // program 2 inverts every net in every round.
+    send(register_write(40, 1'b0));
+    for (int i = 0; i < 6; i++)
+      send(resolve(i, 3));
+    send(register_write(1, 1'b0));
+    for (int i = 6; i < 9; i++)
+      send(resolve(i, 2));
+    quiet_status();
+    for (int i = 0; i < 9; i++)
+      check(result_header[i][24] == (i >= 6), $sformatf("instance %0d oscillating %0d", i, result_header[i][24]));
+    check(status_header[79:64] == 3,
+          $sformatf("oscillation count %0d after three oscillating and six converged results", status_header[79:64]));
+
+    // A clear whose edge meets a count step. Result 1 waits in its slot behind result
+    // 0 at the held output, and its header is loaded when the host has taken result
+    // 0. The clear is accepted from 8 cycles before the release to 12 after it, so its
+    // edge falls on each side of result 1's count step and once on it. The cycle
+    // count of the next status packet gives the clear's cycle, since the clear
+    // restarts both counters at one edge.
+    for (int offset = -8; offset <= 12; offset++) begin
+      out_hold = 1'b1;
+      send(resolve(0, 2));
+      send(resolve(1, 2));
+      wait_sent();
+      while (host_out_valid !== 1'b1)
+        @(posedge clk);
+      wait_cycles(40);
+      #(period_ns / 4.0);
+      start      = cycle;
+      release_at = start + 10;
+      clear_at   = release_at + offset;
+      while (cycle <= release_at || cycle <= clear_at) begin
+        if (cycle == release_at)
+          out_hold = 1'b0;
+        if (cycle == clear_at) begin
+          send(register_write(1, 1'b1));
+          send(status_request());
+        end
+        @(posedge clk);
+        #(period_ns / 4.0);
+      end
+      wait_quiet();
+      quiet_status();
+      effect = model.clears[$].effect_known ? model.clears[$].effect_cycle : -1;
+      check(model.clears[$].effect_known, "clear cycle not known from the status packets behind it");
+      check(result_loaded[0] < model.clears[$].accept_cycle,
+            "result 0 was not loaded before the clear was accepted");
+      distance = result_loaded[1] - effect;
+      distances_seen[distance] = 1'b1;
+      text = $sformatf("clear accepted %0d cycles from the release and in effect %0d cycles later,",
+                       model.clears[$].accept_cycle - release_at, effect - model.clears[$].accept_cycle);
+      $display("oscillation: %s result 1 loaded %0d cycles from it, count %0d", text, distance, status_header[79:64]);
+      check(status_header[79:64] == (distance >= 0),
+            $sformatf("oscillation count %0d with result 1 loaded %0d cycles from the clear", status_header[79:64],
+                      distance));
+    end
+    check(distances_seen.exists(-1) && distances_seen.exists(0) && distances_seen.exists(-2) &&
+          distances_seen.exists(1), "the clear did not fall on, before and after result 1's count step");
+
+    // A status packet held at the output. Result 0 waits at the port under
+    // backpressure and nine more wait in their slots when a status is requested. The
+    // host takes result 0 alone, so the status header is loaded and then held. Behind
+    // it a second status is requested and a clear accepted, both before the second
+    // header can be loaded.
+    send(register_write(1, 1'b1));
+    quiet_status();
+    base = status_header[79:64];
+    check(base == 0, $sformatf("oscillation count %0d after a clear", base));
+    out_hold = 1'b1;
+    for (int i = 0; i < 10; i++)
+      send(resolve(i, 2));
+    wait_sent();
+    while (host_out_valid !== 1'b1)
+      @(posedge clk);
+    wait_cycles(100);
+    first_status = statuses_received;
+    send(status_request());
+    wait_sent();
+    wait_cycles(30);
+    #(period_ns / 4.0);
+    out_budget = 3;
+    out_hold   = 1'b0;
+    while (!(host_out_valid === 1'b1 && host_out_data[127:124] == OUT_STATUS))
+      @(posedge clk);
+    held_status = cycle;
+    wait_cycles(200);
+    check(host_out_valid === 1'b1 && host_out_data[127:124] == OUT_STATUS && host_out_ready !== 1'b1,
+          "status header not held at the output");
+    send(status_request());
+    wait_sent();
+    second_accept = header_accept_cycle;
+    send(register_write(1, 1'b1));
+    wait_sent();
+    clear_accept = header_accept_cycle;
+    wait_cycles(50);
+    out_budget = -1;
+
+    // The held status shows result 0 alone, which was counted while it waited at
+    // the port. The second shows the clear, which came after its request and before
+    // its header load, and none of the nine results behind it.
+    while (statuses_received == first_status)
+      @(posedge clk);
+    check(cycle - held_status >= 250, $sformatf("status header held for only %0d cycles", cycle - held_status));
+    check(status_header[79:64] == base + 1, $sformatf("held status shows oscillation count %0d, expected %0d",
+                                                      status_header[79:64], base + 1));
+    while (statuses_received == first_status + 1)
+      @(posedge clk);
+    check(second_accept < clear_accept && clear_accept < status_loaded,
+          $sformatf("clear accepted in cycle %0d, not between the second request (%0d) and its header load (%0d)",
+                    clear_accept, second_accept, status_loaded));
+    check(status_header[79:64] == 0, $sformatf("status after a clear in its window shows oscillation count %0d",
+                                               status_header[79:64]));
+    wait_quiet();
+    check(statuses_received == first_status + 2, "status packets beyond the held and the second one");
+    quiet_status();
+    check(status_header[79:64] == 9, $sformatf("oscillation count %0d after nine results behind the clear, expected 9",
+                                               status_header[79:64]));
+
+    // Random backpressure, status requests and clears among oscillating results
+    out_ready_percent = 35;
+    for (int n = 0; n < 600; n++) begin
+      while (send_queue.size() > 8)
+        @(posedge clk);
+      send(resolve(n % 64, 2));
+      if (random.chance(10))
+        send(status_request());
+      if (random.chance(2))
+        send(register_write(1, 1'b1));
+    end
+    wait_quiet();
+    out_ready_percent = 100;
+
+    // Saturation: 65,533 oscillating results from a clear, each followed by a status
+    // request, so that status packets show every count from 256 to 65,471, each
+    // carry into the high byte among them. The first statuses overtake the results
+    // that fill the slots, and the last results leave behind the last status. Then
+    // one result at a time.
+    send(register_write(1, 1'b1));
+    wait_quiet();
+    counts_seen.delete();
+    saturating = 65533;
+    start = cycle;
+    for (int n = 0; n < saturating; n++) begin
+      while (send_queue.size() > 32)
+        @(posedge clk);
+      send(resolve(n % 64, 2));
+      send(status_request());
+    end
+    quiet_status();
+    $display("oscillation: %0d results in %0d cycles, %0d counts seen in status packets", saturating,
+             cycle - start, counts_seen.num());
+    for (int k = 256; k < 65472; k++)
+      if (!counts_seen.exists(k)) begin
+        fail($sformatf("no status packet showed oscillation count %0d on the way to saturation", k));
+        break;
+      end
+    expected_count = saturating;
+    for (int n = 0; n < 5; n++) begin
+      check(status_header[79:64] == expected_count, $sformatf("oscillation count %0d, expected %0d",
+                                                              status_header[79:64], expected_count));
+      send(resolve(n, 2));
+      expected_count = expected_count < 65535 ? expected_count + 1 : 65535;
+      quiet_status();
+    end
+    check(status_header[79:64] == 16'hFFFF, $sformatf("oscillation count %0d after 65,538 oscillating results",
+                                                      status_header[79:64]));
+
+    // Clear at saturation, and reset
+    send(register_write(1, 1'b1));
+    send(resolve(7, 2));
+    quiet_status();
+    check(status_header[79:64] == 1, $sformatf("oscillation count %0d after a clear at saturation and one result",
+                                               status_header[79:64]));
+    send(resolve(8, 2));
+    core_reset(16, status_request());
+    wait_quiet();
+    check(status_header[79:64] == 0, $sformatf("oscillation count %0d after a core reset", status_header[79:64]));
+    safe_resolve(9, 2);
+    quiet_status();
+    check(status_header[79:64] == 1, $sformatf("oscillation count %0d after a core reset and one result",
+                                               status_header[79:64]));
+  endtask
+
   // ====================================================================
   //  Sequence
   // ====================================================================
@@ -1999,6 +2226,9 @@ module fpr_tb;
     held_writes         = 0;
     out_ready_percent   = 100;
     out_hold            = 1'b0;
+    out_budget          = -1;
+    out_beat_loaded     = 0;
+    out_header_loaded   = 0;
     last_out_valid      = 1'b0;
     last_out_ready      = 1'b0;
     last_out_data       = '0;
@@ -2029,6 +2259,7 @@ module fpr_tb;
       resolve_accept_cycle[i] = 0;
       result_arrival_cycle[i] = 0;
       result_header[i]        = '0;
+      result_loaded[i]        = 0;
       results_of[i]           = 0;
     end
     clear_faults();
@@ -2062,6 +2293,8 @@ module fpr_tb;
     wait_cycles(20);
     check(model.pending_total == 0, "results still outstanding at the end");
     check(host_out_valid === 1'b0, "output valid with nothing outstanding");
+    $display("oscillation count: %0d status packets compared exactly, %0d within a window", model.oscillation_exact,
+             model.oscillation_windows);
     $display("FIGURE cycles %0d", cycle);
     $display("run %s: %0d packets in, %0d results and %0d status packets out, %0d value writes held, %0d errors",
              test_name, packets_accepted, results_received, statuses_received, held_writes, errors);
@@ -2170,16 +2403,27 @@ module fpr_tb;
 
   initial begin
     wait (test_go);
+    if (test_name == "oscillation") begin
+      test_oscillation();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
     if (!(test_name inside {"workload", "lone", "random", "programs", "write_resolve", "backpressure", "rewrite",
-                            "bist", "faults", "macro_faults", "resets", "tap_crossing"})) begin
+                            "bist", "faults", "macro_faults", "resets", "tap_crossing", "oscillation"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
   end
 
-  // Watchdog
+  // Watchdog; the oscillation run takes about 360 us to saturate the count
   initial begin
-    #(400000.0);
+    string name;
+    name = "random";
+    void'($value$plusargs("test=%s", name));
+    #(name == "oscillation" ? 800000.0 : 400000.0);
     $display("ERROR: watchdog expired at cycle %0d: %0d results outstanding, %0d packets waiting, ready %b, valid %b",
              cycle, model.pending_total, send_queue.size(), host_in_ready, host_out_valid);
     foreach (trace[i])
