@@ -437,8 +437,18 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# A start net that reaches a new pin stays free, so that the new loads
+# can be buffered away from the start's own paths.
 foreach net [$block getNets] {
-    if {[dict exists $nets_before [$net getName]]} { $net setDoNotTouch 1 }
+    if {![dict exists $nets_before [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+    set touched 0
+    foreach iterm [$net getITerms] {
+        if {![dict exists $placed_before [[$iterm getInst] getName]]} { set touched 1; break }
+    }
+    if {!$touched} { $net setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { $net setDoNotTouch 1 }
 }
 estimate_parasitics -placement
 repair_design

@@ -384,7 +384,7 @@ class Support:
 
 def balanced(value):
     ones = bin(value).count('1')
-    return min(ones, Simulation.WIDTH - ones) >= Simulation.WIDTH // 128
+    return min(ones, Simulation.WIDTH - ones) >= 4
 
 
 def endpoints(netlist):
@@ -451,8 +451,9 @@ def build_patch(old, new, prefix, start_nets):
     # Nets of the start by the signature of their gates; a net of a new
     # cone with the same gates behind it is taken from the start
     # Failing that, a net with the same support and the same values under
-    # the random patterns is taken, where the values are far from
-    # constant: a function true in few patterns could hide a difference.
+    # the random patterns is taken, where the values are not constant. A
+    # function true in few patterns could hide a difference, which the
+    # sign-off's equivalence check of the patched netlist would find.
     old_support = Support(old)
     new_support = Support(new)
     reusable = {}

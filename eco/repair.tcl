@@ -28,7 +28,15 @@ set report [open $reports/eco.rpt w]
 write_findings $report "Repair of the functional ECO, $eco_build/5_route.odb, extracted wires, slack in ps" \
     $scenes $before
 
-if {[dict get $before count] == 0} {
+# Hold is repaired to 12 ps, because the sign-off has read hold at FF
+# up to 4.5 ps worse than this extraction and the bar is 6 ps.
+set hold_margin 12
+set hold_short 0
+dict for {scene mode_corner} $scenes {
+    if {[lindex [dict get $before timing $scene] 3] < $hold_margin} { set hold_short 1 }
+}
+
+if {[dict get $before count] == 0 && !$hold_short} {
     puts $report "No violation: nothing changed, $eco_build/5_eco.odb is a copy of $eco_build/5_route.odb."
     close $report
     file copy -force $eco_build/5_route.odb $eco_build/5_eco.odb
@@ -76,7 +84,7 @@ if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before
     repair_design
 }
 repair_timing -setup -setup_margin 5 -sequence {size vt_swap buffer}
-repair_timing -hold -hold_margin 8 -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin
 foreach inst $locked { $inst setPlacementStatus PLACED }
 legalize_changed $block $cells_before
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
