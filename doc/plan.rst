@@ -370,4 +370,93 @@ top's M7 vias, so that the drop along its straps between vias is counted.
 The RTL is frozen at commit 99df11f, after the first full pass through
 routing and sign-off at both levels. Later RTL changes need a reason from a
 report, a review or a failing test. Coverage of lines and branches joined the
-checks of every landing at the freeze.
+checks of every landing at the freeze. The freeze ends for release 1.2's
+oscillation count alone (section 14), which changes only the status unit,
+the output packetizer's pulse that marks an oscillating result, and their
+wiring.
+
+14. Release 1.2 by functional ECO
+=================================
+
+Release 1.2 adds the oscillation count of the status packet
+(interface section 4.2.1). The tile does not change. The top is not laid
+out again: release 1.1's routed top is patched with the new logic, and
+the sign-off's frozen check holds everything that the change does not
+need.
+
+14.1 Logic
+----------
+
+The output packetizer registers ``oscillating_loaded`` one cycle after it
+loads the header of a result whose bit 24 is set. The status unit counts
+these pulses in a 16-bit register split into two bytes, with the high
+byte's step and the stop at 65,535 each decided by a flag registered one
+count ahead. The counter clear comes from the input parser late in the
+cycle, so the status unit registers it, shows 0 while the registered
+clear is high, and restarts the count from the pulse of that cycle. The
+value that a status header loads is then the one that section 4.2.1
+gives. The change adds 20 flip-flops, and the 16 data register bits
+``host_out_data[79:64]`` get a new input cone.
+
+14.2 Start
+----------
+
+The start is release 1.1's routed top. It is rebuilt by the top's own
+layout stages, unchanged since release 1.1, from release 1.1's
+synthesized netlist of the top, which is committed as a generated file
+(``eco/release-1.1/fpr.v``, the netlist of run R018). The netlist rather
+than release 1.1's RTL is kept, so that the start does not depend on the
+synthesis tool giving the same netlist again. ``make eco-start`` compares
+the SHA-256 of the rebuilt ``build/fpr_start/final.def`` with that of
+run R018 (``eco/release-1.1/final.def.sha256``) and fails on a
+difference.
+
+14.3 Stages
+-----------
+
+The following table lists the ECO's stages, in the order in which
+``make top-gds`` runs them.
+
+========================  =================================================================
+Stage                     Result
+========================  =================================================================
+synthesis                 ``build/fpr/synth.v`` from the new RTL, the sign-off's
+                          ``files.synth``
+``eco/patch.py``          new registers, and registers of the start whose inputs changed,
+                          found by simulating both netlists under the same 8,192 random
+                          patterns at registers, blocks and ports; the fan-in cones of
+                          those inputs back to registers, blocks and ports, with the
+                          synthesized register names. A cone's net whose gates, or whose
+                          support and values, equal those of a net of the start is taken
+                          from the start.
+``eco/apply.tcl``         on release 1.1's final database: fill out, cells and nets in,
+                          changed inputs rewired, gates left dead removed; new registers
+                          as scan flip-flops at the mean place of their unit's registers,
+                          gates at the mean place of their connections, legalized into
+                          free sites with every start cell held; repair of the new cells
+                          only; each new flip-flop on the clock leaf of the nearest start
+                          register of its clock, and into the chain where it adds least
+                          wire, no chain longer than the start's longest plus two; the
+                          touched signal nets routed anew, clock nets extended
+``eco/repair.tcl``        repair of the ECO's own cells on extracted wires in every mode
+                          and corner, start cells held
+finish                    fill, final database, DEF, netlist, GDS and parasitics, as for
+                          the start (``flow/top/finish.tcl``)
+========================  =================================================================
+
+Each stage fails on what it cannot do: a new register without a cone, a
+start register or block missing from the new netlist, a changed output
+port or clock, a start cell moved by legalization or resized by repair,
+or router markers left after five calls. ``make eco-patch-fails`` runs the
+patch on a new netlist with one new register's cone cut, and on two equal
+netlists, and both must fail.
+
+14.4 Sign-off of the ECO
+------------------------
+
+The top's sign-off judges the ECO's result. Its equivalence checks compare
+the patched netlist with the new RTL's netlist and with the RTL. Its frozen
+table names ``build/fpr_start/final.def`` as the start and keeps the
+ports, pins, pin order, outline, the place of every start cell and the
+clock tree, and the layers of the power mesh above the signals (M8, M9,
+V7 and V8). Fill cells are not counted by the frozen check.

@@ -101,6 +101,21 @@ gds  = "build/fpr_tile/final.gds"
 lib  = { slow = "build/fpr_tile/views/fpr_tile_ss.lib", typical = "build/fpr_tile/views/fpr_tile_tt.lib", fast = "build/fpr_tile/views/fpr_tile_ff.lib" }
 
 # ----------------------------------------------------------------------
+# Functional ECO
+# ----------------------------------------------------------------------
+
+# Release 1.2 is release 1.1's routed top patched with the oscillation
+# count (make eco-patch). The start is rebuilt from release 1.1's
+# committed netlist and equals the routed DEF of run R018. The patch adds
+# cells in free sites and wires up to M7, so the ports, pins, outline,
+# every placed cell of the start and the clock tree stay, and so do the
+# power mesh's layers above the signals.
+[frozen]
+start  = "build/fpr_start/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
