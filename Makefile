@@ -303,6 +303,15 @@ eco-patch-fails: $(TOP)/synth.v tests/cases/eco_cone_missing.sh
 	@grep 'patch: FAIL  the two netlists have the same logic' $(BUILD)/cases/eco/same.log
 	@echo "eco/patch.py fails on tests/cases/eco_cone_missing.sh and on equal netlists, as it must"
 
+# The ECO's placed cells over the start's, for the README
+.PHONY: eco-picture
+eco-picture: $(TOP)/final.def $(START)/final.def eco/picture.py
+	@mkdir -p doc/images
+	PICTURE_START_DEF=$(START)/final.def PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(CURDIR)/doc/images/fpr_eco.png \
+	    openroad -python -no_splash -exit eco/picture.py > $(TOP)/logs/eco_picture.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/eco_picture.log; exit 1; }
+	@tail -3 $(TOP)/logs/eco_picture.log
+
 # The floorplan and scan checks of the start's placement, again on the
 # ECO's final database with its chains
 .PHONY: top-check-final
