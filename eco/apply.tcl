@@ -85,7 +85,8 @@ proc resolve {reference} {
 }
 
 # New registers become scan flip-flops of the same drive and flavour,
-# like the start's own (flow/top/scan_swap.tcl).
+# like the start's own (flow/top/scan_swap.tcl). Brackets in a cell's
+# name are escaped, as the netlist reader stores them.
 set added {}
 foreach entry $eco_cells {
     lassign $entry name master_name
@@ -100,7 +101,7 @@ foreach entry $eco_cells {
     }
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "apply: no master $master_name" }
-    lappend added [odb::dbInst_create $block $master $name]
+    lappend added [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
 }
 foreach name $eco_nets {
     if {[$block findNet $name] ne "NULL"} { error "apply: a net named $name is already in the start" }
@@ -224,7 +225,7 @@ set anchored [dict create]
 foreach inst $added {
     set name [$inst getName]
     dict set position $name {}
-    if {[lsearch -exact $eco_new_registers $name] >= 0} {
+    if {[lsearch -exact $eco_new_registers [string map {\\ {}} $name]] >= 0} {
         set centre [module_centre $name]
         if {$centre eq {}} { error "apply: new register $name has no module in the start" }
         dict set position $name $centre

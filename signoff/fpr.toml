@@ -114,6 +114,12 @@ lib  = { slow = "build/fpr_tile/views/fpr_tile_ss.lib", typical = "build/fpr_til
 start  = "build/fpr_start/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
+except = ["u_output.oscillating_loaded*", "u_status.oscillation_*",
+          "_21189_", "_21190_", "_21197_", "_21198_", "_21205_", "_21206_", "_21215_", "_21216_",
+          "_21225_", "_21226_", "_21233_", "_21234_", "_21241_", "_21242_", "_21249_", "_21250_",
+          "_21259_", "_21260_", "_21267_", "_21268_", "_21275_", "_21276_", "_21283_", "_21284_",
+          "_21293_", "_21294_", "_21301_", "_21302_", "_21309_", "_21310_", "_21317_", "_21318_"]
+reason = "The 20 flip-flops of the oscillation count and its pulse are new sinks of the clock tree, each on the leaf of the nearest start register of clk. The 32 gates are the old input logic of host_out_data[79:64] (two a bit, where the status beat gave 0), which the new cones replace; the ECO removed them as dead (build/fpr/reports/eco_apply.rpt)."
 
 # ----------------------------------------------------------------------
 # Scan
