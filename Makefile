@@ -332,7 +332,8 @@ ci:
 # the project's own checks of the routed layouts. The tile is signed off
 # first, as the top reads its views and its report.
 signoff: signoff-tile signoff-top
-	$(MAKE) --no-print-directory top-drc-die flat-timing xcheck ir-combined netlist-bist mutant-proofs tile-gate-proof handoff handoff-check
+	$(MAKE) --no-print-directory top-drc-die flat-timing xcheck ir-combined netlist-bist top-oscillation-test \
+	    mutant-proofs tile-gate-proof handoff handoff-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -535,6 +536,35 @@ netlist-bist-fails: $(XCHECK)/cells.v $(TOP_NETLIST) $(TILE_NETLIST) $(BIST_BENC
 	@grep -m 1 'ERROR: .*BIST macro 6 fail 0, expected 1' $(NETLIST_BIST)/fail_bit_tied.log
 	@grep -E '^macro_faults: +6 .*FAIL$$' $(NETLIST_BIST)/fail_bit_tied.log
 	@echo "netlist-bist fails on tests/cases/bist_fail_bit_tied.sh, as it must"
+
+# ----------------------------------------------------------------------
+# Oscillation count run of the top's bench
+# ----------------------------------------------------------------------
+
+.PHONY: top-oscillation-test top-oscillation-test-fails
+
+# The bench's run +test=oscillation (tb/README.rst section 3) on the
+# RTL, which the sign-off's list of bench runs has no room for. It must
+# also fail on an RTL copy whose count wraps.
+OSCILLATION := $(TOP)/oscillation
+
+top-oscillation-test: $(XCHECK)/cells.v $(TOP_RTL) $(BIST_BENCH)
+	@mkdir -p $(OSCILLATION)
+	@$(call bist_files,-f rtl/files.f,$(OSCILLATION)/rtl.f)
+	@start=$$(date +%s); \
+	if $(call simulate,$(OSCILLATION)/rtl.f,fpr_tb,$(OSCILLATION)/rtl.log,+test=oscillation +period_ns=0.8888) \
+	    && tail -n 1 $(OSCILLATION)/rtl.log | grep -qx 'BENCH PASS'; then \
+	    echo "oscillation: PASS in $$(( $$(date +%s) - start )) s, see $(OSCILLATION)/rtl.log"; \
+	else echo "oscillation: FAIL, see $(OSCILLATION)/rtl.log"; tail -5 $(OSCILLATION)/rtl.log; exit 1; fi
+
+top-oscillation-test-fails: $(XCHECK)/cells.v $(BIST_BENCH) tests/cases/oscillation_wraps.sh
+	@tests/cases/oscillation_wraps.sh $(OSCILLATION)/wraps
+	@$(call bist_files,-f $(OSCILLATION)/wraps/files.f,$(OSCILLATION)/wraps.f)
+	@if $(call simulate,$(OSCILLATION)/wraps.f,fpr_tb,$(OSCILLATION)/wraps.log,+test=oscillation +period_ns=0.8888) \
+	    && tail -n 1 $(OSCILLATION)/wraps.log | grep -qx 'BENCH PASS'; then \
+	    echo "the oscillation run passed a count that wraps"; exit 1; fi
+	@grep -m 1 'ERROR' $(OSCILLATION)/wraps.log
+	@echo "the oscillation run fails on tests/cases/oscillation_wraps.sh, as it must"
 
 # ----------------------------------------------------------------------
 # Proofs of equivalent mutants

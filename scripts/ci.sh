@@ -59,6 +59,8 @@ step top-early signoff run signoff/fpr.toml --early build/fpr_start/3_place.def 
 step eco-patch-fails make eco-patch-fails THREADS="$threads"
 
 # Own checks that need no layout, on their failing cases
+step oscillation-test make top-oscillation-test
+step oscillation-test-fails-when-bad make top-oscillation-test-fails
 step drc-windows-fails make drc-windows-fails
 step drc-die-fails make top-drc-die-fails
 step mutant-proofs make mutant-proofs
