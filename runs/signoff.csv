@@ -4,19 +4,19 @@ fpr,bench_evaluations_per_cycle,128
 fpr,bench_lone_round_cycles,10
 fpr,bench_workload_from_ns,430.2
 fpr,bench_workload_to_ns,2300.4
-fpr,cell_area_um2,4998.08
+fpr,cell_area_um2,5020.59
 fpr,core_area_um2,80122.4
 fpr,die_area_um2,80122.4
-fpr,excepted_endpoints,5248
+fpr,excepted_endpoints,5328
 fpr,exceptions,10
-fpr,hold_slack_ns,0.013744
+fpr,hold_slack_ns,0.013127
 fpr,max_delays_ns,25.8888
 fpr,period_ns,0.8888
-fpr,power_mw,204.48
+fpr,power_mw,204.55
 fpr,setup_slack_ns,0
-fpr,synth_cells,16497
-fpr,timed_endpoints,58837
-fpr,wire_length_um,693173
+fpr,synth_cells,16592
+fpr,timed_endpoints,58997
+fpr,wire_length_um,699518
 fpr_tile,bench_cycles,2051
 fpr_tile,bench_workload_from_ns,38.6
 fpr_tile,bench_workload_to_ns,1814.6
