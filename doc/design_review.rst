@@ -146,3 +146,80 @@ last run of that test on the frozen RTL (commit 99df11f).
        and the surviving contents are specified.
      - ``+test=resets``
      - passes
+
+2. Release 1.2: oscillation count
+=================================
+
+The oscillation count of release 1.2 (interface specification, section
+4.2.1) was worked through in the same way, by the cases below, in which a
+count step, a clear and a status header load meet. Each case states the rule
+that the specification now fixes and the run that checks it. The status
+column gives the result on the RTL of commit d650b0b. The run
+``+test=oscillation`` is not among the sign-off command's twelve runs, so
+it is run on its own (``tb/README.rst``, section 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - O1
+     - A clear and the count step of a result fall at one edge. If the step
+       wins, a result loaded before the clear is counted after it, and if
+       the clear also drops the next step, a result loaded after it is lost.
+     - medium
+     - The step at the clear's edge is lost, and every result whose header
+       is loaded in the clear's cycle or later is counted.
+     - ``+test=oscillation``: a directed sweep of 21 clear positions around
+       one result's count step, with the clear's cycle read from the cycle
+       count behind it. The result must count when its header was loaded
+       in the clear's cycle or later, and the sweep must meet the step
+       itself and the cycles on both sides of it.
+     - passes
+   * - O2
+     - A 16-bit count wraps to 0 after 65,535 oscillating results and
+       reports a quiet design.
+     - medium
+     - The count stops at 65,535 and is cleared only by a clear or a reset.
+     - ``+test=oscillation``: 65,538 oscillating results, status packets
+       showing every count from 256 to 65,471, then exactly 65,533 and
+       65,534, and 65,535 four times, then a clear at saturation
+     - passes
+   * - O3
+     - A status header waits at the held output while results are counted.
+       A count read when the host takes the header includes results behind
+       it, and a result held at the port across a clear is counted after
+       the clear.
+     - medium
+     - A status header shows the count of the cycle in which it is loaded,
+       and a result counts from the load of its header, held or not.
+     - ``+test=oscillation``: a status header held 250 cycles behind a
+       result counted at the held port, with nine results waiting behind
+       it. The model compares every status packet of every run.
+     - passes
+   * - O4
+     - A clear is accepted after a status request and before its header is
+       loaded, so the packet could show either count.
+     - low
+     - The packet shows the state of its load cycle, so it shows the clear.
+     - ``+test=oscillation``: a second status requested and a clear
+       accepted while the first status header is held. The bench checks
+       that the clear came between that request and its header load, and
+       that the packet shows 0.
+     - passes
+   * - O5
+     - A status packet overtakes results that have not started. A count
+       taken from the decision of a result includes results behind the
+       status packet.
+     - medium
+     - The count follows the output stream. A result is counted one cycle
+       after its header is loaded, and a status header is loaded at least
+       three cycles after the header of any result ahead of it.
+     - ``+test=oscillation``, ``+test=random``, ``+test=resets``,
+       ``+test=write_resolve``: the model's exact count
+     - passes

@@ -2024,7 +2024,7 @@ module fpr_tb;
 
     // A clear whose edge meets a count step. Result 1 waits in its slot behind result
     // 0 at the held output, and its header is loaded when the host has taken result
-    // 0. The clear is accepted from 8 cycles before the release to 12 after it, so its
+    // 0. The clear is sent from 8 cycles before the release to 12 after it, so its
     // edge falls on each side of result 1's count step and once on it. The cycle
     // count of the next status packet gives the clear's cycle, since the clear
     // restarts both counters at one edge.
