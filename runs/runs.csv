@@ -28,3 +28,5 @@ R018,fpr_tile,ebd2af8,signoff,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS; lock passed; e
 R018,fpr,ebd2af8,signoff,0.0,0.0,13.7,0,0,4998,SIGNOFF PASS; drop VDD 1.561% VSS 1.512% (goal 1.62%); whole-die DRC 0 violations in 837 windows; flat skew 70.0 ps at SS; combined 2.326%
 R019,fpr_tile,480a823,release,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS with --release
 R019,fpr,480a823,release,0.0,0.0,13.7,0,0,4998,SIGNOFF PASS with --release; goal ir_drop_pct 1.561% within 1.62%
+R020,fpr_tile,fedbd81,signoff,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS; every figure equals R018's
+R020,fpr,fedbd81,signoff,0.0,0.0,13.1,0,0,5021,SIGNOFF PASS; functional ECO on R018's top; frozen 11 of 11 (226 added 32 removed 0 moved); drop VDD 1.561%; flat setup +30.6 hold +9.1 skew 69.9 ps

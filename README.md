@@ -24,52 +24,68 @@ teal and the clock tree white.
 
 ## Status
 
-Release 1.1. Both levels are signed off: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on a clean checkout of commit ebd2af8, with
+Release 1.2. Both levels are signed off: `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean checkout of commit fedbd81, with
 `build/` and `HOME` empty, gave **SIGNOFF PASS** for the tile (`fpr_tile`)
-and the top (`fpr`), the lock check among them, and the project's own
-checks passed on the same layouts, the whole-die DRC stage among them (run
-R018, `runs/R018-drop-drc.rst`). `signoff run ... --release` then passed at
-both levels on that build, at commit 480a823 (run R019,
-`runs/R019-release.rst`). Later commits change only documents and run
-records.
+and the top (`fpr`), and the project's own checks passed on the same
+layouts (run R020, `runs/R020-eco.rst`). The clean checkout lay outside
+the project's working tree, where the sign-off's lock check had nothing to
+compare and was not applicable; `signoff lock` in the working tree gave
+LOCK PASS. `signoff run ... --release` then passed at both levels on that
+build, at commit 333e7f4 (run R021, `runs/R021-release.rst`). Later
+commits change only documents and run records.
 
-Release 1.1 gives the top's supply drop a margin and checks every DRC
-window of the top. The project's sign-off configuration holds the top to
-1.62% on each rail, 10% under its 1.8% share (`signoff/fpr.toml`): the
-top's M8 and M9 mesh is wider, its bump columns stand 10 um east of
-centred, and over the value store's SRAMs the M6 straps are twice as wide
-and each net has a second M7 strap beside each of the top's. The top's
-VDD drop fell from 1.798% (R016) to 1.561%, and VSS from 1.602% to
-1.512%. The KLayout deck that the sign-off samples now runs over the whole
-die as a stage of `make signoff` (`make top-drc-die`). The RTL is frozen at
-commit 99df11f, and the tile's flow did not change: each figure of its
-sign-off equals that of release 1.0.1.
+Release 1.2 adds an oscillation count to the status packet (beat 0 bits
+[79:64], [doc/interface.rst](doc/interface.rst) section 4.2.1). It was
+made as a functional ECO on release 1.1's routed top, which is rebuilt
+from release 1.1's committed netlist and equals run R018's routed DEF
+([doc/plan.rst](doc/plan.rst) section 14). The patch added 226 cells,
+removed 32 gates left dead and moved or resized no cell of the start, and
+the sign-off's frozen check held the ports, pins, outline, placement,
+clock tree and the mesh layers M8, M9, V7 and V8 to the start. The tile
+did not change: each figure of its sign-off equals that of release 1.1.
 
-The table compares the specification's targets with the results of R018.
+![Placed cells of the ECO, red, and the gates that it removed, yellow, over release 1.1's top](doc/images/fpr_eco.png)
+
+The picture, drawn by `make eco-picture` (`eco/picture.py`) from run
+R020's layouts, shows the start's cells in grey, the SRAMs and tiles in
+blue, the ECO's 226 cells in red and the 32 removed gates in yellow, each
+ringed so that a single cell shows.
+
+The table of releases gives each release's commit and sign-off runs.
+
+| Release | Change | Commit signed off | Sign-off run | Release run (commit) |
+| --- | --- | --- | --- | --- |
+| 1.0 | first sign-off of both levels | b8542bc | R014 | R015 (b8542bc) |
+| 1.0.1 | mutant proofs and further DRC draws | be99d3a | R016 | R017 (6841120) |
+| 1.1 | margin on the top's drop, whole-die DRC | ebd2af8 | R018 | R019 (480a823) |
+| 1.2 | oscillation count, by functional ECO | fedbd81 | R020 | R021 (333e7f4) |
+
+The table compares the specification's targets with the results of R020.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | tile +22.6 ps; top 0 ps at the lockup latches that borrow, +30.6 ps flat beyond them | R018 |
-| Hold at FF | met | tile +7.6 ps, top +13.7 ps, flat +9.1 ps | R018 |
-| Modes | func, shift, capture, mbist closed | slack passes in every mode and corner at both levels and flat | R018 |
-| Evaluations per cycle | at least 128 | 128.0 | R018 (`+test=workload`) |
-| Lone round | at most 10 cycles | 10.0 | R018 (`+test=lone`) |
-| Host input / output delay | 355 / 445 ps | met | R018 |
-| Core-clock skew across both levels | 100 ps | 70.0 ps at SS, 44.3 ps at FF (flat timing) | R018 |
-| Tile utilization | 52% | 52.05% at the floorplan (57.5% routed); die 5,087.6 um2 against 4,990 to 5,190 | R018 |
-| Top outline | at most 80,600 um2 | 80,122 um2 (261.684 x 306.180 um) | R018 |
-| Channels between tiles | at most 12 um | 11.664 and 11.880 um | R018 |
-| SLVT share per level | at most 25% | 0% at both levels | R018 |
-| Scan chains | 64, lengths within 2% | 64 of 356 to 357 flip-flops (0.28%), shift simulation passes | R018 |
-| Static IR drop, tile | at most 0.5% | VDD 0.269%, VSS 0.300% | R018 |
-| Static IR drop, top | at most 1.8% (the project holds it to 1.62%) | VDD 1.561%, VSS 1.512% (R016: 1.798%, 1.602%) | R018 |
-| IR drop of both levels at 1.25 times the load | under 3% | 2.33% (R016: 2.62%) | R018 |
-| DRC, LVS | clean | clean at both levels; every window of the top through the deck in the whole-die stage (0 violations in all 837 windows) | R018 |
-| Memory BIST from the TAP, routed netlists | every macro passes | 11 of 11 pass; 11 of 11 planted faults caught at their address | R018, R013 |
-| Instances | about 222,000 (estimate) | 187,530 placed cells (8 x 18,585 + 38,850), 140,367 synthesized | R018 |
-| Coverage | 90% lines and branches | top 99.8% / 99.5%, tile 100% / 100% | R018 |
-| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20; the seven survivors are proved equivalent under the specified use | R018 |
+| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | tile +22.6 ps; top 0 ps at the lockup latches that borrow, +30.6 ps flat beyond them | R020 |
+| Hold at FF | met | tile +7.6 ps, top +13.1 ps (R018: +13.7), flat +9.1 ps | R020 |
+| Modes | func, shift, capture, mbist closed | slack passes in every mode and corner at both levels and flat | R020 |
+| Evaluations per cycle | at least 128 | 128.0 | R020 (`+test=workload`) |
+| Lone round | at most 10 cycles | 10.0 | R020 (`+test=lone`) |
+| Host input / output delay | 355 / 445 ps | met | R020 |
+| Core-clock skew across both levels | 100 ps | 69.9 ps at SS, 44.1 ps at FF (flat timing) | R020 |
+| Tile utilization | 52% | 52.05% at the floorplan (57.5% routed); die 5,087.6 um2 against 4,990 to 5,190 | R020 |
+| Top outline | at most 80,600 um2 | 80,122 um2 (261.684 x 306.180 um) | R020 |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um | R020 |
+| SLVT share per level | at most 25% | 0% at both levels | R020 |
+| Scan chains | 64, lengths within 2% | 64 of 356 to 359 flip-flops (0.84%), shift simulation passes | R020 |
+| Static IR drop, tile | at most 0.5% | VDD 0.269%, VSS 0.300% | R020 |
+| Static IR drop, top | at most 1.8% (the project holds it to 1.62%) | VDD 1.561%, VSS 1.512%, as in R018 | R020 |
+| IR drop of both levels at 1.25 times the load | under 3% | 2.33% | R020 |
+| DRC, LVS | clean | clean at both levels; every window of the top through the deck in the whole-die stage (0 violations in all 837 windows) | R020 |
+| Memory BIST from the TAP, routed netlists | every macro passes | 11 of 11 pass; 11 of 11 planted faults caught at their address | R020 |
+| Instances | about 222,000 (estimate) | 187,724 placed cells (8 x 18,585 + 39,044), 140,462 synthesized | R020 |
+| Coverage | 90% lines and branches | top 99.8% / 99.6%, tile 100% / 100% | R020 |
+| Oscillation count | saturates at 65,535, clears with the counters | `+test=oscillation` passes, and fails on a count that wraps | R020 |
+| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20; the seven survivors are proved equivalent under the specified use | R020 |
 
 The maps of the top's VDD drop at the power workload's peak, before
 (R016) and after (R018), drawn by `make ir-picture` from the sign-off's
@@ -100,6 +116,18 @@ Open and known limits:
   its step through the TAP is argued (`tb/README.rst` section 5, R016
   section 1).
 
+- The patch takes a start net into a new cone where its gates, or its
+  support and its values under 8,192 random patterns, equal the cone's
+  net. A match by values alone is proved only by the sign-off's
+  equivalence check of the patched netlist, which passed in R020.
+- The frozen check's exceptions name the 32 removed gates by instance,
+  so a changed patch needs a new list. The ECO routed its 363 touched
+  signal nets anew, and the router moved start wires beside them: the
+  frozen check counts 2,075 nets rerouted.
+- The bench's run `+test=oscillation` is not among the sign-off's bench
+  runs, whose list is full; `make top-oscillation-test` runs it in
+  `make signoff` and in CI.
+
 ## Use
 
 The project needs these installed tools: the `signoff` command (the
@@ -112,6 +140,9 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make ci` | the test command (`scripts/ci.sh`): benches, coverage and mutants of both levels, both levels through global placement, equivalence, the own checks and their failing cases, early sign-off |
 | `make tile-place`, `make top-place` | each level through global placement |
 | `make signoff` | both levels from a clean checkout to GDS through the ECO stage, then `signoff` on each, the whole-die DRC of the top, flat timing, the four-state reset check, the combined drop, BIST from the TAP on the routed netlists, the mutant proofs and the hand-off views with their check |
+| `make start-gds`, `make eco-start` | release 1.1's top from its committed netlist (`eco/release-1.1/fpr.v`) in `build/fpr_start`, and the check that its routed DEF equals run R018's |
+| `make top-gds` | the signed-off top: the functional ECO of release 1.1's top (`eco/patch.py`, `eco/apply.tcl`, `eco/repair.tcl`, then the finish); `make eco-patch-fails` runs the patch's failing cases, `make eco-picture` draws the ECO's cells |
+| `make top-oscillation-test` | the bench's oscillation count run on the RTL; `make top-oscillation-test-fails` runs it on a count that wraps |
 | `make top-drc-die` | the flow's KLayout deck over the whole final GDS of the top in 99 tiles (`flow/top/drc_die.py`), with the SRAMs' LEF pins drawn in; it lists the sign-off's stock rules and markers of the kit's macro abstract apart, and fails on any other marker; `make top-drc-die-fails` runs its failing cases |
 | `make ir-picture` | the map of the top's VDD drop from the sign-off's solution (`scripts/ir_map.py`) as `doc/images/fpr_ir_vdd_$(IR_RUN).png` |
 | `make mutant-proofs`, `make tile-gate-proof` | the proofs that the surviving mutants of both levels are masked (`tb/README.rst` section 5); the targets ending in `-fails` run the variants that must fail |
