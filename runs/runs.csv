@@ -30,3 +30,5 @@ R019,fpr_tile,480a823,release,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS with --release
 R019,fpr,480a823,release,0.0,0.0,13.7,0,0,4998,SIGNOFF PASS with --release; goal ir_drop_pct 1.561% within 1.62%
 R020,fpr_tile,fedbd81,signoff,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS; every figure equals R018's
 R020,fpr,fedbd81,signoff,0.0,0.0,13.1,0,0,5021,SIGNOFF PASS; functional ECO on R018's top; frozen 11 of 11 (226 added 32 removed 0 moved); drop VDD 1.561%; flat setup +30.6 hold +9.1 skew 69.9 ps
+R021,fpr_tile,333e7f4,release,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS with --release
+R021,fpr,333e7f4,release,0.0,0.0,13.1,0,0,5021,SIGNOFF PASS with --release; frozen 11 of 11
