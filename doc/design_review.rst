@@ -210,7 +210,10 @@ it is run on its own (``tb/README.rst``, section 3).
      - ``+test=oscillation``: a second status requested and a clear
        accepted while the first status header is held. The bench checks
        that the clear came between that request and its header load, and
-       that the packet shows 0.
+       that the packet shows 0. A directed sweep of 13 clear positions
+       around a status header load, which must show 0 when loaded after
+       the clear's cycle and the count before the clear otherwise, and must
+       meet the clear's cycle and the two after it.
      - passes
    * - O5
      - A status packet overtakes results that have not started. A count

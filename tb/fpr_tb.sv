@@ -1999,6 +1999,7 @@ module fpr_tb;
     int    clear_accept;
     int    second_accept;
     int    saturating;
+    int    count;
     string text;
 
     write_program(2, PROGRAM_INVERT);
@@ -2067,6 +2068,54 @@ module fpr_tb;
     end
     check(distances_seen.exists(-1) && distances_seen.exists(0) && distances_seen.exists(-2) &&
           distances_seen.exists(1), "the clear did not fall on, before and after result 1's count step");
+
+    // A clear whose edge meets a status header load. One counted result stands
+    // from the last clear, and result 0 waits at the held output with a status
+    // request behind it. The output is released and a clear sent from 6 cycles
+    // before the release to 6 after it. The status header loaded in cycle L shows
+    // the state of that cycle: 0 once the clear has acted (L after c), else 2.
+    distances_seen.delete();
+    for (int offset = -6; offset <= 6; offset++) begin
+      send(register_write(1, 1'b1));
+      send(resolve(2, 2));
+      quiet_status();
+      out_hold = 1'b1;
+      send(resolve(0, 2));
+      wait_sent();
+      while (host_out_valid !== 1'b1)
+        @(posedge clk);
+      first_status = statuses_received;
+      send(status_request());
+      wait_sent();
+      wait_cycles(20);
+      #(period_ns / 4.0);
+      start      = cycle;
+      release_at = start + 10;
+      clear_at   = release_at + offset;
+      while (cycle <= release_at || cycle <= clear_at) begin
+        if (cycle == release_at)
+          out_hold = 1'b0;
+        if (cycle == clear_at)
+          send(register_write(1, 1'b1));
+        @(posedge clk);
+        #(period_ns / 4.0);
+      end
+      while (statuses_received == first_status)
+        @(posedge clk);
+      count    = status_header[79:64];
+      distance = status_loaded;
+      wait_quiet();
+      quiet_status();
+      check(model.clears[$].effect_known, "clear cycle not known from the status packet behind it");
+      effect   = model.clears[$].effect_known ? model.clears[$].effect_cycle : -1;
+      distance = distance - effect;
+      distances_seen[distance] = 1'b1;
+      $display("oscillation: status header loaded %0d cycles after the clear's cycle, count %0d", distance, count);
+      check(count == (distance > 0 ? 0 : 2),
+            $sformatf("status loaded %0d cycles after the clear's cycle shows oscillation count %0d", distance, count));
+    end
+    check(distances_seen.exists(0) && distances_seen.exists(1) && distances_seen.exists(2),
+          "no status header loaded in the clear's cycle and in each of the two after it");
 
     // A status packet held at the output. Result 0 waits at the port under
     // backpressure and nine more wait in their slots when a status is requested. The
