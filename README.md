@@ -126,7 +126,12 @@ Open and known limits:
   frozen check counts 2,075 nets rerouted.
 - The bench's run `+test=oscillation` is not among the sign-off's bench
   runs, whose list is full; `make top-oscillation-test` runs it in
-  `make signoff` and in CI.
+  `make signoff` and in CI. The sign-off's mutant draw has no mutant in
+  the count, and seven hand edits of the count fail only this run
+  (`tb/README.rst` section 7), so the sign-off alone would not catch them.
+  The run's status-load sweep (commit cfbf8c2) came after runs R020 and
+  R021; it passes on the RTL, and the sign-off's bench and coverage
+  checks still pass at that commit.
 
 ## Use
 
