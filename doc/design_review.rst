@@ -226,3 +226,92 @@ it is run on its own (``tb/README.rst``, section 3).
      - ``+test=oscillation``, ``+test=random``, ``+test=resets``,
        ``+test=write_resolve``: the model's exact count
      - passes
+
+3. Release 1.3: spare cells
+===========================
+
+The spare-cell plan of release 1.3 (plan, section 15) was worked through by
+the cases below, in which a flow step or a later metal-only change meets a
+spare. The project's spare check (``make spares-check``) reads each level's
+final database, and its failing cases run in CI. The status column gives the
+result of run R022.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Check or run
+     - Status
+   * - S1
+     - A spare input is left floating after an optimization drops its tie
+       net, so the cell leaks and its output is unknown.
+     - medium
+     - Every spare input is tied within its group, and the tie nets are
+       set dont-touch.
+     - spare check, every input tied; failing case with one tie removed
+     - open
+   * - S2
+     - Timing repair resizes or buffers a spare, or removes it as a cell
+       without loads, so the next release finds another cell or none.
+     - high
+     - Spares are fixed and dont-touch from the step that places them.
+     - spare check, each spare's master, place and orientation equal to
+       those written when it was placed; failing case with a group
+       removed
+     - open
+   * - S3
+     - The scan stitch takes a spare flip-flop, whose clock is tied, into a
+       chain, so the chain no longer shifts.
+     - high
+     - The stitch takes no ``spare_`` flip-flop.
+     - spare check, no spare in a chain; scan shift simulation of the
+       routed top
+     - open
+   * - S4
+     - The tree builder hangs a spare flip-flop or clock gate on the clock
+       tree, so it toggles and loads the tree.
+     - medium
+     - Clock pins of spares are tied low before the tree is built.
+     - spare check, no spare on a clock net; failing case with a spare
+       on the clock tree
+     - open
+   * - S5
+     - A group lies under a macro's halo, beside a tile pin or on a tap,
+       so a later change cannot reach its pins.
+     - medium
+     - Grid points move clear of halos, tiles and pins, and the detailed
+       placement moves cells off taps.
+     - spare check, clearances; router and whole-die DRC on the final
+       layout
+     - open
+   * - S6
+     - The spares enlarge the tile, so the top's outline passes
+       80,600 um2.
+     - high
+     - The tile's groups are sized so that the top still fits.
+     - floorplan reports; sign-off outline limits
+     - open
+   * - S7
+     - Two groups share a tie cell, so a change that takes a constant from
+       one group moves the other's ties too.
+     - low
+     - Each group has its own tie-high and tie-low cell and nets.
+     - spare check, ties per group
+     - open
+   * - S8
+     - A fix is needed far from every group, so its wire exceeds a cycle.
+     - medium
+     - Groups on a grid, 20 um reach in the tile and 30 um at the top.
+     - spare check, reach on the final database
+     - open
+   * - S9
+     - The hand-off list of spares differs from the database that it
+       describes.
+     - medium
+     - The list is written from the final database.
+     - hand-off check, spare list against the database
+     - open

@@ -460,3 +460,138 @@ table names ``build/fpr_start/final.def`` as the start and keeps the
 ports, pins, pin order, outline, the place of every start cell and the
 clock tree, and the layers of the power mesh above the signals (M8, M9,
 V7 and V8). Fill cells are not counted by the frozen check.
+
+15. Spare cells
+===============
+
+From release 1.3 both levels carry spare cells in their base layers, so
+that a late fix can be made by changing metal alone. Release 1.3 lays out
+both levels anew from release 1.2's RTL with the spares in place. The top
+is laid out by its full flow again, not patched (section 14).
+
+15.1 Group
+----------
+
+Spares come in groups of 13 cells, each group a complete small kit for a
+fix of a few gates and a register. The following table lists one group.
+All cells are RVT, the flavour of 94% of the design's cells, so that a
+spare behaves like the logic that it joins and leaks no more than it.
+
+=========  =======================  =====  ==================================  ==========
+Kind       Cell                     Count  Inputs tied                         Area (um2)
+=========  =======================  =====  ==================================  ==========
+``dff``    ``SDFHx1_ASAP7_75t_R``   1      ``D``, ``SI``, ``SE``, ``CLK`` low  0.3645
+``icg``    ``ICGx1_ASAP7_75t_R``    1      ``ENA``, ``SE``, ``CLK`` low        0.2624
+``nand2``  ``NAND2x1_ASAP7_75t_R``  1      ``A``, ``B`` low                    0.0875
+``nor2``   ``NOR2x1_ASAP7_75t_R``   1      ``A``, ``B`` high                   0.0875
+``aoi22``  ``AOI22x1_ASAP7_75t_R``  1      all four low                        0.1458
+``oai22``  ``OAI22x1_ASAP7_75t_R``  1      all four high                       0.1458
+``xnor2``  ``XNOR2x1_ASAP7_75t_R``  1      ``A``, ``B`` low                    0.1750
+``inv``    ``INVx2_ASAP7_75t_R``    2      ``A`` low                           0.1166
+``buf2``   ``BUFx2_ASAP7_75t_R``    1      ``A`` low                           0.0729
+``buf4``   ``BUFx4_ASAP7_75t_R``    1      ``A`` low                           0.1021
+``tiehi``  ``TIEHIx1_ASAP7_75t_R``  1      --                                  0.0437
+``tielo``  ``TIELOx1_ASAP7_75t_R``  1      --                                  0.0437
+=========  =======================  =====  ==================================  ==========
+Group                               13                                         1.6475
+=========  =======================  =====  ==================================  ==========
+
+The mix follows the fixes that this design is likely to need. Its logic is
+mostly wide selection, compare and count (AND-OR and OR-AND trees, equality
+and increment), which the AOI22, OAI22, NAND2, NOR2 and XNOR2 rebuild, as in
+release 1.2's count. The flip-flop is the kit's scan flip-flop, the cell of
+every register of the design, so that a spare register can join a chain. The
+clock gate holds an added register still in the cycles that it must keep. The
+inverters give either polarity, and the two buffers restore a slow or long
+net. The drives are the smallest that the design's own cells use, since the
+flow bars the ``xp`` sizes.
+
+15.2 Tie-offs and names
+-----------------------
+
+Each group has its own tie-high and tie-low cell, and every spare input is
+tied to the value that holds its output constant whatever one other input
+does: the controlling value of a NAND, NOR, AOI or OAI gate, low elsewhere.
+The clock pins of the flip-flop and of the clock gate are tied low, so they
+are not on the clock tree and never toggle. Outputs are left unconnected. A
+metal-only change then takes its constants from its own group and disturbs
+no other.
+
+Every spare and tie cell is named ``spare_g<NN>_<kind>`` (``spare_g07_inv1``,
+``spare_g07_tielo``), and the group's tie nets ``spare_g<NN>_high`` and
+``spare_g<NN>_low``. Groups are numbered from the south-west corner, row by
+row. The names are the same at both levels, and inside a tile instance they
+gain its name (``u_tile3/spare_g05_dff``).
+
+15.3 Placement
+--------------
+
+The groups lie on a regular grid over each level's standard-cell area.
+They are created after global placement, each group's cells in two rows
+(3.62 um by 0.54 um) centred on its grid point, and legalized by the same
+detailed placement as the logic. They are then fixed, and the cells and tie
+nets are set dont-touch, so that timing repair, resizing and buffering
+neither use nor move them. The scan stitch takes no ``spare_`` flip-flop.
+The flow writes each spare's master, place and orientation at this step
+(``reports/spares_placed.txt``), and the spare check compares the final
+database with it.
+
+The tile has no macros and its pins lie on the west, east and south edges.
+Its grid has 2 columns and 8 rows, so the groups lie 25.2 um apart across
+and 12.6 um apart up the die, and no standard cell is more than 14.1 um from
+a group's centre. The outer groups are 6.3 um from the die's edges, clear of
+the pins, which reach 0.19 um into the die.
+
+The top's standard-cell area is the band between the tile rows, the
+channels between tile columns, and the margins at the die's edges. Its grid
+has columns at the centre of every channel and margin and of every tile
+column (31.1 um apart, half the tile pitch), and 7 rows from the south to the
+north edge (about 50.9 um apart). A grid point whose group would come within
+a macro's halo (2.16 um across, 1.08 um up), within 1.08 um of a tile or
+within 2 um of a top-level pin moves to the nearest place within 12 um that
+is clear of all three, and is dropped where there is none. The points inside
+the tiles are dropped in this way, so the top's groups lie in the channels,
+the margins and the band.
+
+Taps, straps and pins are kept apart as follows. The detailed placement
+moves a group's cells off the taps. The supply straps lie on M5 and M6 in
+the tile and on M2 rails, M5 to M9 at the top, and cover no cell pin below
+M2, so every spare pin (on M1) is reached by the router from M2, through
+M6 in the tile and M7 at the top.
+
+15.4 Amount and outline
+-----------------------
+
+The tile carries 16 groups (26.4 um2, about 1% of its standard-cell
+area), and the top about 55 groups (about 1.8% of the top's own
+standard-cell area). A group is counted with its cells, and the share is
+its area over all standard cells of the level, spares included, without
+taps and fill. Every placed standard cell of the tile must lie within 20 um
+of a group's centre, and every placed standard cell of the top's own logic
+within 30 um. The tile needs at least 8 groups.
+
+The spares are counted in the tile's utilization at the floorplan. The
+floorplan script adds the area of the tile's groups before it sizes the
+die, so the die is still the one whose width comes nearest 52%
+(section 11.1). The tile's die sets the top's (section 11.2), whose
+outline must stay within 80,600 um2 with channels of at most 12 um, so the
+tile's groups are sized so that the top's die still fits.
+
+15.5 Metal-only change
+----------------------
+
+The next release makes its functional change through these spares,
+judged by the sign-off's frozen check with ``base_layers`` kept. The change
+makes three kinds of connection. A spare's input is moved from its group's
+tie net to a logic net, and a spare's output drives the net that the fix
+needs. A spare flip-flop's clock is moved from its tie to the nearest leaf
+net of the clock tree, and its scan input and output are spliced into the
+nearest chain, next to a register of the same tile or unit. The change may
+remove and add wires and vias on V1 and M2 to M6 in the tile and on V1 and
+M2 to M7 at the top. Cells, M1, the rails, the power straps and the fill
+stay as they are, and a spare that is not used keeps its ties.
+
+The flow writes a spare-cell list for each level from the final database
+(``handoff/fpr_tile.spares.csv``, ``handoff/fpr.spares.csv``), with each
+cell's instance, master, group, place, orientation and tie nets, and the
+hand-off check compares it with the database.
