@@ -79,6 +79,21 @@ input_ns  = [0.0, 0.355]
 output_ns = [0.0, 0.445]
 
 # ----------------------------------------------------------------------
+# Runs beyond the bench's twelve
+# ----------------------------------------------------------------------
+
+# design.json lists twelve runs, the most that a bench may have, so the
+# oscillation run of the same bench stands here. Coverage and mutants take
+# it, but the bench check and a release run leave it out, so make
+# top-oscillation-test still runs it on its own.
+[[extra_bench]]
+top       = "fpr_tb"
+files     = ["tb/fpr_sram_faults_pkg.sv", "tb/fakeregfile_64x64.sv", "tb/fakeram7_64x256.sv",
+             "tb/fakeram7_128x64.sv", "model/fpr_model_pkg.sv", "tb/fpr_tb_pkg.sv", "tb/fpr_tb.sv"]
+plusargs  = ["+test=oscillation"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
