@@ -233,14 +233,19 @@ Every figure below names its run in ``runs/``.
 11.1 Tile
 ---------
 
-The tile's die is 50.436 x 100.872 um (5,087.6 um2), twice as tall as wide,
-sized so that the scan netlist, port buffers and taps fill 52.05% of the core
-(R001).
+The tile's die is 50.652 x 101.304 um (5,131.3 um2), twice as tall as wide,
+sized so that the scan netlist, port buffers, taps and spare cells fill
+52.09% of the core (R022). Until release 1.2 it was 50.436 x 100.872 um
+(5,087.6 um2, 52.05%, R001).
 
 Tile utilization is measured at the floorplan, as the area of the
 synthesized netlist after the scan flip-flops are swapped in, with its taps,
-port buffers and the fan-out trees of the window bits, over the core area.
-The floorplan script sizes the die to the width that comes nearest 52%. The
+port buffers, the fan-out trees of the window bits and the spare groups
+(section 15), over the core area. The floorplan script sizes the die to the
+width that comes nearest 52% among widths of 2 sites more than a multiple
+of 4. Such a width makes the die's height an odd number of half M4 pitches
+(0.024 um), so the west and east pins of a tile that the top turns upside
+down still lie on the top's M4 tracks. The
 specification's outline goal (4,990 to 5,190 um2) is this die, with one
 point of utilization either way. Placement buffers take the figure to
 54.21%, and the routed tile, with its clock tree and the buffers of timing
@@ -383,6 +388,12 @@ Release 1.2 adds the oscillation count of the status packet
 out again: release 1.1's routed top is patched with the new logic, and
 the sign-off's frozen check holds everything that the change does not
 need.
+
+From release 1.3 the top is laid out by its full flow again (section 15),
+and the ECO's own scripts and make targets stay at tag ``v1.2``, where
+``make eco-start top-gds`` rebuilds release 1.2. The logic patch
+(``eco/patch.py``) and its failing cases remain in the project for the
+next change.
 
 14.1 Logic
 ----------

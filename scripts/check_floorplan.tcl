@@ -286,9 +286,11 @@ proc follow {net} {
     return {}
 }
 
+# Spare flip-flops stay out of the chains until a change uses them.
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* $master]} { dict set scan_flops [$inst getName] 0 }
     if {[regexp {^(DFF|DHL|DLL)} $master]} { dict set scan_flops [$inst getName] plain }
 }

@@ -352,8 +352,10 @@ proc check_beside {latch iterm} {
 }
 set latch_farthest 0.0
 
+# Spare flip-flops stay out of the chains until a change uses them.
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
 }
 set traced {}

@@ -40,6 +40,7 @@ proc drop_unread {block net} {
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {[$inst getPlacementStatus] eq "NONE"} {
         error "scan_stitch: [$inst getName] is not placed"
     }

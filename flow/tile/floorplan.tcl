@@ -32,14 +32,22 @@ set tap_distance 25
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Spare groups are placed after global placement, but their area counts
+# in the utilization that sizes the die.
+source flow/common/spares.tcl
+set spare_area [expr {[::tcl::mathop::* {*}$spare_tile_grid] * [spare_group_area]}]
+puts [format "floorplan: spare area %.2f um2" $spare_area]
+
 proc placed_area {block} {
+    global spare_area
     set area 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
     set dbu [$block getDbUnitsPerMicron]
-    return [expr {$area / $dbu / $dbu}]
+    return [expr {$area / $dbu / $dbu + $spare_area}]
 }
 
 # Lays out rows and taps for a die of the given width and returns the
@@ -74,11 +82,14 @@ buffer_ports
 repair_design -pre_placement
 
 # Taps count toward utilization, so the die is sized, tapped and measured
-# again until the width that comes nearest 52% is found.
+# again until the width that comes nearest 52% is found. The width is 2
+# sites more than a multiple of 4, which makes the height an odd number of
+# half M4 pitches (0.024 um). The pins on the west and east edges of a
+# tile turned upside down at the top then still lie on the top's tracks.
 set tried {}
 while {1} {
     set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-    set sites [expr {round(($core_width + 2 * $core_margin) / $site_width)}]
+    set sites [expr {4 * round((($core_width + 2 * $core_margin) / $site_width - 2) / 4.0) + 2}]
     if {[dict exists $tried $sites]} break
     set die_width [expr {$sites * $site_width}]
     set measured [try_die $die_width]

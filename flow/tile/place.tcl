@@ -19,6 +19,13 @@ set db [ord::get_db]
 # Global placement
 global_placement -timing_driven -density 0.60
 
+# Spare groups
+# Created on their grid once the logic is spread, and legalized with it
+# below. They are dont-touch from here on and fixed after legalization.
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+spare_insert $block [spare_grid_tile $block]
+
 # Scan chains
 set scan_chains 8
 set chain_report build/fpr_tile/reports/scan_chains.rpt
@@ -33,6 +40,8 @@ buffer_ports -inputs
 repair_design
 detailed_placement
 check_placement
+file mkdir build/fpr_tile/reports
+spare_fix $block build/fpr_tile/reports/spares_placed.txt
 
 # Supplies of the cells added since the floorplan
 global_connect

@@ -40,7 +40,9 @@ proc mean {values} {
 proc write_clock_report {file title} {
     global corners tile_clock_report
     set insertion [tile_insertion $tile_clock_report]
-    set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* || ref_name =~ DFFHQN*"] \
+    set registers [get_cells -filter "ref_name =~ SDFH* || ref_name =~ DFFHQN*"]
+    set registers [lmap cell $registers { expr {[string match spare_* [get_name $cell]] ? [continue] : $cell} }]
+    set register_pins [get_pins -of_objects $registers \
                            -filter "name == CLK"]
     set latch_pins [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter "name == CLK"]
     set tile_pins [get_pins -quiet u_tile*/clk]

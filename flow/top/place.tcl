@@ -25,6 +25,13 @@ buffer_ports
 # instead of spreading them over the whole free area.
 global_placement -timing_driven -density 0.60
 
+# Spare groups
+# Created on their grid once the logic is spread, and legalized with it
+# below. They are dont-touch from here on and fixed after legalization.
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+spare_insert $block [spare_grid_top $block 7]
+
 # Scan chains
 # The tile's chain file gives the length of each tile chain, which the
 # top segments make up to equal chain lengths.
@@ -36,6 +43,8 @@ source flow/top/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+file mkdir $top_build/reports
+spare_fix $block $top_build/reports/spares_placed.txt
 
 # Lockup latches
 # Each latch is legalized beside its tile pin and then fixed there, so

@@ -83,6 +83,7 @@ for {set t 0} {$t < 8} {incr t} {
 set flop_names {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
         error "scan_stitch: [$inst getName] is not placed"
     }
