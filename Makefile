@@ -72,7 +72,7 @@ $(TILE)/synth.v: $(TILE)/stamps/synth
 	@$(call synthesize,fpr_tile,$(TILE)/files.f,constraints/fpr_tile/func.sdc,$(TILE),$(TILE)/logs/0_synth.log)
 
 # Floorplan and power grid
-$(TILE)/stamps/floorplan: $(TILE)/synth.v flow/tile/floorplan.tcl flow/common/libraries.tcl \
+$(TILE)/stamps/floorplan: $(TILE)/synth.v flow/tile/floorplan.tcl flow/common/libraries.tcl flow/common/spares.tcl \
                           flow/common/scan_swap.tcl $(TILE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
 
@@ -86,7 +86,7 @@ $(TILE)/2_pdn.odb: $(TILE)/stamps/pdn
 	@$(call layout,flow/tile/pdn.tcl,$(TILE)/logs/2_pdn.log)
 
 # Placement, scan stitch and placed timing
-$(TILE)/stamps/place: $(TILE)/2_pdn.odb flow/tile/place.tcl flow/common/libraries.tcl \
+$(TILE)/stamps/place: $(TILE)/2_pdn.odb flow/tile/place.tcl flow/common/libraries.tcl flow/common/spares.tcl \
                       flow/common/scan_stitch.tcl $(TILE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
 
@@ -232,63 +232,23 @@ tile-check-fails: $(TILE)/3_place.odb
 include tools/top.mk
 
 # ----------------------------------------------------------------------
-# Functional ECO of the top
+# Logic patch between two netlists of the top
 # ----------------------------------------------------------------------
 
-.PHONY: eco-start eco-patch eco-patch-fails
+# Release 1.2 was release 1.1's routed top patched with the new RTL's
+# logic (doc/plan.rst, section 14). From release 1.3 the top is laid out
+# by its full flow, and release 1.2 is rebuilt at its tag. eco/patch.py,
+# which finds the new and changed registers and their cones, stays for
+# the next change, with its failing cases.
+.PHONY: eco-patch-fails
 
-# Release 1.2 is release 1.1's routed top patched with the new RTL's
-# logic: the start is rebuilt from release 1.1's committed netlist and
-# must equal the layout of run R018; eco/patch.py finds the new and
-# changed registers between the two netlists, and eco/apply.tcl copies
-# their cones into the start, places, clocks, stitches and routes them.
-# Timing repair and the finish are the top's own stages.
-ECO_DIR      := $(TOP)/eco
-ECO_LIBERTY  := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeregfile_64x64.lib fakeram7_64x256.lib fakeram7_128x64.lib) \
-                $(TILE_VIEWS)/fpr_tile_ss.lib
+START_NETLIST := eco/release-1.1/fpr.v
+ECO_LIBERTY   := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeregfile_64x64.lib fakeram7_64x256.lib fakeram7_128x64.lib) \
+                 $(TILE_VIEWS)/fpr_tile_ss.lib
 
-# $(call eco_patch,NEW_NETLIST,TCL,REPORT,START_ROUTED_NETLIST)
-eco_patch = python3 eco/patch.py --old $(START_NETLIST) --new $(1) $(if $(4),--start-netlist $(4)) \
+# $(call eco_patch,NEW_NETLIST,TCL,REPORT)
+eco_patch = python3 eco/patch.py --old $(START_NETLIST) --new $(1) \
                 --liberty $(slow_liberty) --macro-liberty $(ECO_LIBERTY) --tcl $(2) --report $(3)
-
-eco-start: $(ECO_DIR)/start.rpt
-eco-patch: $(TOP)/final.odb
-
-$(ECO_DIR)/start.rpt: $(START)/final.def eco/release-1.1/final.def.sha256
-	@mkdir -p $(@D)
-	@(cd $(START) && sha256sum -c $(CURDIR)/eco/release-1.1/final.def.sha256) > $@ 2>&1 \
-	    || { cat $@; echo "eco: the rebuilt start differs from release 1.1's routed layout"; exit 1; }
-	@echo "eco: $(START)/final.def equals release 1.1's ($$(cut -c1-16 eco/release-1.1/final.def.sha256))"
-
-$(ECO_DIR)/patch.tcl: $(TOP)/synth.v $(START_NETLIST) $(START)/final.v $(ECO_DIR)/start.rpt eco/patch.py
-	$(call eco_patch,$(TOP)/synth.v,$@,$(ECO_DIR)/patch.rpt,$(START)/final.v)
-
-$(TOP)/stamps/eco_apply: $(ECO_DIR)/patch.tcl $(START)/final.odb $(START)/scan_chains.txt eco/apply.tcl \
-                         flow/common/eco.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST) $(THREADS))
-
-$(TOP)/5_route.odb $(TOP)/scan_chains.txt &: $(TOP)/stamps/eco_apply
-	@mkdir -p $(TOP)/logs $(ECO_DIR)
-	@export ECO_START=$(START)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_BUILD=$(TOP) \
-	    ECO_CHAINS=$(START)/scan_chains.txt; $(call layout,eco/apply.tcl,$(TOP)/logs/5_eco_apply.log)
-
-# Repair of the ECO's own cells on extracted wires, then fill, final
-# database, netlist, GDS and parasitics as for the start
-$(TOP)/stamps/eco: $(TOP)/5_route.odb eco/repair.tcl flow/common/eco.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST) $(THREADS))
-
-$(TOP)/5_eco.odb: $(TOP)/stamps/eco
-	@export ECO_BUILD=$(TOP); $(call layout,eco/repair.tcl,$(TOP)/logs/5_eco.log)
-
-$(TOP)/stamps/finish: $(TOP)/5_eco.odb flow/top/finish.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
-
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/top_only.gds &: $(TOP)/stamps/finish
-	@export TOP_BUILD=$(TOP); $(call layout,flow/top/finish.tcl,$(TOP)/logs/6_finish.log)
-
-$(TOP)/final.gds: $(TOP)/top_only.gds $(TILE_GDS) flow/top/merge_gds.py
-	$(PYTHON_EXE) flow/top/merge_gds.py $(TOP)/top_only.gds $(TILE_GDS) $@ > $(TOP)/logs/7_merge_gds.log 2>&1 \
-	    || { tail -5 $(TOP)/logs/7_merge_gds.log; exit 1; }
 
 # The patch must fail on a new netlist in which a new register's input
 # cone is missing, and on one that the start already equals.
@@ -303,17 +263,8 @@ eco-patch-fails: $(TOP)/synth.v tests/cases/eco_cone_missing.sh
 	@grep 'patch: FAIL  the two netlists have the same logic' $(BUILD)/cases/eco/same.log
 	@echo "eco/patch.py fails on tests/cases/eco_cone_missing.sh and on equal netlists, as it must"
 
-# The ECO's placed cells over the start's, for the README
-.PHONY: eco-picture
-eco-picture: $(TOP)/final.def $(START)/final.def eco/picture.py
-	@mkdir -p doc/images
-	PICTURE_START_DEF=$(START)/final.def PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(CURDIR)/doc/images/fpr_eco.png \
-	    openroad -python -no_splash -exit eco/picture.py > $(TOP)/logs/eco_picture.log 2>&1 \
-	    || { tail -20 $(TOP)/logs/eco_picture.log; exit 1; }
-	@tail -3 $(TOP)/logs/eco_picture.log
-
-# The floorplan and scan checks of the start's placement, again on the
-# ECO's final database with its chains
+# The floorplan and scan checks of the placed top, again on the final
+# database with its chains
 .PHONY: top-check-final
 top-check-final: $(TOP)/final.odb $(TOP)/scan_chains.txt
 	@$(MAKE) --no-print-directory top-check TOP_CHECKED=$(TOP)/final.odb
@@ -360,15 +311,20 @@ ir-picture: $(IR_SOLUTION) scripts/ir_map.py
 	python3 scripts/ir_map.py $(IR_SOLUTION) signoff/fpr_bumps.toml VDD 0.7 13 doc/images/fpr_ir_vdd_$(IR_RUN).png
 
 # ----------------------------------------------------------------------
-# Placement picture for the README
+# Placement pictures for the README
 # ----------------------------------------------------------------------
 
-.PHONY: picture
+.PHONY: picture tile-picture
 
-picture: $(TOP)/final.def
+picture: $(TOP)/final.def flow/top/picture.py
 	@mkdir -p doc/images
 	PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(CURDIR)/doc/images/fpr_placement.png \
 	    openroad -python -no_splash -exit flow/top/picture.py > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
+
+tile-picture: $(TILE)/final.def flow/tile/picture.py
+	@mkdir -p doc/images
+	PICTURE_DEF=$(TILE)/final.def PICTURE_PNG=$(CURDIR)/doc/images/fpr_tile_spares.png \
+	    openroad -python -no_splash -exit flow/tile/picture.py > $(TILE)/logs/picture.log 2>&1 || { tail -20 $(TILE)/logs/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------
 # Checks across both levels
@@ -761,6 +717,107 @@ handoff-docs-fails: $(TOP)/final.v $(TILE)/final.v $(TOP)/scan_chains.txt
 	@if $(call chain_description,$(HANDOFF)/cases/chains_swapped.txt,$(HANDOFF)/cases/chains.rst); then \
 	    echo "scan_chains passed two swapped flip-flops"; exit 1; fi
 	@echo "pin_order, tap_map and scan_chains fail on every case, as they must"
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+.PHONY: spares-check spares-check-placed spares-check-fails handoff-spares-check handoff-spares-check-fails
+
+# Each level's spare groups against the plan: groups and their cells,
+# area share, reach, ties, open outputs, clock and scan, place against
+# the record of the placement step, clearances and pin access.
+SPARES := $(BUILD)/spares
+
+spare_inputs_tile := $(TILE)/reports/spares_placed.txt $(TILE)/reports/scan_chains.rpt
+spare_inputs_top  := $(TOP)/reports/spares_placed.txt $(TOP)/scan_chains.txt
+
+# $(call spares_check,LEVEL,DATABASE,RECORD,CHAINS,NAME) writes $(SPARES)/NAME.rpt and NAME.summary
+spares_check = (export SPARES_LEVEL=$(1) SPARES_DB=$(2) SPARES_RECORD=$(3) SPARES_CHAINS=$(4) \
+                    SPARES_REPORT=$(SPARES)/$(5).rpt SPARES_SUMMARY=$(SPARES)/$(5).summary; \
+                $(call layout,scripts/check_spares.tcl,$(SPARES)/$(5).log)) > /dev/null
+
+# $(call spares_both,STAGE,SUFFIX)
+spares_both = status=0; \
+              $(call spares_check,tile,$(TILE)/$(1).odb,$(word 1,$(spare_inputs_tile)),$(word 2,$(spare_inputs_tile)),fpr_tile$(2)) || status=1; \
+              $(call spares_check,top,$(TOP)/$(1).odb,$(word 1,$(spare_inputs_top)),$(word 2,$(spare_inputs_top)),fpr$(2)) || status=1; \
+              for level in fpr_tile fpr; do \
+                  { test -f $(SPARES)/$${level}$(2).rpt && grep -E '^(PASS|FAIL|INFO)' $(SPARES)/$${level}$(2).rpt | sed "s/^/$$level: /"; } \
+                      || echo "$$level: FAIL no report"; \
+              done; \
+              exit $$status
+
+spares-check: $(TILE)/final.odb $(TOP)/final.odb $(spare_inputs_tile) $(spare_inputs_top) scripts/check_spares.tcl
+	@mkdir -p $(SPARES)
+	@$(call spares_both,final,)
+
+spares-check-placed: $(TILE)/3_place.odb $(TOP)/3_place.odb $(spare_inputs_tile) $(spare_inputs_top) scripts/check_spares.tcl
+	@mkdir -p $(SPARES)
+	@$(call spares_both,3_place,_placed)
+
+# The check must fail on a placed copy of each level with one spare input
+# floating, with one group removed, with a spare flip-flop's clock on the
+# level's clock net, with an output driving a net, with an input on another
+# group's tie, and with a spare left free, each at the item that the damage
+# breaks.
+# $(call spares_case,LEVEL,NAME,DAMAGE,ITEM)
+spares_case = case=$(SPARES)/cases/$(2)_$(3); \
+              (export DAMAGE_DB=$(BUILD)/$(2)/3_place.odb DAMAGE_KIND=$(3) DAMAGE_OUT=$$case.odb; \
+               $(call layout,tests/cases/spares_damage.tcl,$$case.damage.log)) > /dev/null || exit 1; \
+              if $(call spares_check,$(1),$$case.odb,$(word 1,$(spare_inputs_$(1))),$(word 2,$(spare_inputs_$(1))),cases/$(2)_$(3)); then \
+                  echo "check_spares passed $(2) with damage $(3)"; exit 1; fi; \
+              grep -q '^FAIL $(4) ' $$case.rpt || { echo "check_spares failed $(2) with damage $(3), but not at $(4)"; exit 1; }; \
+              echo "check_spares fails on $(2) with damage $(3), at $(4), as it must"
+
+spares-check-fails: $(TILE)/3_place.odb $(TOP)/3_place.odb $(spare_inputs_tile) $(spare_inputs_top) \
+                    scripts/check_spares.tcl tests/cases/spares_damage.tcl
+	@mkdir -p $(SPARES)/cases
+	@$(call spares_case,tile,fpr_tile,floating,inputs_tied)
+	@$(call spares_case,tile,fpr_tile,group,placed_record)
+	@$(call spares_case,tile,fpr_tile,clock,off_clock)
+	@$(call spares_case,top,fpr,floating,inputs_tied)
+	@$(call spares_case,top,fpr,group,placed_record)
+	@$(call spares_case,top,fpr,clock,off_clock)
+	@$(call spares_case,tile,fpr_tile,output,outputs_open)
+	@$(call spares_case,tile,fpr_tile,shared,ties_per_group)
+	@$(call spares_case,tile,fpr_tile,loose,fixed)
+	@$(call spares_case,top,fpr,output,outputs_open)
+	@$(call spares_case,top,fpr,shared,ties_per_group)
+	@$(call spares_case,top,fpr,loose,fixed)
+
+# Hand-off list of each level's spares, written from its final database.
+# The committed copies in handoff/ must equal what the databases give.
+SPARE_LISTS  := $(HANDOFF)/fpr_tile.spares.csv $(HANDOFF)/fpr.spares.csv
+HANDOFF_DOCS += $(SPARE_LISTS)
+
+handoff-docs: $(SPARE_LISTS)
+handoff-check: handoff-spares-check
+handoff-check-fails: handoff-spares-check-fails
+
+$(HANDOFF)/%.spares.csv: $(BUILD)/%/final.odb scripts/spare_list.tcl
+	@mkdir -p $(@D) $(SPARES)
+	@export SPARES_DB=$< SPARES_LIST=$@; $(call layout,scripts/spare_list.tcl,$(SPARES)/$*.list.log)
+
+# $(call spare_list_compare,DATABASE,LIST,NAME)
+spare_list_compare = (export SPARES_DB=$(1) SPARES_LIST=$(SPARES)/list/$(3).spares.csv SPARES_COMPARE=$(2); \
+                         $(call layout,scripts/spare_list.tcl,$(SPARES)/list/$(3).log)) > /dev/null
+
+handoff-spares-check: $(TILE)/final.odb $(TOP)/final.odb scripts/spare_list.tcl handoff/fpr_tile.spares.csv handoff/fpr.spares.csv
+	@mkdir -p $(SPARES)/list
+	@status=0; \
+	$(call spare_list_compare,$(TILE)/final.odb,handoff/fpr_tile.spares.csv,fpr_tile) || status=1; \
+	$(call spare_list_compare,$(TOP)/final.odb,handoff/fpr.spares.csv,fpr) || status=1; \
+	grep -hE '^(PASS|FAIL)' $(SPARES)/list/fpr_tile.log $(SPARES)/list/fpr.log; \
+	exit $$status
+
+# The comparison must fail on a list in which one spare moved by a site.
+handoff-spares-check-fails: $(TILE)/final.odb scripts/spare_list.tcl tests/cases/spare_list_row_changed.sh handoff/fpr_tile.spares.csv
+	@mkdir -p $(SPARES)/list
+	@tests/cases/spare_list_row_changed.sh handoff/fpr_tile.spares.csv $(SPARES)/list/row_changed.csv
+	@if $(call spare_list_compare,$(TILE)/final.odb,$(SPARES)/list/row_changed.csv,row_changed); then \
+	    echo "spare_list passed a list with one row changed"; exit 1; fi
+	@grep -q '^FAIL spare_list  spare_g00_xnor2 x_um' $(SPARES)/list/row_changed.log
+	@echo "spare_list fails on tests/cases/spare_list_row_changed.sh, as it must"
 
 # ----------------------------------------------------------------------
 # BIST from the TAP

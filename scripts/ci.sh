@@ -48,14 +48,13 @@ step tile-floorplan-check       make tile-check THREADS="$threads"
 step tile-checks-fail-when-bad  make tile-check-fails THREADS="$threads"
 step tile-early signoff run signoff/fpr_tile.toml --early build/fpr_tile/3_place.def --out "$out/tile_early"
 
-# Top through global placement on the tile's views, and its checks: the
-# layout of release 1.1, which is the start of the functional ECO
+# Top through global placement on the tile's views, and its checks
 step top-place                  make top-place THREADS="$threads"
 step top-floorplan-check        make top-check THREADS="$threads"
 step top-checks-fail-when-bad   make top-check-fails THREADS="$threads"
-step top-early signoff run signoff/fpr.toml --early build/fpr_start/3_place.def --out "$out/top_early"
+step top-early signoff run signoff/fpr.toml --early build/fpr/3_place.def --out "$out/top_early"
 
-# The functional ECO's patch of the top, on its failing cases
+# The logic patch between two netlists of the top, on its failing cases
 step eco-patch-fails make eco-patch-fails THREADS="$threads"
 
 # Own checks that need no layout, on their failing cases

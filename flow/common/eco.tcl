@@ -60,17 +60,23 @@ proc extract_wires {spef} {
 # Worst slack, the sum of the negative ones and the failing endpoints of
 # one scene and side, in ps. A lockup latch that borrows time ends at a
 # slack of exactly 0, which would hide the rest, so the worst figure
-# passes over zero slacks; a latch that misses still counts.
+# passes over zero slacks; a latch that misses still counts. With
+# eco_setup_target set, setup slack above 0 and below it fails too.
 proc scene_slack {scene side} {
+    global eco_setup_target
     set failing [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1000000 \
                      -endpoint_path_count 1 -slack_max -1e-3]
+    if {$side eq "max" && [info exists eco_setup_target] && $eco_setup_target > 0} {
+        lappend failing {*}[find_timing_paths -scenes $scene -path_delay max -group_path_count 1000000 \
+                                -endpoint_path_count 1 -slack_min 1e-3 -slack_max $eco_setup_target]
+    }
     set passing [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1 \
                      -endpoint_path_count 1 -slack_min 1e-3]
     set worst 1e6
     set total 0.0
     foreach end $failing {
         set worst [expr {min($worst, [get_property $end slack])}]
-        set total [expr {$total + [get_property $end slack]}]
+        set total [expr {$total + min(0.0, [get_property $end slack])}]
     }
     foreach end $passing {
         set worst [expr {min($worst, [get_property $end slack])}]

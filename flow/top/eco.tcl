@@ -12,6 +12,11 @@ source flow/top/macros.tcl
 source flow/common/eco.tcl
 set ::clock_tree_built 1
 set scenes [define_mode_scenes {func shift capture mbist} constraints/fpr]
+
+# The specification asks for 10 ps of setup at SS beyond the latches, so
+# a slack under 12 ps counts as a finding here, 2 ps for the sign-off's
+# own extraction.
+set eco_setup_target 12
 set reports $top_build/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -58,7 +63,7 @@ global_route -start_incremental
 if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
     repair_design
 }
-repair_timing -setup -setup_margin 5 -sequence {size vt_swap buffer}
+repair_timing -setup -setup_margin [expr {$eco_setup_target + 5}] -sequence {size vt_swap buffer}
 repair_timing -hold -hold_margin 8 -hold_missed_only
 legalize_changed $block $cells_before
 foreach object $clock_tree { $object setDoNotTouch 0 }
