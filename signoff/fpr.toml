@@ -116,27 +116,6 @@ gds  = "build/fpr_tile/final.gds"
 lib  = { slow = "build/fpr_tile/views/fpr_tile_ss.lib", typical = "build/fpr_tile/views/fpr_tile_tt.lib", fast = "build/fpr_tile/views/fpr_tile_ff.lib" }
 
 # ----------------------------------------------------------------------
-# Functional ECO
-# ----------------------------------------------------------------------
-
-# Release 1.2 is release 1.1's routed top patched with the oscillation
-# count (make eco-patch). The start is rebuilt from release 1.1's
-# committed netlist and equals the routed DEF of run R018. The patch adds
-# cells in free sites and wires up to M7, so the ports, pins, outline,
-# every placed cell of the start and the clock tree stay, and so do the
-# power mesh's layers above the signals.
-[frozen]
-start  = "build/fpr_start/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-except = ["u_output.oscillating_loaded*", "u_status.oscillation_*",
-          "_21189_", "_21190_", "_21197_", "_21198_", "_21205_", "_21206_", "_21215_", "_21216_",
-          "_21225_", "_21226_", "_21233_", "_21234_", "_21241_", "_21242_", "_21249_", "_21250_",
-          "_21259_", "_21260_", "_21267_", "_21268_", "_21275_", "_21276_", "_21283_", "_21284_",
-          "_21293_", "_21294_", "_21301_", "_21302_", "_21309_", "_21310_", "_21317_", "_21318_"]
-reason = "The 20 flip-flops of the oscillation count and its pulse are new sinks of the clock tree, each on the leaf of the nearest start register of clk. The 32 gates are the old input logic of host_out_data[79:64] (two a bit, where the status beat gave 0), which the new cones replace; the ECO removed them as dead (build/fpr/reports/eco_apply.rpt)."
-
-# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
