@@ -6,7 +6,9 @@
 # Run in openroad -python. Environment: PICTURE_DEF (layout), PICTURE_PNG
 # (output). Cells are drawn as filled boxes coloured by the unit that holds
 # them, so that the band's logic shows at a small size. Wires, the supply
-# mesh and physical cells (fill, taps, decaps) are left out.
+# mesh and physical cells (fill, taps, decaps) are left out. A spare group
+# is only a few pixels wide at this scale, so each group also gets a ring
+# round its cells.
 
 import os
 import struct
@@ -17,6 +19,7 @@ import numpy
 from openroad import Design, Tech
 
 UM_PER_PIXEL = 0.4
+MARGIN = 10
 
 UNIT_COLOURS = [
     ("u_values",    (255, 150, 40)),
@@ -40,6 +43,8 @@ MACRO_COLOUR = (30, 50, 120)
 TILE_PIN_COLOUR = (255, 230, 0)
 MACRO_PIN_COLOUR = (0, 230, 230)
 EDGE_COLOUR = (170, 170, 170)
+SPARE_COLOUR = (0, 255, 0)
+SPARE_RING_UM = 3.2
 PHYSICAL_PREFIXES = ("FILLER", "TAPCELL", "DECAP", "FILLERxp")
 
 # Libraries and layout
@@ -59,8 +64,8 @@ block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
 die = block.getDieArea()
-width = int(die.dx() / dbu / UM_PER_PIXEL) + 1
-height = int(die.dy() / dbu / UM_PER_PIXEL) + 1
+width = int(die.dx() / dbu / UM_PER_PIXEL) + 1 + 2 * MARGIN
+height = int(die.dy() / dbu / UM_PER_PIXEL) + 1 + 2 * MARGIN
 image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
 
 
@@ -69,7 +74,7 @@ def pixels(box):
     x1 = max(x0 + 1, int(round((box.xMax() - die.xMin()) / dbu / UM_PER_PIXEL)))
     y0 = int((box.yMin() - die.yMin()) / dbu / UM_PER_PIXEL)
     y1 = max(y0 + 1, int(round((box.yMax() - die.yMin()) / dbu / UM_PER_PIXEL)))
-    return height - y1, height - y0, x0, x1
+    return height - MARGIN - y1, height - MARGIN - y0, x0 + MARGIN, x1 + MARGIN
 
 
 def fill(box, colour):
@@ -83,6 +88,16 @@ def frame(box, colour):
     image[bottom - 1, left:right] = colour
     image[top:bottom, left] = colour
     image[top:bottom, right - 1] = colour
+
+
+def ring(centre, radius, colour, thickness):
+    row, column = centre
+    reach = int(radius + thickness) + 1
+    top, bottom = max(0, row - reach), min(height, row + reach + 1)
+    left, right = max(0, column - reach), min(width, column + reach + 1)
+    rows, columns = numpy.ogrid[top:bottom, left:right]
+    distance = numpy.sqrt((rows - row) ** 2 + (columns - column) ** 2)
+    image[top:bottom, left:right][numpy.abs(distance - radius) <= thickness / 2] = colour
 
 
 def draw_pins(inst, colour):
@@ -104,6 +119,7 @@ for inst in block.getInsts():
 # Standard cells
 counts = {}
 layers = {}
+spares = {}
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock() or master.getName().startswith(PHYSICAL_PREFIXES):
@@ -111,6 +127,11 @@ for inst in block.getInsts():
     if master.getType() in ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP"):
         continue
     name = inst.getName()
+    if name.startswith("spare_g"):
+        group = name.split("_")[1]
+        spares.setdefault(group, []).append(inst.getBBox())
+        counts["spare cells"] = counts.get("spare cells", 0) + 1
+        continue
     if name.startswith("clkbuf"):
         colour, unit = CLOCK_COLOUR, "clock tree"
     elif name.startswith("hold"):
@@ -141,6 +162,26 @@ for inst in blocks:
     draw_pins(inst, TILE_PIN_COLOUR if is_tile else MACRO_PIN_COLOUR)
 frame(die, EDGE_COLOUR)
 
+# Spare groups
+# Each ring is centred on its group's cells and drawn over a black halo,
+# so that it shows on the tiles, the SRAMs and the logic alike.
+for group in sorted(spares):
+    boxes = spares[group]
+    for box in boxes:
+        fill(box, SPARE_COLOUR)
+    x0 = min(box.xMin() for box in boxes)
+    x1 = max(box.xMax() for box in boxes)
+    y0 = min(box.yMin() for box in boxes)
+    y1 = max(box.yMax() for box in boxes)
+    row = int(round(height - MARGIN - ((y0 + y1) / 2 - die.yMin()) / dbu / UM_PER_PIXEL))
+    column = int(round(MARGIN + ((x0 + x1) / 2 - die.xMin()) / dbu / UM_PER_PIXEL))
+    extent = ((x1 - x0) ** 2 + (y1 - y0) ** 2) ** 0.5 / 2 / dbu
+    radius = max(SPARE_RING_UM, extent + 1.0) / UM_PER_PIXEL
+    ring((row, column), radius, (0, 0, 0), 5)
+    ring((row, column), radius, SPARE_COLOUR, 2)
+    print(f"spares {group} cells {len(boxes):2d} centre {(x0 + x1) / 2 / dbu:8.2f} {(y0 + y1) / 2 / dbu:8.2f}"
+          f" extent {(x1 - x0) / dbu:5.2f} x {(y1 - y0) / dbu:5.2f} um")
+
 # PNG output
 rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
@@ -159,4 +200,5 @@ with open(os.environ["PICTURE_PNG"], "wb") as png:
 for unit in sorted(counts):
     print(f"cells {unit:15s} {counts[unit]}")
 print(f"cells total {sum(counts.values())}")
+print(f"spare groups {len(spares)}")
 print(f"picture {width} x {height} pixels at {UM_PER_PIXEL} um a pixel")
