@@ -284,7 +284,7 @@ ci:
 # first, as the top reads its views and its report.
 signoff: signoff-tile signoff-top
 	$(MAKE) --no-print-directory top-drc-die flat-timing xcheck ir-combined netlist-bist top-oscillation-test \
-	    mutant-proofs tile-gate-proof handoff handoff-check
+	    spares-check mutant-proofs tile-gate-proof handoff handoff-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -886,7 +886,7 @@ TILE_HANDOFF_SDC := $(foreach mode,$(TILE_MODES),$(foreach corner,$(view_corners
 TOP_HANDOFF_SDC  := $(foreach mode,$(TOP_MODES),$(foreach corner,$(view_corners),$(HANDOFF)/fpr/sdc/fpr_$(mode)_$(corner).sdc))
 
 handoff-sdc: $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC)
-signoff-tile: $(TILE_HANDOFF_SDC) $(HANDOFF)/fpr_tile.pins.csv
+signoff-tile: $(TILE_HANDOFF_SDC) $(HANDOFF)/fpr_tile.pins.csv $(HANDOFF)/fpr_tile.spares.csv
 signoff-top: $(TOP_HANDOFF_SDC) $(filter-out $(HANDOFF)/fpr_tile.pins.csv,$(HANDOFF_DOCS))
 
 $(HANDOFF)/stamps/sdc_fpr_tile: $(TILE)/final.v $(TILE)/final.spef flow/handoff/constraints.tcl $(TILE_SDC) FORCE

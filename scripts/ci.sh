@@ -54,6 +54,10 @@ step top-floorplan-check        make top-check THREADS="$threads"
 step top-checks-fail-when-bad   make top-check-fails THREADS="$threads"
 step top-early signoff run signoff/fpr.toml --early build/fpr/3_place.def --out "$out/top_early"
 
+# Spare groups of both placed levels, and the spare check on its failing cases
+step spares-placed make spares-check-placed THREADS="$threads"
+step spares-check-fails-when-bad make spares-check-fails THREADS="$threads"
+
 # The logic patch between two netlists of the top, on its failing cases
 step eco-patch-fails make eco-patch-fails THREADS="$threads"
 

@@ -203,6 +203,10 @@ built     = "build/handoff/fpr.chains.rst"
 committed = "handoff/fpr.tap.rst"
 built     = "build/handoff/fpr.tap.rst"
 
+[[rebuilt]]
+committed = "handoff/fpr.spares.csv"
+built     = "build/handoff/fpr.spares.csv"
+
 # ----------------------------------------------------------------------
 # Hand-off constraints
 # ----------------------------------------------------------------------
