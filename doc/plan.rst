@@ -548,16 +548,18 @@ The flow writes each spare's master, place and orientation at this step
 database with it.
 
 The tile has no macros and its pins lie on the west, east and south edges.
-Its grid has 2 columns and 8 rows, so the groups lie 25.2 um apart across
-and 12.6 um apart up the die, and no standard cell is more than 14.1 um from
-a group's centre. The outer groups are 6.3 um from the die's edges, clear of
-the pins, which reach 0.19 um into the die.
+Its grid divides the core into 2 columns and 8 rows and puts a group at the
+centre of each part, so the groups lie 24.2 um apart across and 12.4 um
+apart up the die, and no point of the core is more than 13.6 um from a
+group's centre. The outer groups are 13.2 um from the west and east edges
+and 7.2 um from the south and north edges, clear of the pins, which reach
+0.19 um into the die.
 
 The top's standard-cell area is the band between the tile rows, the
 channels between tile columns, and the margins at the die's edges. Its grid
 has columns at the centre of every channel and margin and of every tile
-column (31.1 um apart, half the tile pitch), and 7 rows from the south to the
-north edge (about 50.9 um apart). A grid point whose group would come within
+column (31.3 um apart, half the tile pitch), and 7 rows from the south to the
+north edge (50.8 um apart). A grid point whose group would come within
 a macro's halo (2.16 um across, 1.08 um up), within 1.08 um of a tile or
 within 2 um of a top-level pin moves to the nearest place within 12 um that
 is clear of all three, and is dropped where there is none. The points inside
@@ -575,18 +577,26 @@ M6 in the tile and M7 at the top.
 
 The tile carries 16 groups (26.4 um2, about 1% of its standard-cell
 area), and the top about 55 groups (about 1.8% of the top's own
-standard-cell area). A group is counted with its cells, and the share is
-its area over all standard cells of the level, spares included, without
-taps and fill. Every placed standard cell of the tile must lie within 20 um
-of a group's centre, and every placed standard cell of the top's own logic
-within 30 um. The tile needs at least 8 groups.
+standard-cell area). The share is the spares' area over that of all
+standard cells of the level on its final database, spares included,
+without taps, fill, decap cells, tiles and macros. Every placed standard
+cell of the tile must lie within 20 um of a group's centre, and every placed
+standard cell of the top's own logic within 30 um, measured from the cell's
+centre to the centre of the box round the group's cells. The tile needs at
+least 8 groups.
 
 The spares are counted in the tile's utilization at the floorplan. The
 floorplan script adds the area of the tile's groups before it sizes the
 die, so the die is still the one whose width comes nearest 52%
-(section 11.1). The tile's die sets the top's (section 11.2), whose
-outline must stay within 80,600 um2 with channels of at most 12 um, so the
-tile's groups are sized so that the top's die still fits.
+(section 11.1). With 16 groups that width is 938 sites (50.652 um, 52.09%).
+The tile's die sets the top's (section 11.2), which is then
+262.548 x 306.720 um (80,529 um2) against the limit of 80,600 um2, with
+channels of 11.664 and 11.880 um. The next tile width that keeps the pins on
+the top's tracks is 942 sites, which would make the top 80,795 um2, so 16
+groups (0.97% of the tile's cells) is the most that the outline allows,
+and the figure that was chosen. The top's 55 groups follow from its grid,
+whose pitch the 30 um reach sets, and take 1.8% of its own cells, within the
+1.5 to 2% asked.
 
 15.5 Metal-only change
 ----------------------
@@ -601,6 +611,10 @@ nearest chain, next to a register of the same tile or unit. The change may
 remove and add wires and vias on V1 and M2 to M6 in the tile and on V1 and
 M2 to M7 at the top. Cells, M1, the rails, the power straps and the fill
 stay as they are, and a spare that is not used keeps its ties.
+
+Every spare pin must have an access point for the router. The spare check
+gives each open pin a temporary net in its own session, as the change would,
+and runs the router's pin access on the final database.
 
 The flow writes a spare-cell list for each level from the final database
 (``handoff/fpr_tile.spares.csv``, ``handoff/fpr.spares.csv``), with each
