@@ -155,8 +155,12 @@ The oscillation count of release 1.2 (interface specification, section
 count step, a clear and a status header load meet. Each case states the rule
 that the specification now fixes and the run that checks it. The status
 column gives the result on the RTL of commit d650b0b. The run
-``+test=oscillation`` is not among the sign-off command's twelve runs, so
-it is run on its own (``tb/README.rst``, section 3).
+``+test=oscillation`` is not among the twelve runs of ``design.json``,
+whose list is full. The sign-off configuration names it as an extra bench,
+so the sign-off's coverage and mutant checks run it (``tb/README.rst``,
+sections 3 and 5). Its bench check and a release run leave it out, so
+``make top-oscillation-test`` also runs it on its own in ``make signoff``
+and in CI.
 
 .. list-table::
    :header-rows: 1
