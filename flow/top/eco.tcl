@@ -11,7 +11,30 @@ source flow/common/corners.tcl
 source flow/top/macros.tcl
 source flow/common/eco.tcl
 set ::clock_tree_built 1
-set scenes [define_mode_scenes {func shift capture mbist} constraints/fpr]
+
+# Port budgets with margin for flat timing
+# Flat timing across both levels counts the port budgets from the mean
+# clock arrival over the tiles' registers as well, and there an output's
+# setup read up to 26 ps and an input's hold up to 11 ps tighter than at
+# the top alone. The ECO therefore times the ports against budgets
+# tightened by 30 ps for setup and 18 ps for hold (the 11 ps, the
+# specification's 6 ps at FF and 1 ps), added to each mode's own
+# constraints.
+set port_setup_margin 30
+set port_hold_margin  18
+file mkdir $top_build/eco_sdc
+foreach mode {func shift capture mbist} {
+    set file [open $top_build/eco_sdc/$mode.sdc w]
+    puts $file "source constraints/fpr/$mode.sdc"
+    puts $file "set_output_delay {*}\$outside -max [expr {445 + $port_setup_margin}] -add_delay \$host_outputs"
+    puts $file "set_input_delay {*}\$outside -min -$port_hold_margin -add_delay \$host_inputs"
+    puts $file "set_input_delay {*}\$outside -min -$port_hold_margin -add_delay \$scan_inputs"
+    if {$mode ne "shift"} {
+        puts $file "set_output_delay {*}\$outside -max [expr {445 + $port_setup_margin}] -add_delay \$scan_outputs"
+    }
+    close $file
+}
+set scenes [define_mode_scenes {func shift capture mbist} $top_build/eco_sdc]
 
 # The specification asks for 10 ps of setup at SS beyond the latches, so
 # a slack under 12 ps counts as a finding here, 2 ps for the sign-off's
