@@ -275,10 +275,43 @@ if {[llength $off_track]} {
 # which keeps cells off the SRAM pins. In a pin gap this leaves a strip
 # of 1.08 um, where the BIST compare gates of the macro's read data can
 # sit right beside its pins.
+# The gap between the backs of value store RAM 3 and the previous-value
+# store, and the pocket above the shorter previous-value store up to the
+# top of RAM 3, are cut out of the rows, so that they hold no cells. Their
+# rows end against RAM 3 and are fed from one side only. Two BUFx12f clock
+# buffers of RAM 3 legalized at those row ends dropped 1.81% of VDD in the
+# gap, and 1.80% of VSS in the pocket once the gap was closed, where the
+# rest of the die stayed under 1.55%.
+set ram_box [$value_ram(3) getBBox]
+set previous_box [$previous_ram getBBox]
+set gap [list [$ram_box xMax] [$ram_box yMin] [$previous_box xMax] [$ram_box yMax]]
+lassign $gap gap_x0 gap_y0 gap_x1 gap_y1
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $gap_y0 || [$box yMin] >= $gap_y1 || [$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set row_end [$box xMax]
+    set west_sites [expr {($gap_x0 - $origin_x) / $step}]
+    set east_x [expr {$origin_x + (($gap_x1 - $origin_x + $step - 1) / $step) * $step}]
+    set east_sites [expr {($row_end - $east_x) / $step}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+    }
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $step
+    }
+}
+
 set halo_x 2.16
 set halo_y 1.08
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -distance 25 -halo_width_x $halo_x -halo_width_y $halo_y
+
 
 # ----------------------------------------------------------------------
 # Pins
