@@ -374,6 +374,10 @@ flat-timing-fails: $(TOP_NETLIST) $(TILE_NETLIST) scripts/flat_timing.tcl
 	@if $(call flat_timing,func,SS,$(FLAT)/cases/no_parasitics.log,,$(FLAT)/cases/no_parasitics); then \
 	    echo "flat timing passed without the tile's parasitics"; exit 1; fi
 	@grep '^FAIL  inputs/func/SS' $(FLAT)/cases/no_parasitics.log
+	@tests/cases/flat_spef_net_cut.sh $(TILE_PARASITICS) $(FLAT)/cases/net_cut 2> /dev/null
+	@if $(call flat_timing,func,SS,$(FLAT)/cases/net_cut.log,,$(FLAT)/cases/net_cut); then \
+	    echo "flat timing passed a loaded tile net without parasitics"; exit 1; fi
+	@grep '^FAIL  parasitics/func/SS' $(FLAT)/cases/net_cut.log
 
 # ----------------------------------------------------------------------
 # Tile clock-gate mutant proof

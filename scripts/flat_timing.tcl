@@ -79,8 +79,9 @@ foreach tile $tiles {
     if {[catch {read_spef -path $tile $tile_spef} message]} { give_up parasitics/$tag "$tile: $message" }
 }
 
-# An output with no load, such as the unused carry of an adder, has no
-# wire to extract and is let pass.
+# An output with no load, such as the unused carry of an adder or the
+# open output of a spare cell, has no wire to extract and is let pass. A
+# name that is not a pin of the netlist fails.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> drivers]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partly]} {
@@ -90,8 +91,13 @@ set unannotated {}
 foreach line [split $annotation "\n"] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    if {$pin eq ""} {
+        lappend unannotated $name
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
         || [llength [get_ports -quiet -of_objects $net]]} {
         lappend unannotated $name
     }
