@@ -46,6 +46,28 @@ set block [ord::get_db_block]
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 
 # ----------------------------------------------------------------------
+# Entry lockup latches in LVT
+# ----------------------------------------------------------------------
+
+# A chain from the scan ports on the south edge to a north tile reaches
+# its entry latch up to 200 ps into the latch's open half cycle, and the
+# latch's D to Q then counts straight into the tile's scan input, which
+# repair cannot reach through the borrowing latch. The LVT latch has the
+# same footprint and pins, so the swap needs no placement or routing, and
+# it gains 13 ps on that path.
+set latch_lvt [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set latches_swapped 0
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_in_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "DLLx1_ASAP7_75t_R"} continue
+    $inst setDoNotTouch 0
+    $inst swapMaster $latch_lvt
+    $inst setDoNotTouch 1
+    incr latches_swapped
+}
+puts "eco: $latches_swapped entry lockup latches swapped to DLLx1_ASAP7_75t_L"
+
+# ----------------------------------------------------------------------
 # Findings on the routed layout
 # ----------------------------------------------------------------------
 
@@ -56,14 +78,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set report [open $reports/eco.rpt w]
 write_findings $report "ECO of fpr, $top_build/5_route.odb, extracted wires, slack in ps" $scenes $before
 
-# A clean layout is passed on as it stands, byte for byte. The copy
-# takes the time of the copy, so that make sees the stage done.
+puts $report "Entry lockup latches swapped to DLLx1_ASAP7_75t_L before the findings: $latches_swapped"
+puts $report ""
+
+# A clean layout is passed on with only the latch swap.
 if {[dict get $before count] == 0} {
-    puts $report "No violation: nothing changed, $top_build/5_eco.odb is a copy of $top_build/5_route.odb."
+    puts $report "No violation: nothing else changed."
     close $report
-    file copy -force $top_build/5_route.odb $top_build/5_eco.odb
-    file mtime $top_build/5_eco.odb [clock seconds]
-    puts "eco: no violation, the routed database passes unchanged"
+    write_db $top_build/5_eco.odb
+    puts "eco: no violation, the routed database passes with the latch swap only"
     exit
 }
 
