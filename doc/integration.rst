@@ -22,16 +22,18 @@ The hand-off files below are written from the routed layouts and the RTL
 by the project's own scripts (``make handoff-docs``). The sign-off holds
 each committed copy under ``handoff/`` equal to the one just built.
 
-=============================  ================================  ==========================================
-File                           Contents                          Written by, from
-=============================  ================================  ==========================================
-``handoff/fpr.pins.csv``       pin order of the top              ``scripts/pin_order.py``, routed DEF
-``handoff/fpr_tile.pins.csv``  pin order of the tile             ``scripts/pin_order.py``, routed DEF
-``handoff/fpr.chains.rst``     all 64 scan chains, cell order    ``scripts/scan_chains.py``, chain files
-                                                                 traced through both routed netlists
-``handoff/fpr.tap.rst``        TAP instruction map               ``scripts/tap_map.py``, RTL, checked
-                                                                 against the top testbench
-=============================  ================================  ==========================================
+===============================  ================================  ==========================================
+File                             Contents                          Written by, from
+===============================  ================================  ==========================================
+``handoff/fpr.pins.csv``         pin order of the top              ``scripts/pin_order.py``, routed DEF
+``handoff/fpr_tile.pins.csv``    pin order of the tile             ``scripts/pin_order.py``, routed DEF
+``handoff/fpr.chains.rst``       all 64 scan chains, cell order    ``scripts/scan_chains.py``, chain files
+                                                                   traced through both routed netlists
+``handoff/fpr.tap.rst``          TAP instruction map               ``scripts/tap_map.py``, RTL, checked
+                                                                   against the top testbench
+``handoff/fpr.spares.csv``       spare cells of the top            ``scripts/spare_list.tcl``, final database
+``handoff/fpr_tile.spares.csv``  spare cells of the tile           ``scripts/spare_list.tcl``, final database
+===============================  ================================  ==========================================
 
 Every figure in these notes names the run in ``runs/`` that gave it. The
 SRAM timing and power views are typical only, so every figure that rests on
@@ -40,8 +42,14 @@ them (SRAM paths, power, drop) is an estimate.
 2. Figures of the layouts
 =========================
 
-The figures that follow from the routed layouts are collected here, and the
-later sections refer to them.
+The figures that follow from the routed layouts of release 1.3 are
+collected here, and the later sections refer to them. Release 1.3 laid out
+both levels anew with their spare cells (section 10), and its figures come
+from R022, the ``make signoff`` of a clean checkout. R022 signed off the
+tile but not the top (section 2.1). Because ``make signoff`` stopped at the
+top's sign-off, the project's own checks of R022 (flat timing, the combined
+drop, the spare check and the BIST timing) were run on R022's netlists,
+parasitics, databases and reports once it had stopped.
 
 2.1 Top
 -------
@@ -52,28 +60,38 @@ tiles timed by their own timing views.
 ==========================================  ============================================  =====
 Figure                                      Value                                         Run
 ==========================================  ============================================  =====
-Die                                         261.684 x 306.180 um                          R014
-Signal pins                                 396 (west 130, east 130, south 136)           R014
-Bumps                                       30 (15 VDD, 15 VSS) at 50 um pitch            R014
-First bump centre (VSS, south-west)         (40.842, 8.000) um                            R018
-Placed cells of its own                     38,850                                        R018
-Power at TT, workload run (estimate)        204.5 mW                                      R018
-Static drop at the peak load, VDD           1.561% (10.9 mV), limit 1.8%, project 1.62%   R018
-Static drop at the peak load, VSS           1.512% (10.6 mV), limit 1.8%, project 1.62%   R018
-Setup slack at SS                           0 ps at the entry lockup latches, which       R018
-                                            borrow, and +11.8 ps beyond them (the
+Die                                         262.548 x 306.720 um                          R022
+Signal pins                                 396 (west 130, east 130, south 136)           R022
+Bumps                                       30 (15 VDD, 15 VSS) at 50 um pitch            R022
+First bump centre (VSS, south-west)         (41.274, 8.000) um                            R022
+Placed cells of its own, spares included    39,300                                        R022
+Spare groups of its own                     55 of 13 cells                                R022
+Power at TT, workload run (estimate)        203.3 mW                                      R022
+Static drop at the peak load, VDD           1.542% (10.8 mV), limit 1.8%, project 1.62%   R022
+Static drop at the peak load, VSS           1.584% (11.1 mV), limit 1.8%, project 1.62%   R022
+Setup slack at SS                           -6.4 ps at ``u_tile0/scan_in[6]`` from the     R022
+                                            entry lockup latch ``scan_lockup_in_6``,
+                                            1 of 14,436 endpoints (+0.4 ps in the
                                             flow's final report)
-Hold slack at FF                            +13.7 ps                                      R018
-Setup and hold slack, flat across levels    +30.6 ps at SS beyond the latches, +9.1 ps    R018
+Hold slack at FF                            +12.8 ps                                      R022
+Setup and hold slack, flat across levels    +14.6 ps at SS beyond the latches, +8.9 ps    R022
                                             at FF
-Scan chains                                 64 of 356 to 357 flip-flops                   R014
-BIST run, ``host_in_ready`` low             1,285 ``clk`` cycles                          R014
+DRC markers in the sampled windows          17 in two rules (M3.S.6 1, M6.W.3 16)         R022
+Scan chains                                 64 of 356 to 357 flip-flops                   R022
+BIST run, ``host_in_ready`` low             1,285 ``clk`` cycles                          R022
 ==========================================  ============================================  =====
 
 The placed cells are the standard cells of the routed DEF, without fillers,
-tap cells and macros. The worst flat setup path beyond the lockup latches
-ends at ``u_programs.east_cfg_data[105]`` (R018). Paths that touch an SRAM
-are estimates, since the SRAMs' timing views are typical only.
+tap cells and macros. The top's sign-off in R022 failed on two checks. The
+tile's timing views read the path from the entry lockup latch of chain 6
+into tile 0 6.4 ps short at SS, while flat timing, with the tile's routed
+netlist and parasitics, meets the same path with +14.6 ps beyond the
+latches (its worst flat setup path, ending at
+``u_tile0/u_bank0.g_beat[4].beat_bits[90]$_DFF_P_/SI``). The DRC deck found
+one M3 corner spacing at (75.45, 99.35) um and 16 M6 widths over value store
+RAM 3 from (149.59, 174.96) um, in rules that stock blocks do not break.
+Both are open items (section 11). Paths that touch an SRAM are estimates,
+since the SRAMs' timing views are typical only.
 
 2.2 Tile
 --------
@@ -83,15 +101,20 @@ The tile's figures are listed below.
 ==========================================  ======================================  =====
 Figure                                      Value                                   Run
 ==========================================  ======================================  =====
-Die                                         50.436 x 100.872 um                     R014
-Signal pins                                 470 (west 404, east 44, south 22)       R014
-Placed cells                                18,585                                  R014
-Power at TT, workload run                   10.01 mW                                R014
-Static drop at the peak load, VDD and VSS   0.269% and 0.300%, limit 0.5%           R014
-Setup and hold slack                        +22.6 ps at SS, +7.6 ps at FF           R014
-Port skew                                   4.9 ps at SS, 5.2 ps at FF              R014
-Scan chains                                 8 of 287 to 288 flip-flops              R014
+Die                                         50.652 x 101.304 um                     R022
+Signal pins                                 470 (west 404, east 44, south 22)       R022
+Placed cells, spares included               18,838                                  R022
+Spare groups                                16 of 13 cells                          R022
+Power at TT, workload run                   9.89 mW                                 R022
+Static drop at the peak load, VDD and VSS   0.289% and 0.309%, limit 0.5%           R022
+Setup and hold slack                        +23.7 ps at SS, +8.8 ps at FF           R022
+Port skew                                   4.6 ps at SS, 3.8 ps at FF              R022
+Scan chains                                 8 of 287 to 288 flip-flops              R022
 ==========================================  ======================================  =====
+
+The tile's pin order is that of the earlier releases, and only the pins'
+positions moved with the larger die. The drop is analysed fed at the sites
+of the top's M7 vias over the tile (section 9).
 
 2.3 Clock at each corner
 ------------------------
@@ -100,24 +123,24 @@ The clock figures of both levels are listed below in ps, from the edge at
 the ``clk`` pin of the top. The top's insertion delay is the sign-off's mean
 arrival at the top's registers, from which the port budgets count. The
 tile rows come from the flow's own clock reports, on the flow's extraction.
-The top's report gives its flip-flops alone a mean 3.6 ps earlier at SS
-(430.4 ps), and the hand-off constraints, written on the same extraction,
-count from a mean of 429.8 ps at SS.
+The top's report gives its flip-flops alone a mean 3.7 ps earlier at SS
+(452.4 ps), and the hand-off constraints, written on the same extraction,
+count from a mean of 451.7 ps at SS.
 
 ===============================================  ===============  ===============  ===============  =====
 Figure                                           SS               TT               FF               Run
 ===============================================  ===============  ===============  ===============  =====
-Top insertion delay, mean arrival at registers   434.0            311.2            241.7            R018
-Tile ``clk`` pin arrival, earliest to latest     208.1 to 226.9   154.7 to 171.0   124.0 to 138.5   R018
-Tile insertion delay, pin to its registers       216.2            151.3            115.1            R014
-Tile registers against the top's flip-flops      -6.1 to +12.8    -1.4 to +14.9    +1.1 to +15.5    R018
-Skew across both levels (flat timing)            70.0             53.4             44.3             R018
-Port skew of the top                             17.9             23.8             24.3             R018
-``tck`` mean arrival at the TAP                  159.7            115.4            89.7             R018
+Top insertion delay, mean arrival at registers   456.1            330.0            258.2            R022
+Tile ``clk`` pin arrival, earliest to latest     220.4 to 234.0   161.2 to 172.5   127.1 to 137.3   R022
+Tile insertion delay, pin to its registers       213.0            149.2            113.7            R022
+Tile registers against the top's flip-flops      -19.0 to -5.4    -15.7 to -4.4    -13.7 to -3.5    R022
+Skew across both levels (flat timing)            67.7             53.6             47.2             R022
+Port skew of the top                             21.4             21.5             26.4             R022
+``tck`` mean arrival at the TAP                  186.0            135.8            106.4            R022
 ===============================================  ===============  ===============  ===============  =====
 
 The flow's clock report puts the skew across the registers of the top and
-of all tiles at 53.9 ps at SS, 46.1 ps at TT and 41.2 ps at FF (R018).
+of all tiles at 43.4 ps at SS, 38.1 ps at TT and 36.9 ps at FF (R022).
 
 3. Supplies and bumps
 =====================
@@ -144,7 +167,7 @@ the top's supply pins. The bump map below is seen from above, north at the
 top, with the centres in um.
 
 =========  ======  ======  =======  =======  =======
-y \\ x     40.842  90.842  140.842  190.842  240.842
+y \\ x     41.274  91.274  141.274  191.274  241.274
 =========  ======  ======  =======  =======  =======
 258.000    VDD     VSS     VDD      VSS      VDD
 208.000    VSS     VDD     VSS      VDD      VSS
@@ -158,11 +181,12 @@ The static drop of the two levels adds, and the specification's limit is
 under 3% at 1.25 times the peak load of the power workload, in which every
 tile evaluates in each cycle, half the window toggles and each SRAM draws
 an estimated 5 mW. The drop of each level is given in section 2. On
-``VDD`` they add to 1.83% at the peak load, which is 2.29% at 1.25 times
-the load, and on ``VSS`` to 1.81% and 2.27% (R018). ``make ir-combined``
-adds the worse net of each level (0.300% and 1.561%) and gives 2.326% at
-1.25 times the load, under the limit. The power workload draws 204.5 mW
-at TT, about 0.29 A at 0.70 V (an estimate, R018).
+``VDD`` they add to 1.831% at the peak load, which is 2.289% at 1.25 times
+the load, and on ``VSS`` to 1.893% and 2.366% (R022). The combined drop
+(``scripts/ir_combined.py``, as ``make ir-combined`` runs it) adds the
+worse net of each level (0.309% and 1.584%) and gives 2.366% at 1.25 times
+the load, under the limit (R022). The power workload draws 203.3 mW at TT,
+about 0.29 A at 0.70 V (an estimate, R022).
 
 4. Clocks
 =========
@@ -315,10 +339,10 @@ through a two-stage synchronizer and an edge register, and
 ``host_in_ready`` falls five cycles after Update-DR. The march takes 1,280
 cycles and the compare pipeline drains in two more. The done bit then
 crosses into ``tck`` through two stages. ``make bist-timing`` runs this
-procedure on the RTL and on the routed netlists of R014, and both show
-``host_in_ready`` low from 5 to 1,290 cycles after Update-DR (1,285
+procedure on the RTL and on the routed netlists, and on those of R022 both
+show ``host_in_ready`` low from 5 to 1,290 cycles after Update-DR (1,285
 cycles) and a clean status after 28 ``tck`` cycles in Run-Test/Idle. After
-27 cycles the status still reads 0 (``make bist-timing-fails``, R014).
+27 cycles the status still reads 0 (``make bist-timing-fails``, R022).
 
 8.1 Status
 ----------
@@ -375,29 +399,188 @@ The results appear exactly three cycles after their window, and a
 configuration bank must not be loaded while a window that uses it is in
 the tile.
 
-10. Known limits and open items
+10. Spare cells
+===============
+
+From release 1.3 both levels carry groups of spare cells in their base
+layers, so that a later fix of a few gates and a register can be made by
+changing metal alone. The tile holds 16 groups, which each of its eight
+copies carries, and the top 55 groups of its own, 183 groups in all. No
+spare takes part in function, scan or timing. Every input is tied, every
+output but a tie cell's is left without a net, and the cells and their tie
+nets are fixed and dont-touch.
+
+10.1 Groups and names
+---------------------
+
+Every group holds the 13 RVT cells listed below, with its own tie-high and
+tie-low cell. Each input is tied to the value that holds the output
+constant whatever one other input does, and the clock pins of the
+flip-flop and the clock gate are tied low, so neither is on the clock tree.
+
+=========  =======================  ===================================  =============================
+Kind       Cell                     Inputs and their tie                 Output
+=========  =======================  ===================================  =============================
+``dff``    ``SDFHx1_ASAP7_75t_R``   ``D``, ``SI``, ``SE``, ``CLK`` low   ``QN``
+``icg``    ``ICGx1_ASAP7_75t_R``    ``ENA``, ``SE``, ``CLK`` low         ``GCLK``
+``nand2``  ``NAND2x1_ASAP7_75t_R``  ``A``, ``B`` low                     ``Y``
+``nor2``   ``NOR2x1_ASAP7_75t_R``   ``A``, ``B`` high                    ``Y``
+``xnor2``  ``XNOR2x1_ASAP7_75t_R``  ``A``, ``B`` low                     ``Y``
+``aoi22``  ``AOI22x1_ASAP7_75t_R``  ``A1``, ``A2``, ``B1``, ``B2`` low   ``Y``
+``oai22``  ``OAI22x1_ASAP7_75t_R``  ``A1``, ``A2``, ``B1``, ``B2`` high  ``Y``
+``inv0``   ``INVx2_ASAP7_75t_R``    ``A`` low                            ``Y``
+``inv1``   ``INVx2_ASAP7_75t_R``    ``A`` low                            ``Y``
+``buf2``   ``BUFx2_ASAP7_75t_R``    ``A`` low                            ``Y``
+``buf4``   ``BUFx4_ASAP7_75t_R``    ``A`` low                            ``Y``
+``tiehi``  ``TIEHIx1_ASAP7_75t_R``  --                                   ``H`` on ``spare_g<NN>_high``
+``tielo``  ``TIELOx1_ASAP7_75t_R``  --                                   ``L`` on ``spare_g<NN>_low``
+=========  =======================  ===================================  =============================
+
+Each cell is named ``spare_g<NN>_<kind>``, where *NN* is the group's number
+in two digits, and the group's tie nets are ``spare_g<NN>_high`` and
+``spare_g<NN>_low``. Groups are numbered from 00 at the south-west corner,
+west to east along each row and then row by row to the north. The tile and
+the top use the same names, so a spare inside a tile copy carries the
+copy's instance name in front (``u_tile3/spare_g05_dff``).
+
+10.2 Places
+-----------
+
+The groups lie on a regular grid over each level's standard-cell area. The
+tile's 16 groups stand in 2 columns 24.2 um apart and 8 rows 12.4 um
+apart. The top's 55 groups stand in 7 rows about 50.8 um apart, in the
+channels, the margins and the band, 9 to a row where a row crosses the
+band or the die's south or north margin and 5 where it crosses a tile row.
+The spare check (``make spares-check``) measures them on the final
+databases, with the figures below. The share is the spares' area over
+that of all standard cells of the level, spares included and taps, fill,
+tiles and macros left out. The reach is the distance from the centre of
+the farthest placed cell of the level's own logic to the centre of its
+nearest group.
+
+=================================  =========================  =========================  =====
+Figure                             Tile                       Top's own                  Run
+=================================  =========================  =========================  =====
+Groups and cells                   16 and 208                 55 and 715                 R022
+Spare area                         26.36 um2                  90.61 um2                  R022
+Share of the standard-cell area    0.967%, bar 0.8 to 1.2%    1.813%, bar 1.5 to 2.0%    R022
+Reach                              13.54 um, bar 20 um        28.71 um, bar 30 um        R022
+Spare signal pins                  608, each with an access   2,090, each with an        R022
+                                   point                      access point
+=================================  =========================  =========================  =====
+
+10.3 Spare lists
+----------------
+
+The spares of the tile are listed in ``handoff/fpr_tile.spares.csv`` (208
+rows) and those of the top in ``handoff/fpr.spares.csv`` (715 rows), one
+row a cell, in the order of their group and then of their kind as in
+section 10.1. The lists' columns are given below.
+
+===============  ============================================================
+Column           Contents
+===============  ============================================================
+``instance``     name of the cell in its level, ``spare_g<NN>_<kind>``
+``master``       the cell of the kit
+``group``        the group, ``g<NN>``
+``kind``         the cell's kind in the group (section 10.1)
+``x_um``         west edge of the placed cell, in um from the die's origin
+``y_um``         south edge of the placed cell, in um from the die's origin
+``orientation``  ``R0`` or ``MX``
+``ties``         the net of each input, as ``pin=net`` with a semicolon
+                 between inputs, empty for the tie cells
+===============  ============================================================
+
+The tile's places are in the tile's own coordinates, and a copy's spares
+lie where the copy's place and orientation in the top put them.
+``scripts/spare_list.tcl`` writes each list from its level's final
+database (``make handoff-docs``). The sign-off's rebuilt check and
+``make handoff-check`` compare each committed list with the one that the
+database gives, and fail on any changed, missing, added or reordered row.
+
+10.4 Metal-only change
+----------------------
+
+A later release can make its fix through the spares and leave the base
+layers as release 1.3 built them. The change is made on release 1.3's
+final database of each level that it touches, in the steps below.
+
+1. Take the spares from the group nearest to the logic that the fix joins.
+   The spare list gives their places, and every placed cell lies within
+   the reach of section 10.2 of a group's centre.
+2. Move each input that the fix uses from its group's tie net onto its
+   logic net, and drive the net that the fix needs from the spare's
+   output. A constant input is taken from the spare's own group's tie net,
+   never from another group's, so that no other group changes. Inputs
+   that the fix does not use stay on their ties.
+3. For a new register, move the spare flip-flop's ``CLK`` from its tie
+   onto the nearest leaf net of the clock tree, and splice its ``SI`` and
+   ``QN`` into the nearest scan chain, next to a register of the same tile
+   or unit. The chain grows by one flip-flop and inverts its data once
+   more.
+4. Route the changed nets. Wires and vias may be removed and added on V1
+   and M2 to M6 in the tile, and on V1 and M2 to M7 at the top. Cells, M1,
+   the rails, the power straps and the fill stay as they are, and a spare
+   that is not used keeps its ties.
+5. Write the spare list again from the changed database and commit it, and
+   run ``make spares-check``, which must pass.
+
+The spares and their tie nets are dont-touch, which bars any change of
+their connections, so the flag is cleared on the cells and tie nets that
+the change rewires. The sign-off judges the result with its frozen check,
+whose table names release 1.3's final database of the level as the start
+and keeps its base layers, the same cells in the same places with the
+fill. A change inside the tile changes all eight copies alike, since the
+top places one tile layout eight times, and the top is then signed off
+again with the new tile. As it stands, the spare check holds every spare
+to its ties, with its output open and off the clock tree and the chains,
+so it fails on a spare that a change has used (section 11).
+
+11. Known limits and open items
 ===============================
 
-The limits below apply to the layouts of R018 (release 1.1).
+The limits below apply to the layouts of R022 (release 1.3).
 
+* R022 did not sign off the top. Its sign-off failed on the setup path from
+  the entry lockup latch of chain 6 into ``u_tile0/scan_in[6]``, 6.4 ps
+  short at SS on the tile's timing views and met in flat timing, and on 17
+  DRC markers in the sampled windows, one of M3.S.6 and 16 of M6.W.3 over
+  value store RAM 3 (section 2.1). The entry lockup latches have since
+  been swapped to LVT cells of the same footprint, for 13 ps on that path.
+  Neither fix is confirmed by a sign-off run yet.
 * The SRAM timing and power views are typical only. Their paths carry a 10%
   derate and their power is the specification's estimate of 5 mW each, so
   power, drop and the timing of SRAM paths are estimates. Only the static
   drop is analysed.
 * The sign-off's DRC deck checks a sample of the windows in each draw, 168
-  of the top's 837 and 36 of the tile's 66. Every window of the tile has
-  been checked over further draws (R016). The whole-die stage
-  ``make top-drc-die`` runs the same deck over all 837 windows of the top
-  (R018, section 4).
+  of the top's 837 and 36 of the tile's 66. The whole-die stage
+  ``make top-drc-die``, which runs the same deck over every window of the
+  top's GDS with the eight tiles merged in, has not run on release 1.3's
+  layout, since R022 stopped before it.
 * The SRAM macros are checked in DRC and LVS as their LEF pins only. The
   kit has no LVS deck, so LVS traces the layout's metal and vias to the
   cells' pins and extracts no device.
 * The mutant check leaves seven survivors, one in the tile (the clock at the
-  ``CLK`` pin of one of a bank's clock gates inverted) and six at the top.
-  None changes a behaviour that the interface specification fixes, and each
-  is proved masked under the specified use (``tb/README.rst`` section 5).
-  The proof of the BIST drain mutant holds for core resets of the specified
-  length only, and the tile's for functional mode.
+  ``CLK`` pin of one of a bank's clock gates inverted) and six at the top
+  (R022). None changes a behaviour that the interface specification fixes,
+  and each is proved masked under the specified use (``tb/README.rst``
+  section 5). The proof of the BIST drain mutant holds for core resets of
+  the specified length only, and the tile's for functional mode.
 * The TAP has no boundary-scan register. The IDCODE manufacturer field is
   0 and is replaced by chip integration. ``tdo`` drives 0 outside Shift-IR
   and Shift-DR and has no output enable.
+* Six items of the spare check have never been seen to fail, since no
+  failing case exercises them: ``group_cells``, ``area_share``, the
+  tile's ``reach``, ``off_scan``, ``clearances`` and ``pin_access``. The
+  failing cases of ``make spares-check-fails`` cover ``inputs_tied``,
+  ``placed_record``, ``off_clock``, ``outputs_open``, ``ties_per_group``
+  and ``fixed`` at both levels.
+* The spare check measures pin access by giving each open spare pin a
+  temporary net in its own session and running the router's pin access.
+  A pin that the final routing blocks would not be flagged.
+* The top's reach is 28.71 um against its bar of 30 um (section 10.2), so
+  a fix at the top's farthest cells has little margin of wire.
+* The spare check fails on a spare that a change has used, because it
+  holds every spare to its ties, with its output open and off the clock
+  tree and the chains. It must learn which spares a change took before a
+  metal-only change can pass ``make spares-check`` (section 10.4).
