@@ -224,16 +224,22 @@ set centre_gap [expr {[lindex [[$program_ram(3) getBBox] xMin] 0] / double($dbu)
 # Value store
 # RAM 0 and 1 face each other across a spine of 200 sites at the centre,
 # which holds the read address, write-back and window fan-out. RAM 2 and
-# 3 sit outside them with a pin gap each. The spine stands 20 sites west
-# of the die's centre, which puts two VDD straps and one VSS strap of the
-# top's M7 on its rows. Centred, the rows held one strap of each net, and
-# their ends drew the value store's logic current 4.5 um along the M2
-# rails, where the top's worst drop lay on both nets.
+# 3 sit outside them with a pin gap each. The spine is centred 3 sites
+# east of the VSS strap of the top's M7 nearest to 20 sites west of the
+# die's centre, which puts two VDD straps and one VSS strap on its rows.
+# Centred on the die, the rows held one strap of each net, and their ends
+# drew the value store's logic current 4.5 um along the M2 rails, where the
+# top's worst drop lay on both nets. The straps count from the die's west
+# edge, so the spine is placed by them: placed by the centre of the wider
+# die of the larger tile, the value store moved 0.432 um against them, and
+# the macro grid's M6 met the M7 vias at RAM 3's west edge in 16 M6.W.3
+# markers.
 set spine [across 200]
-set spine_shift [across 20]
+set m7_pitch 5.4
+set spine_centre [expr {$m7_pitch * round(($centre_x - [across 20]) / $m7_pitch) + [across 3]}]
 set value_step [expr {[sites $value_width] + [sites $pin_gap]}]
-set spine_west [expr {$centre_x - $spine_shift - $spine / 2}]
-set spine_east [expr {$centre_x - $spine_shift + $spine / 2}]
+set spine_west [expr {$spine_centre - $spine / 2}]
+set spine_east [expr {$spine_centre + $spine / 2}]
 place_macro -macro_name [$value_ram(0) getName] -orientation MY -exact \
     -location [list [across [expr {[sites $spine_west] - [sites $value_width]}]] $value_y]
 place_macro -macro_name [$value_ram(2) getName] -orientation MY -exact \
