@@ -32,3 +32,8 @@ R020,fpr_tile,fedbd81,signoff,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS; every figure e
 R020,fpr,fedbd81,signoff,0.0,0.0,13.1,0,0,5021,SIGNOFF PASS; functional ECO on R018's top; frozen 11 of 11 (226 added 32 removed 0 moved); drop VDD 1.561%; flat setup +30.6 hold +9.1 skew 69.9 ps
 R021,fpr_tile,333e7f4,release,22.6,0.0,7.6,0,0,2711,SIGNOFF PASS with --release
 R021,fpr,333e7f4,release,0.0,0.0,13.1,0,0,5021,SIGNOFF PASS with --release; frozen 11 of 11
+R022,fpr_tile,f83d8e5,signoff,23.7,0.0,8.8,0,0,2727,SIGNOFF PASS; 16 spare groups 0.967%; floorplan utilization 52.09%; drop 0.309%
+R022,fpr,f83d8e5,signoff,0.0,0.0,13.9,0,0,5151,SIGNOFF PASS; full flow with 55 spare groups 1.759%; drop VDD 1.552% VSS 1.571%; flat setup +30.4 hold +8.9 skew 64.1 ps; combined 2.351%
+R022,fpr,f83d8e5,whole-die drc,-,-,-,-,1,-,make top-drc-die FAIL: 1 M3.S.6 marker (19.7 nm corner to corner) at u_tile1's west edge in 837 windows; make signoff stopped; the other own checks passed by make -k
+R023,fpr_tile,4318b43,release,23.7,0.0,8.8,0,0,2727,SIGNOFF PASS with --release
+R023,fpr,4318b43,release,0.0,0.0,13.9,0,0,5151,SIGNOFF PASS with --release
