@@ -256,8 +256,9 @@ result of run R022.
      - medium
      - Every spare input is tied within its group, and the tie nets are
        set dont-touch.
-     - spare check, every input tied; failing case with one tie removed
-     - open
+     - spare check, every input tied; failing case with one input left
+       floating
+     - passes
    * - S2
      - Timing repair resizes or buffers a spare, or removes it as a cell
        without loads, so the next release finds another cell or none.
@@ -266,7 +267,7 @@ result of run R022.
      - spare check, each spare's master, place and orientation equal to
        those written when it was placed; failing case with a group
        removed
-     - open
+     - passes
    * - S3
      - The scan stitch takes a spare flip-flop, whose clock is tied, into a
        chain, so the chain no longer shifts.
@@ -274,7 +275,7 @@ result of run R022.
      - The stitch takes no ``spare_`` flip-flop.
      - spare check, no spare in a chain; scan shift simulation of the
        routed top
-     - open
+     - passes
    * - S4
      - The tree builder hangs a spare flip-flop or clock gate on the clock
        tree, so it toggles and loads the tree.
@@ -282,40 +283,42 @@ result of run R022.
      - Clock pins of spares are tied low before the tree is built.
      - spare check, no spare on a clock net; failing case with a spare
        on the clock tree
-     - open
+     - passes
    * - S5
      - A group lies under a macro's halo, beside a tile pin or on a tap,
        so a later change cannot reach its pins.
      - medium
      - Grid points move clear of halos, tiles and pins, and the detailed
        placement moves cells off taps.
-     - spare check, clearances; router and whole-die DRC on the final
-       layout
-     - open
+     - spare check, clearances and pin access; router and whole-die DRC
+       on the final layout
+     - spare check passes; the whole-die DRC fails on one marker, at a
+       tile pin and not at a spare (R022 section 7.1)
    * - S6
      - The spares enlarge the tile, so the top's outline passes
        80,600 um2.
      - high
      - The tile's groups are sized so that the top still fits.
      - floorplan reports; sign-off outline limits
-     - open
+     - passes
    * - S7
      - Two groups share a tie cell, so a change that takes a constant from
        one group moves the other's ties too.
      - low
      - Each group has its own tie-high and tie-low cell and nets.
-     - spare check, ties per group
-     - open
+     - spare check, ties per group; failing case with an input on another
+       group's tie
+     - passes
    * - S8
      - A fix is needed far from every group, so its wire exceeds a cycle.
      - medium
      - Groups on a grid, 20 um reach in the tile and 30 um at the top.
      - spare check, reach on the final database
-     - open
+     - passes
    * - S9
      - The hand-off list of spares differs from the database that it
        describes.
      - medium
      - The list is written from the final database.
      - hand-off check, spare list against the database
-     - open
+     - passes

@@ -45,11 +45,11 @@ them (SRAM paths, power, drop) is an estimate.
 The figures that follow from the routed layouts of release 1.3 are
 collected here, and the later sections refer to them. Release 1.3 laid out
 both levels anew with their spare cells (section 10), and its figures come
-from R022, the ``make signoff`` of a clean checkout. R022 signed off the
-tile but not the top (section 2.1). Because ``make signoff`` stopped at the
-top's sign-off, the project's own checks of R022 (flat timing, the combined
-drop, the spare check and the BIST timing) were run on R022's netlists,
-parasitics, databases and reports once it had stopped.
+from R022, the ``make signoff`` of a clean checkout, which signed off both
+levels (SIGNOFF PASS at each) and ran the project's own checks on the same
+layouts. One of them, the whole-die DRC of the top, found one violation
+(section 11), so release 1.3 is not released, and these layouts are not
+for tape-out as they stand.
 
 2.1 Top
 -------
@@ -64,34 +64,24 @@ Die                                         262.548 x 306.720 um                
 Signal pins                                 396 (west 130, east 130, south 136)           R022
 Bumps                                       30 (15 VDD, 15 VSS) at 50 um pitch            R022
 First bump centre (VSS, south-west)         (41.274, 8.000) um                            R022
-Placed cells of its own, spares included    39,300                                        R022
+Placed cells of its own, spares included    38,322                                        R022
 Spare groups of its own                     55 of 13 cells                                R022
-Power at TT, workload run (estimate)        203.3 mW                                      R022
-Static drop at the peak load, VDD           1.542% (10.8 mV), limit 1.8%, project 1.62%   R022
-Static drop at the peak load, VSS           1.584% (11.1 mV), limit 1.8%, project 1.62%   R022
-Setup slack at SS                           -6.4 ps at ``u_tile0/scan_in[6]`` from the     R022
-                                            entry lockup latch ``scan_lockup_in_6``,
-                                            1 of 14,436 endpoints (+0.4 ps in the
-                                            flow's final report)
-Hold slack at FF                            +12.8 ps                                      R022
-Setup and hold slack, flat across levels    +14.6 ps at SS beyond the latches, +8.9 ps    R022
+Power at TT, workload run (estimate)        203.9 mW                                      R022
+Static drop at the peak load, VDD           1.552% (10.9 mV), limit 1.8%, project 1.62%   R022
+Static drop at the peak load, VSS           1.571% (11.0 mV), limit 1.8%, project 1.62%   R022
+Setup slack at SS                           0.0 ps at the lockup latches, which borrow    R022
+Hold slack at FF                            +13.9 ps                                      R022
+Setup and hold slack, flat across levels    +30.4 ps at SS beyond the latches, +8.9 ps     R022
                                             at FF
-DRC markers in the sampled windows          17 in two rules (M3.S.6 1, M6.W.3 16)         R022
+DRC violations                              0 in the sign-off's 168 windows; 1 in the     R022
+                                            whole-die stage's 837 (M3.S.6, section 11)
 Scan chains                                 64 of 356 to 357 flip-flops                   R022
 BIST run, ``host_in_ready`` low             1,285 ``clk`` cycles                          R022
 ==========================================  ============================================  =====
 
 The placed cells are the standard cells of the routed DEF, without fillers,
-tap cells and macros. The top's sign-off in R022 failed on two checks. The
-tile's timing views read the path from the entry lockup latch of chain 6
-into tile 0 6.4 ps short at SS, while flat timing, with the tile's routed
-netlist and parasitics, meets the same path with +14.6 ps beyond the
-latches (its worst flat setup path, ending at
-``u_tile0/u_bank0.g_beat[4].beat_bits[90]$_DFF_P_/SI``). The DRC deck found
-one M3 corner spacing at (75.45, 99.35) um and 16 M6 widths over value store
-RAM 3 from (149.59, 174.96) um, in rules that stock blocks do not break.
-Both are open items (section 11). Paths that touch an SRAM are estimates,
-since the SRAMs' timing views are typical only.
+tap cells and macros. Paths that touch an SRAM are estimates, since the
+SRAMs' timing views are typical only.
 
 2.2 Tile
 --------
@@ -123,24 +113,24 @@ The clock figures of both levels are listed below in ps, from the edge at
 the ``clk`` pin of the top. The top's insertion delay is the sign-off's mean
 arrival at the top's registers, from which the port budgets count. The
 tile rows come from the flow's own clock reports, on the flow's extraction.
-The top's report gives its flip-flops alone a mean 3.7 ps earlier at SS
-(452.4 ps), and the hand-off constraints, written on the same extraction,
-count from a mean of 451.7 ps at SS.
+The top's report gives its flip-flops alone a mean 6.3 ps earlier at SS
+(417.1 ps), and the hand-off constraints, written on the same extraction,
+count from a mean of 416.8 ps at SS.
 
 ===============================================  ===============  ===============  ===============  =====
 Figure                                           SS               TT               FF               Run
 ===============================================  ===============  ===============  ===============  =====
-Top insertion delay, mean arrival at registers   456.1            330.0            258.2            R022
-Tile ``clk`` pin arrival, earliest to latest     220.4 to 234.0   161.2 to 172.5   127.1 to 137.3   R022
+Top insertion delay, mean arrival at registers   423.4            303.0            235.0            R022
+Tile ``clk`` pin arrival, earliest to latest     190.5 to 202.6   139.5 to 149.5   110.2 to 119.2   R022
 Tile insertion delay, pin to its registers       213.0            149.2            113.7            R022
-Tile registers against the top's flip-flops      -19.0 to -5.4    -15.7 to -4.4    -13.7 to -3.5    R022
-Skew across both levels (flat timing)            67.7             53.6             47.2             R022
-Port skew of the top                             21.4             21.5             26.4             R022
-``tck`` mean arrival at the TAP                  186.0            135.8            106.4            R022
+Tile registers against the top's flip-flops      -13.6 to -1.5    -8.8 to +1.3     -5.9 to +3.0     R022
+Skew across both levels (flat timing)            64.1             49.1             42.7             R022
+Port skew of the top                             21.1             22.1             22.2             R022
+``tck`` mean arrival at the TAP                  178.8            131.1            102.9            R022
 ===============================================  ===============  ===============  ===============  =====
 
 The flow's clock report puts the skew across the registers of the top and
-of all tiles at 43.4 ps at SS, 38.1 ps at TT and 36.9 ps at FF (R022).
+of all tiles at 42.2 ps at SS, 37.9 ps at TT and 38.5 ps at FF (R022).
 
 3. Supplies and bumps
 =====================
@@ -181,11 +171,11 @@ The static drop of the two levels adds, and the specification's limit is
 under 3% at 1.25 times the peak load of the power workload, in which every
 tile evaluates in each cycle, half the window toggles and each SRAM draws
 an estimated 5 mW. The drop of each level is given in section 2. On
-``VDD`` they add to 1.831% at the peak load, which is 2.289% at 1.25 times
-the load, and on ``VSS`` to 1.893% and 2.366% (R022). The combined drop
+``VDD`` they add to 1.841% at the peak load, which is 2.301% at 1.25 times
+the load, and on ``VSS`` to 1.880% and 2.351% (R022). The combined drop
 (``scripts/ir_combined.py``, as ``make ir-combined`` runs it) adds the
-worse net of each level (0.309% and 1.584%) and gives 2.366% at 1.25 times
-the load, under the limit (R022). The power workload draws 203.3 mW at TT,
+worse net of each level (0.309% and 1.571%) and gives 2.351% at 1.25 times
+the load, under the limit (R022). The power workload draws 203.9 mW at TT,
 about 0.29 A at 0.70 V (an estimate, R022).
 
 4. Clocks
@@ -463,8 +453,8 @@ Figure                             Tile                       Top's own         
 =================================  =========================  =========================  =====
 Groups and cells                   16 and 208                 55 and 715                 R022
 Spare area                         26.36 um2                  90.61 um2                  R022
-Share of the standard-cell area    0.967%, bar 0.8 to 1.2%    1.813%, bar 1.5 to 2.0%    R022
-Reach                              13.54 um, bar 20 um        28.71 um, bar 30 um        R022
+Share of the standard-cell area    0.967%, bar 0.8 to 1.2%    1.759%, bar 1.5 to 2.0%    R022
+Reach                              13.54 um, bar 20 um        28.76 um, bar 30 um        R022
 Spare signal pins                  608, each with an access   2,090, each with an        R022
                                    point                      access point
 =================================  =========================  =========================  =====
@@ -541,22 +531,22 @@ so it fails on a spare that a change has used (section 11).
 
 The limits below apply to the layouts of R022 (release 1.3).
 
-* R022 did not sign off the top. Its sign-off failed on the setup path from
-  the entry lockup latch of chain 6 into ``u_tile0/scan_in[6]``, 6.4 ps
-  short at SS on the tile's timing views and met in flat timing, and on 17
-  DRC markers in the sampled windows, one of M3.S.6 and 16 of M6.W.3 over
-  value store RAM 3 (section 2.1). The entry lockup latches have since
-  been swapped to LVT cells of the same footprint, for 13 ps on that path.
-  Neither fix is confirmed by a sign-off run yet.
 * The SRAM timing and power views are typical only. Their paths carry a 10%
   derate and their power is the specification's estimate of 5 mW each, so
   power, drop and the timing of SRAM paths are estimates. Only the static
   drop is analysed.
 * The sign-off's DRC deck checks a sample of the windows in each draw, 168
   of the top's 837 and 36 of the tile's 66. The whole-die stage
-  ``make top-drc-die``, which runs the same deck over every window of the
-  top's GDS with the eight tiles merged in, has not run on release 1.3's
-  layout, since R022 stopped before it.
+  ``make top-drc-die`` runs the same deck over every window of the top's
+  GDS with the eight tiles merged in. On R022's layout it found one
+  violation, which the sign-off's draw had passed: an M3 corner-to-corner
+  spacing of 19.7 nm against 20 nm (M3.S.6) between a via of the top's
+  net ``net8748`` and the end of an M3 wire under ``u_tile1``'s pin
+  ``win_data[23]``, 0.1 um inside the tile's west edge. The tile's
+  abstract merges the tile's M3 shapes there into one obstruction that
+  hides the wire's end from the router (``runs/R022-spares.rst`` section
+  7.1). The fix, the drawn shapes put back in the abstract along the
+  tile's edges, and a new layout of the top are open.
 * The SRAM macros are checked in DRC and LVS as their LEF pins only. The
   kit has no LVS deck, so LVS traces the layout's metal and vias to the
   cells' pins and extracts no device.
@@ -578,7 +568,7 @@ The limits below apply to the layouts of R022 (release 1.3).
 * The spare check measures pin access by giving each open spare pin a
   temporary net in its own session and running the router's pin access.
   A pin that the final routing blocks would not be flagged.
-* The top's reach is 28.71 um against its bar of 30 um (section 10.2), so
+* The top's reach is 28.76 um against its bar of 30 um (section 10.2), so
   a fix at the top's farthest cells has little margin of wire.
 * The spare check fails on a spare that a change has used, because it
   holds every spare to its ties, with its output open and off the clock

@@ -303,17 +303,19 @@ a pin stays within the blocked strip.
 --------
 
 The top's die follows from the tile and the band. The table gives the
-floorplan of the final layout (R014, ``build/fpr/reports/floorplan.rpt``).
+floorplan of release 1.3's layout (R022, ``build/fpr/reports/floorplan.rpt``);
+release 1.0's (R014) had a tile of 50.436 x 100.872 um and a die of
+261.684 x 306.180 um (80,123 um2).
 
 =======================================  ==============================
 Item                                     Value
 =======================================  ==============================
-Tile                                     50.436 x 100.872 um
+Tile                                     50.652 x 101.304 um
 Channels between tile columns            11.880, 11.664 and 11.880 um
-West and east margins                    11.988 and 12.528 um
+West and east margins                    11.772 and 12.744 um
 North and south margins                  2.16 um
-Band                                     99.90 um
-Die                                      261.684 x 306.180 um (80,123 um2)
+Band                                     99.36 um
+Die                                      262.548 x 306.720 um (80,529 um2)
 Bumps                                    30 (15 VDD, 15 VSS), 50 um
 =======================================  ==============================
 
@@ -326,14 +328,32 @@ only M6 runs east and west over the macros. It was widened from 24 to 40
 rows once the tile abstract covered all the tile's metal (R010). The
 program macros sit flush with the die's west and east edges with a 39.65 um
 gap at the centre for the loader. The register files face a 10.8 um spine
-20 sites west of the die's centre, so that the spine's rows hold two VDD
-and one VSS M7 strap (R011), and the previous-value store lies east of it.
+whose centre lies 3 sites east of the VSS M7 strap nearest to 20 sites west
+of the die's centre, so that the spine's rows hold two VDD and one VSS M7
+strap (R011), and the previous-value store lies east of it. The straps
+count from the die's west edge, so the spine is placed by them and not by
+the centre: placed 20 sites west of the centre of release 1.3's wider die,
+the value store stood 0.432 um off the straps, and RAM 3's macro grid met
+the M7 vias in 16 M6.W.3 markers at its west edge. The rows in the gap
+between RAM 3 and the previous-value store, and in the pocket above the
+latter, are cut out, so that they hold no cells: RAM 3's clock buffers had
+stood there at the end of rows fed from one side, where the die's worst
+drop lay.
 The outline goal of the specification is at most 80,600 um2.
 
 The host input budget of 355 ps and output budget of 445 ps count from the
 mean clock arrival at the top's registers. The input stream is driven by a
 ``BUFx4`` from the router beside the west edge, and the output stream carries
 12 fF across a channel to the router on the far side.
+
+The top's last repair stage (``flow/top/eco.tcl``) repairs its ports
+against budgets 30 ps (setup) and 18 ps (hold) tighter than the
+specification's, which is about the amount by which flat timing reads the
+ports tighter than the top alone, since the tiles' views are written
+without the clock port's driving cell. The same stage swaps the 64 entry
+lockup latches to ``DLLx1`` in LVT, on the same footprint: the path that
+borrows through them into the tiles' scan inputs was 6.4 ps short at SS in
+release 1.3's first layout, and gained 13 ps.
 
 11.3 Round loop
 ---------------
@@ -390,7 +410,7 @@ the sign-off's frozen check holds everything that the change does not
 need.
 
 From release 1.3 the top is laid out by its full flow again (section 15),
-and the ECO's own scripts and make targets stay at tag ``v1.2``, where
+and the ECO's own scripts and make targets stay at commit ``333e7f4`` (release 1.2, run R021), where
 ``make eco-start top-gds`` rebuilds release 1.2. The logic patch
 (``eco/patch.py``) and its failing cases remain in the project for the
 next change.
@@ -503,7 +523,6 @@ Kind       Cell                     Count  Inputs tied                         A
 ``buf4``   ``BUFx4_ASAP7_75t_R``    1      ``A`` low                           0.1021
 ``tiehi``  ``TIEHIx1_ASAP7_75t_R``  1      --                                  0.0437
 ``tielo``  ``TIELOx1_ASAP7_75t_R``  1      --                                  0.0437
-=========  =======================  =====  ==================================  ==========
 Group                               13                                         1.6475
 =========  =======================  =====  ==================================  ==========
 

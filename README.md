@@ -10,49 +10,82 @@ completes 128 evaluations per cycle at 1.125 GHz in the ASAP7 kit. The block
 has a 128-bit host stream each way, production scan, memory BIST for its
 eleven SRAMs and an IEEE 1149.1 TAP.
 
-![Placed cells of the top level, coloured by unit, with the tiles and macros](doc/images/fpr_placement.png)
+![Placed cells of the top level, coloured by unit, with the tiles, macros and spare groups](doc/images/fpr_placement.png)
 
-The picture shows the top's 38,850 placed cells of run R018 without wires,
-drawn by `make picture` (`flow/top/picture.py`). The eight tiles are dark
-grey, with their pins in yellow, and the SRAMs are blue, with their pins in
-cyan. Registers and named cells take their unit's colour: value store orange
-(west of its four SRAMs and along the spine between them), result
-engine green, scheduler magenta, host input red, host output light blue,
-program store violet, collector yellow, and TAP, BIST, status and reset pink.
-Synthesized logic is light grey, timing-repair buffers slate, hold buffers
-teal and the clock tree white.
+The picture shows the top's 38,322 placed cells of run R022 without
+wires, drawn by `make picture` (`flow/top/picture.py`). The eight tiles are
+dark grey, with their pins in yellow, and the SRAMs are blue, with their
+pins in cyan. Registers and named cells take their unit's colour: value
+store orange, result engine green, scheduler magenta, host input red, host
+output light blue, program store violet, collector yellow, and TAP, BIST,
+status and reset pink. Synthesized logic is light grey, timing-repair
+buffers slate, hold buffers teal and the clock tree white. The top's 55
+spare groups are bright green, each ringed: in the channels, along the die's
+edges and in the band. The tiles' own spares lie inside the grey boxes.
 
 ## Status
 
-Release 1.2. Both levels are signed off: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on a clean checkout of commit fedbd81, with
-`build/` and `HOME` empty, gave **SIGNOFF PASS** for the tile (`fpr_tile`)
-and the top (`fpr`), and the project's own checks passed on the same
-layouts (run R020, `runs/R020-eco.rst`). The clean checkout lay outside
+Release 1.3 is not complete. Both levels pass the sign-off: `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit f83d8e5,
+with `build/` and `HOME` empty, gave **SIGNOFF PASS** for the tile
+(`fpr_tile`) and the top (`fpr`) (run R022, `runs/R022-spares.rst`), and
+`signoff run ... --release` passed at both levels on that build at commit
+4318b43 (run R023, `runs/R023-release.rst`). The clean checkout lay outside
 the project's working tree, where the sign-off's lock check had nothing to
 compare and was not applicable; `signoff lock` in the working tree gave
-LOCK PASS. `signoff run ... --release` then passed at both levels on that
-build, at commit 333e7f4 (run R021, `runs/R021-release.rst`). Later
-commits change only documents and run records.
+LOCK PASS. The project's whole-die DRC stage (`make top-drc-die`), which
+`make signoff` runs next, then found **one violation** among the top's 837
+windows: an M3 corner-to-corner spacing of 19.7 nm against the kit's 20 nm
+(M3.S.6), between a via of the top's net `net8748` and the end of an M3
+wire of tile `u_tile1`, 0.1 um inside the tile's west edge. The tile's
+abstract merges the tile's M3 wires there into one obstruction, which hides
+that wire's end from the router. `make signoff` stopped at that stage; its
+remaining own checks were then run on the same build with `make -k` and
+each passed: flat timing, the reset check, the combined drop, BIST from the
+TAP on the routed netlists, the oscillation run, the spare check, the
+mutant proofs and the hand-off check. Release 1.2 (commit 333e7f4, runs
+R020 and R021) stays the last release whose `make signoff` passed in full.
 
-Release 1.2 adds an oscillation count to the status packet (beat 0 bits
-[79:64], [doc/interface.rst](doc/interface.rst) section 4.2.1). It was
-made as a functional ECO on release 1.1's routed top, which is rebuilt
-from release 1.1's committed netlist and equals run R018's routed DEF
-([doc/plan.rst](doc/plan.rst) section 14). The patch added 226 cells,
-removed 32 gates left dead and moved or resized no cell of the start, and
-the sign-off's frozen check held the ports, pins, outline, placement,
-clock tree and the mesh layers M8, M9, V7 and V8 to the start. The tile
-did not change: each figure of its sign-off equals that of release 1.1.
+Release 1.3 adds spare cells to the base layers of both levels, so that a
+later fix can be made by changing metal alone ([doc/plan.rst](doc/plan.rst)
+section 15). A group holds 13 RVT cells: a scan flip-flop, a clock gate,
+NAND2, NOR2, XNOR2, AOI22, OAI22, two inverters, two buffers and its own
+tie-high and tie-low cells, with every input tied so that the output holds
+and the clock pins tied low. Groups are named `spare_gNN_<kind>`, placed on
+a grid after global placement, fixed and dont-touch, and kept off the clock
+tree and the scan chains. The tile carries 16 groups (0.97% of its
+standard-cell area) and the top 55 (1.76%). The spare check (`make
+spares-check`) measures both levels on their final databases, and the
+hand-off lists `handoff/fpr_tile.spares.csv` and `handoff/fpr.spares.csv`
+give every spare's place and ties
+([doc/integration.rst](doc/integration.rst) names how a metal-only change
+uses them). The RTL is release 1.2's. The top is laid out by its full flow
+again, not by the ECO of release 1.2, and the tile and top were both laid
+out anew. To keep the top's outline under 80,600 um2 with the larger tile,
+the tile's width now steps so that its mirrored pins stay on the top's
+tracks (plan section 11.1). Rows are cut out of the gap between value store
+RAM 3 and the previous-value store and the pocket above the latter, where
+RAM 3's clock buffers had taken the die's worst drop, and the top's ECO
+stage repairs its ports against budgets 30 ps (setup) and 18 ps (hold)
+tighter than the specification's, the amount by which flat timing reads
+them tighter than the top alone.
 
-![Placed cells of the ECO, red, and the gates that it removed, yellow, over release 1.1's top](doc/images/fpr_eco.png)
+![Placed cells of the tile with its 16 spare groups ringed and numbered](doc/images/fpr_tile_spares.png)
 
-The picture, drawn by `make eco-picture` (`eco/picture.py`) from run
-R020's layouts, shows the start's cells in grey, the SRAMs and tiles in
-blue, the ECO's 226 cells in red and the 32 removed gates in yellow, each
-ringed so that a single cell shows.
+The tile's picture, drawn by `make tile-picture` (`flow/tile/picture.py`)
+from run R022's layout at 0.1 um a pixel, shows its 18,838 placed
+cells. Registers of configuration bank 0 are orange and bank 1 violet, lane
+registers light blue, window and gather registers red, configuration load
+yellow and result tags pink. Other logic is grey, repair buffers dark
+grey-blue, hold buffers teal and the clock tree white. The 16 spare groups
+are bright green, ringed and numbered from the south-west corner on a grid
+of 2 columns and 8 rows, and the signal pins are drawn in yellow on the
+west, east and south edges.
 
 The table of releases gives each release's commit and sign-off runs.
+Release 1.2 is rebuilt at its commit 333e7f4 by `make eco-start top-gds`;
+on 24 December, beside run R022, that rebuild gave release 1.1's routed
+DEF and run R020's (section 6 of R022's record).
 
 | Release | Change | Commit signed off | Sign-off run | Release run (commit) |
 | --- | --- | --- | --- | --- |
@@ -60,32 +93,34 @@ The table of releases gives each release's commit and sign-off runs.
 | 1.0.1 | mutant proofs and further DRC draws | be99d3a | R016 | R017 (6841120) |
 | 1.1 | margin on the top's drop, whole-die DRC | ebd2af8 | R018 | R019 (480a823) |
 | 1.2 | oscillation count, by functional ECO | fedbd81 | R020 | R021 (333e7f4) |
+| 1.3 (not released) | spare cells at both levels, both levels laid out anew; the whole-die DRC stage fails on one M3 corner | f83d8e5 | R022 | R023 (4318b43) |
 
-The table compares the specification's targets with the results of R020.
+The table compares the specification's targets with the results of R022.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | tile +22.6 ps; top 0 ps at the lockup latches that borrow, +30.6 ps flat beyond them | R020 |
-| Hold at FF | met | tile +7.6 ps, top +13.1 ps (R018: +13.7), flat +9.1 ps | R020 |
-| Modes | func, shift, capture, mbist closed | slack passes in every mode and corner at both levels and flat | R020 |
-| Evaluations per cycle | at least 128 | 128.0 | R020 (`+test=workload`) |
-| Lone round | at most 10 cycles | 10.0 | R020 (`+test=lone`) |
-| Host input / output delay | 355 / 445 ps | met | R020 |
-| Core-clock skew across both levels | 100 ps | 69.9 ps at SS, 44.1 ps at FF (flat timing) | R020 |
-| Tile utilization | 52% | 52.05% at the floorplan (57.5% routed); die 5,087.6 um2 against 4,990 to 5,190 | R020 |
-| Top outline | at most 80,600 um2 | 80,122 um2 (261.684 x 306.180 um) | R020 |
-| Channels between tiles | at most 12 um | 11.664 and 11.880 um | R020 |
-| SLVT share per level | at most 25% | 0% at both levels | R020 |
-| Scan chains | 64, lengths within 2% | 64 of 356 to 359 flip-flops (0.84%), shift simulation passes | R020 |
-| Static IR drop, tile | at most 0.5% | VDD 0.269%, VSS 0.300% | R020 |
-| Static IR drop, top | at most 1.8% (the project holds it to 1.62%) | VDD 1.561%, VSS 1.512%, as in R018 | R020 |
-| IR drop of both levels at 1.25 times the load | under 3% | 2.33% | R020 |
-| DRC, LVS | clean | clean at both levels; every window of the top through the deck in the whole-die stage (0 violations in all 837 windows) | R020 |
-| Memory BIST from the TAP, routed netlists | every macro passes | 11 of 11 pass; 11 of 11 planted faults caught at their address | R020 |
-| Instances | about 222,000 (estimate) | 187,724 placed cells (8 x 18,585 + 39,044), 140,462 synthesized | R020 |
-| Coverage | 90% lines and branches | top 99.8% / 99.6%, tile 100% / 100% | R020 |
-| Oscillation count | saturates at 65,535, clears with the counters | `+test=oscillation` passes, and fails on a count that wraps | R020 |
-| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20; the seven survivors are proved equivalent under the specified use | R020 |
+| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | tile +23.7 ps; top 0 ps at the lockup latches that borrow, +30.4 ps flat beyond them | R022 |
+| Hold at FF | met | tile +8.8 ps, top +13.9 ps, flat +8.9 ps | R022 |
+| Modes | func, shift, capture, mbist closed | slack passes in every mode and corner at both levels and flat | R022 |
+| Evaluations per cycle | at least 128 | 128.0 | R022 (`+test=workload`) |
+| Lone round | at most 10 cycles | 10.0 | R022 (`+test=lone`) |
+| Host input / output delay | 355 / 445 ps | met | R022 |
+| Core-clock skew across both levels | 100 ps | 64.1 ps at SS, 42.7 ps at FF (flat timing); 49.9 ps in release 1.0 and 69.9 ps in release 1.2 | R022 |
+| Tile utilization | 52% | 52.09% at the floorplan with the spares (57.3% routed); die 5,131.3 um2 against 4,990 to 5,190 | R022 |
+| Top outline | at most 80,600 um2 | 80,529 um2 (262.548 x 306.720 um) | R022 |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um | R022 |
+| SLVT share per level | at most 25% | 0% at both levels | R022 |
+| Scan chains | 64, lengths within 2% | 64 of 356 to 357 flip-flops (0.28%), shift simulation passes | R022 |
+| Spare cells | about 1% of the tile, 1.5 to 2% of the top | tile 16 groups, 0.97%, every cell within 13.5 um of a group (20 asked); top 55 groups, 1.76%, within 28.8 um (30 asked) | R022 |
+| Static IR drop, tile | at most 0.5% | VDD 0.289%, VSS 0.309% | R022 |
+| Static IR drop, top | at most 1.8% (the project holds it to 1.62%) | VDD 1.552%, VSS 1.571% | R022 |
+| IR drop of both levels at 1.25 times the load | under 3% | 2.351% | R022 |
+| DRC, LVS | clean | **not met**: the sign-off's DRC and LVS pass at both levels, but the whole-die stage found 1 violation (M3.S.6, 19.7 nm against 20 nm) in the top's 837 windows | R022 |
+| Memory BIST from the TAP, routed netlists | every macro passes | 11 of 11 pass; 11 of 11 planted faults caught at their address | R022 |
+| Instances | about 222,000 (estimate) | 189,026 placed cells (8 x 18,838 + 38,322), 140,469 synthesized | R022 |
+| Coverage | 90% lines and branches | top 99.8% / 99.6%, tile 100% / 100% | R022 |
+| Oscillation count | saturates at 65,535, clears with the counters | `+test=oscillation` passes, and fails on a count that wraps | R022 |
+| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20; the seven survivors are proved equivalent under the specified use | R022 |
 
 The maps of the top's VDD drop at the power workload's peak, before
 (R016) and after (R018), drawn by `make ir-picture` from the sign-off's
@@ -97,16 +132,31 @@ solution on one scale of 0 to 13 mV, with the VDD bumps as squares:
 
 Open and known limits:
 
+- The whole-die DRC stage fails on R022's layout with one M3.S.6 marker
+  (`runs/reports/drc-die-top-R022.txt`). The kit's technology LEF gives
+  M3 a corner-to-corner spacing of 20 nm, which the router keeps against
+  every corner that it sees; but the tile's abstract (`flow/tile/views.tcl`)
+  merges the tile's M3 shapes at 0.072 um from its west edge into one
+  obstruction from 2.107 to 13.945 um, while the drawn wire ends at
+  8.779 um, under the M4 pin `win_data[23]`. The router kept 18 nm of
+  parallel spacing to that obstruction and ended its via 8 nm short of the
+  hidden wire end. The fix lies in the abstract: put the drawn shapes back
+  in the strip along the tile's edges where the top may route, as it does
+  inside the pin openings, so the router sees each wire end; then lay out
+  the top again and repeat R022. That change and its runs were not made.
 - The sign-off's own DRC runs its deck on a sample of the top's windows in
-  each draw (168 of 837 in the default draw, 422 over nine draws). The
-  whole-die stage `make top-drc-die` runs the same deck over all 837 and
-  stands in for the rest; `signoff/pending` keeps the row `drc_windows`
-  with that reason, which starts with "tool:".
+  each draw (168 of the top's 837 in the default draw), and signoff 1.6d
+  offers no draw of every window. The whole-die stage `make top-drc-die`
+  runs the same deck over every window and stands in for the rest (on
+  R022's layout it found the marker above, which the sign-off's draw had
+  passed); `signoff/pending` keeps the row `drc_windows` with that reason,
+  which starts with "tool:".
 - The sign-off refuses `ir_drop_pct` in the `[limits]` of the project's
   configuration, since the locked limits file that it includes sets the
   same key ("limits.ir_drop_pct is already set, to another value, by an
-  included file"). The project's 1.62% stands there as a `[[goal]]`,
-  which the sign-off judges in its goals check.
+  included file"), and did so again when tried for release 1.3. The
+  project's 1.62% stands there as a `[[goal]]`, which the sign-off judges
+  in its goals check.
 - The SRAM timing and power views are typical only, so every figure that
   rests on them (SRAM paths, power, drop) is an estimate.
 - Seven drawn mutants survive the benches, because none changes a
@@ -115,23 +165,26 @@ Open and known limits:
   drain mutant holds only for core resets of the specified length, and
   its step through the TAP is argued (`tb/README.rst` section 5, R016
   section 1).
-
-- The patch takes a start net into a new cone where its gates, or its
-  support and its values under 8,192 random patterns, equal the cone's
-  net. A match by values alone is proved only by the sign-off's
-  equivalence check of the patched netlist, which passed in R020.
-- The frozen check's exceptions name the 32 removed gates by instance,
-  so a changed patch needs a new list. The ECO routed its 363 touched
-  signal nets anew, and the router moved start wires beside them: the
-  frozen check counts 2,075 nets rerouted.
-- The bench's run `+test=oscillation` is not among the sign-off's bench
-  runs, whose list is full; `make top-oscillation-test` runs it in
-  `make signoff` and in CI. The sign-off's mutant draw has no mutant in
-  the count, and seven hand edits of the count fail only this run
-  (`tb/README.rst` section 7), so the sign-off alone would not catch them.
-  The run's status-load sweep (commit cfbf8c2) came after runs R020 and
-  R021; it passes on the RTL, and the sign-off's bench and coverage
-  checks still pass at that commit.
+- The bench's run `+test=oscillation` cannot join design.json's twelve
+  runs, whose list is full, so `signoff/fpr.toml` names it as an extra
+  bench of `fpr_tb`, and the sign-off's coverage and mutant checks run it.
+  The bench check and a release run leave it out, so
+  `make top-oscillation-test` still runs it in `make signoff` and in CI,
+  and `make top-oscillation-test-fails` runs it on a count that wraps.
+  With the run added the draw did not change (top 28/30 and 16/20 mutants,
+  99.8% and 99.6% coverage). The draw places no mutant in the count, so
+  seven hand edits of it are caught only by this run (`tb/README.rst`
+  sections 5 and 7).
+- The spare check has failing cases for a floating input, a removed
+  group, a spare on the clock net, a driven output, a tie shared across
+  groups and a spare left free. Its items for the cells of a group, the
+  area share, the tile's reach, the scan chains, the clearances and pin
+  access were not seen to fail on a bad input. Pin access is measured by
+  the router's pin access with a temporary net on each open pin, so a pin
+  that a routed wire blocks would not be flagged. The top's reach, 28.8 um
+  against 30 um, has little margin.
+- The spares were checked for reach and ties, but no metal-only change
+  through them has been made yet; the next release is the first.
 
 ## Use
 
@@ -144,16 +197,17 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | --- | --- |
 | `make ci` | the test command (`scripts/ci.sh`): benches, coverage and mutants of both levels, both levels through global placement, equivalence, the own checks and their failing cases, early sign-off |
 | `make tile-place`, `make top-place` | each level through global placement |
-| `make signoff` | both levels from a clean checkout to GDS through the ECO stage, then `signoff` on each, the whole-die DRC of the top, flat timing, the four-state reset check, the combined drop, BIST from the TAP on the routed netlists, the mutant proofs and the hand-off views with their check |
-| `make start-gds`, `make eco-start` | release 1.1's top from its committed netlist (`eco/release-1.1/fpr.v`) in `build/fpr_start`, and the check that its routed DEF equals run R018's |
-| `make top-gds` | the signed-off top: the functional ECO of release 1.1's top (`eco/patch.py`, `eco/apply.tcl`, `eco/repair.tcl`, then the finish); `make eco-patch-fails` runs the patch's failing cases, `make eco-picture` draws the ECO's cells |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each, the whole-die DRC of the top, flat timing, the four-state reset check, the combined drop, BIST from the TAP on the routed netlists, the oscillation run, the spare check, the mutant proofs and the hand-off views with their check |
+| `make top-gds` | the top through its full flow, from synthesis to the GDS with the tile merged in; `make eco-patch-fails` runs the failing cases of the logic patch `eco/patch.py` |
+| `make spares-check` | the spare groups of both levels on their final databases (`scripts/check_spares.tcl`): groups, cells, area share, reach, ties, open outputs, clock and scan, place against the placement record, clearances and pin access; `make spares-check-placed` runs it on the placed databases and `make spares-check-fails` on damaged copies, each of which must fail |
 | `make top-oscillation-test` | the bench's oscillation count run on the RTL; `make top-oscillation-test-fails` runs it on a count that wraps |
 | `make top-drc-die` | the flow's KLayout deck over the whole final GDS of the top in 99 tiles (`flow/top/drc_die.py`), with the SRAMs' LEF pins drawn in; it lists the sign-off's stock rules and markers of the kit's macro abstract apart, and fails on any other marker; `make top-drc-die-fails` runs its failing cases |
 | `make ir-picture` | the map of the top's VDD drop from the sign-off's solution (`scripts/ir_map.py`) as `doc/images/fpr_ir_vdd_$(IR_RUN).png` |
 | `make mutant-proofs`, `make tile-gate-proof` | the proofs that the surviving mutants of both levels are masked (`tb/README.rst` section 5); the targets ending in `-fails` run the variants that must fail |
-| `make handoff-docs` | pin order of both levels, scan chains and TAP map from the routed layouts and the RTL into `build/handoff/`; `make handoff-docs-renew` copies them into `handoff/` |
+| `make handoff-docs` | pin order of both levels, scan chains, TAP map and spare lists from the routed layouts and the RTL into `build/handoff/`; `make handoff-docs-renew` copies them into `handoff/` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: database, DEF, GDS, abstract, netlist, and Liberty, SPEF and SDC at each corner, with `MANIFEST.sha256` |
-| `make handoff-check` | each hand-off SDC read alone in sta, and its slacks compared with those of the project's constraints |
+| `make handoff-check` | each hand-off SDC read alone in sta, and its slacks compared with those of the project's constraints; each committed spare list compared with its final database |
+| `make picture`, `make tile-picture` | the placement pictures of the top and the tile with the spare groups marked |
 
 The hand-off SDC stand alone: the mean clock arrival, which the
 constraints take from the sign-off's helper, is written into them as
@@ -170,6 +224,6 @@ change of the layout or the constraints.
 - [doc/interface.rst](doc/interface.rst): ports, packets, registers and ordering rules
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): supplies, bumps, clocks, resets, port budgets, scan and BIST procedures
-- [handoff/](handoff/): pin order of both levels, scan chains and TAP instruction map, written by `make handoff-docs`
+- [handoff/](handoff/): pin order of both levels, scan chains, TAP instruction map and spare lists, written by `make handoff-docs`
 - [runs/](runs/): the table of runs and a record of each run that decided something
 - [signoff/pending](signoff/pending): every open item with its figure
