@@ -239,8 +239,9 @@ The marker lies between the M3 of a ``VIA23`` of the top's net ``net8748``
 ``VIA34`` under its M4 pin ``win_data[23]`` (74.376 to 74.394 um, from
 211.819 um): 18 nm across and 8 nm up, a corner-to-corner spacing of
 19.7 nm against the rule's 20 nm. The net runs on M3 from 206.226 to
-211.806 um at 0.108 um inside ``u_tile1``'s west edge, on the strip along
-the tile's edges that the tile keeps free for the top's wires.
+211.806 um at 0.108 um inside ``u_tile1``'s west edge, in a gap between
+the M3 obstructions of the tile's abstract, where the top may route over
+the tile.
 
 The kit's technology LEF gives M3 a corner spacing of 20 nm, which the
 router keeps against every corner it sees. The tile's abstract
@@ -253,10 +254,12 @@ its via 8 nm below the hidden wire end. Release 1.2's layout (R020) and
 release 1.1's (R018) had no such marker. The sign-off's own DRC passed on
 its draw of 168 windows.
 
-The fix lies in the abstract: put the drawn shapes back on every routing
-layer within the strip along the tile's edges, as inside the pin
-openings, so that the router sees each wire end there; then lay out the
-top again and repeat this run. Neither was done in this run. A new layout
+The fix lies in the abstract, which must show the router each wire end
+that the top can come near: either the drawn shapes in place of the merged
+obstructions wherever the top can reach a gap (as the abstract already does
+inside the pin openings), or the merged obstructions grown across their
+tracks by a few nanometres, so that the top keeps a track away from them.
+Then the top must be laid out again and this run repeated. Neither was done in this run. A new layout
 and its full run (about 4.5 hours with the whole-die stage) did not fit in
 the time left.
 

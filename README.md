@@ -140,10 +140,12 @@ Open and known limits:
   obstruction from 2.107 to 13.945 um, while the drawn wire ends at
   8.779 um, under the M4 pin `win_data[23]`. The router kept 18 nm of
   parallel spacing to that obstruction and ended its via 8 nm short of the
-  hidden wire end. The fix lies in the abstract: put the drawn shapes back
-  in the strip along the tile's edges where the top may route, as it does
-  inside the pin openings, so the router sees each wire end; then lay out
-  the top again and repeat R022. That change and its runs were not made.
+  hidden wire end. The fix lies in the abstract, which must show the
+  router each wire end that the top can come near: the drawn shapes in
+  place of the merged obstructions wherever the top can reach a gap (as it
+  already does inside the pin openings), or the obstructions grown across
+  their tracks by a few nanometres. Then the top must be laid out again
+  and R022 repeated. That change and its runs were not made.
 - The sign-off's own DRC runs its deck on a sample of the top's windows in
   each draw (168 of the top's 837 in the default draw), and signoff 1.6d
   offers no draw of every window. The whole-die stage `make top-drc-die`
