@@ -32,6 +32,17 @@ read_spef build/fpr_tile/final.spef
 # back as drawn. Supply pins are cut out as drawn.
 set pin_clearance 0.096
 
+# The merged obstructions fill the gaps between the ends of the tile's
+# wires along a track, so an obstruction's straight edge can hide a wire
+# end. The router keeps the corner-to-corner spacing of the technology LEF
+# (20 nm on M3) only against corners that it sees, and against a straight
+# edge it keeps the parallel spacing (18 nm), so a top wire on the next
+# track could end within 20 nm of the hidden wire end. The merged
+# obstructions of the routing layers are therefore grown by 2 nm on every
+# side: the next track then lies 16 nm from them, and the top keeps a
+# track away. The pin openings are cut after the growth.
+set obstruction_growth 0.002
+
 proc box_overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -129,6 +140,17 @@ proc open_pins {lef_file drawn_file} {
     # Merged obstructions less the openings, and the drawn shapes inside
     # the openings less the pins
     set merged [lef_obstructions $lef_file]
+    global obstruction_growth
+    dict for {layer boxes} $merged {
+        if {![regexp {^M[2-7]$} $layer]} continue
+        set grown {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            lappend grown [box_clip [list [expr {$x0 - $obstruction_growth}] [expr {$y0 - $obstruction_growth}] \
+                                          [expr {$x1 + $obstruction_growth}] [expr {$y1 + $obstruction_growth}]] $outline]
+        }
+        dict set merged $layer $grown
+    }
     set drawn [lef_obstructions $drawn_file]
     set put_back 0
     dict for {layer boxes} $merged {
@@ -227,7 +249,7 @@ proc open_pins {lef_file drawn_file} {
     puts -nonewline $channel [join $out "\n"]
     close $channel
     set count [tcl::mathop::+ {*}[lmap layer [dict keys $openings] { llength [dict get $openings $layer] }]]
-    puts "pin_openings: $count pins opened on [join [dict keys $openings] {, }], $put_back drawn shapes put back, $cut_count via cuts at the pins"
+    puts "pin_openings: obstructions of M2 to M7 grown by $obstruction_growth um; $count pins opened on [join [dict keys $openings] {, }], $put_back drawn shapes put back, $cut_count via cuts at the pins"
 }
 
 # ----------------------------------------------------------------------
