@@ -545,8 +545,12 @@ The limits below apply to the layouts of R022 (release 1.3).
   ``win_data[23]``, 0.1 um inside the tile's west edge. The tile's
   abstract merges the tile's M3 shapes there into one obstruction that
   hides the wire's end from the router (``runs/R022-spares.rst`` section
-  7.1). The fix in the abstract, which must show the router each wire
-  end that the top can come near, and a new layout of the top are open.
+  7.1). The abstract's obstructions are now grown by 2 nm so that the
+  top keeps a track away from them (commit aa39abf); a trial layout of the
+  top with it, R024, found no violation where R022's marker lay, but is
+  not signed off. The hand-off SDC, chain document and spare list of the
+  top under ``handoff/`` now come from R024's layout, while the figures of
+  these notes are R022's.
 * The SRAM macros are checked in DRC and LVS as their LEF pins only. The
   kit has no LVS deck, so LVS traces the layout's metal and vias to the
   cells' pins and extracts no device.

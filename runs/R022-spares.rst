@@ -254,14 +254,17 @@ its via 8 nm below the hidden wire end. Release 1.2's layout (R020) and
 release 1.1's (R018) had no such marker. The sign-off's own DRC passed on
 its draw of 168 windows.
 
-The fix lies in the abstract, which must show the router each wire end
-that the top can come near: either the drawn shapes in place of the merged
+The fix lies in the abstract, which must show the router each wire end that
+the top can come near: either the drawn shapes in place of the merged
 obstructions wherever the top can reach a gap (as the abstract already does
 inside the pin openings), or the merged obstructions grown across their
 tracks by a few nanometres, so that the top keeps a track away from them.
-Then the top must be laid out again and this run repeated. Neither was done in this run. A new layout
-and its full run (about 4.5 hours with the whole-die stage) did not fit in
-the time left.
+Then the top must be laid out again and this run repeated. Neither was done
+in this run. After it, commit aa39abf took the second way, and the trial
+R024 laid the top out again with it and found no violation over the 4 tiles
+of the whole-die stage that hold this marker
+(``runs/R024-abstract-trial.rst``); a full run of that layout (about 4.5
+hours with the whole-die stage) did not fit in the time left.
 
 7.2 The other own checks
 ------------------------
@@ -288,7 +291,8 @@ the placed and routed layouts and the shift simulation of all 64 chains
 
 - The whole-die DRC stage fails on one M3.S.6 marker (section 7.1), so
   ``make signoff`` does not pass in full and release 1.3 is not released.
-  The fix in the tile's abstract and a new run are open.
+  The fix in the tile's abstract (commit aa39abf) was tried in R024 only;
+  its full run is open.
 - ``drc_windows`` stays in ``signoff/pending`` with a reason that starts
   with "tool:": the sign-off's DRC checked 168 of the top's 837 windows in
   its default draw, and signoff 1.6d, whose options were read again for

@@ -46,6 +46,18 @@ TAP on the routed netlists, the oscillation run, the spare check, the
 mutant proofs and the hand-off check. Release 1.2 (commit 333e7f4, runs
 R020 and R021) stays the last release whose `make signoff` passed in full.
 
+Commit aa39abf grows the merged obstructions of the tile's abstract by
+2 nm, so that the top keeps a track away from any obstruction edge that
+may hide a wire end. Run R024 (`runs/R024-abstract-trial.rst`) laid the top
+out again with it: the router left no marker, the flow's timing held
+(setup +14.7 ps at SS, hold +15.2 ps at FF), and the whole-die deck over
+the 4 of 99 tiles that hold R022's marker found no violation. Commit
+c4136b8 renewed the top's hand-off SDC, chain document and spare list from
+that layout, so the files under `handoff/` now describe R024's top, which
+is not signed off. The sign-off and own checks of the current commit
+(`make signoff` on a clean checkout) are the next run of release 1.3; the
+figures below stay those of R022.
+
 Release 1.3 adds spare cells to the base layers of both levels, so that a
 later fix can be made by changing metal alone ([doc/plan.rst](doc/plan.rst)
 section 15). A group holds 13 RVT cells: a scan flip-flop, a clock gate,
@@ -145,7 +157,8 @@ Open and known limits:
   place of the merged obstructions wherever the top can reach a gap (as it
   already does inside the pin openings), or the obstructions grown across
   their tracks by a few nanometres. Then the top must be laid out again
-  and R022 repeated. That change and its runs were not made.
+  and R022 repeated. Commit aa39abf grows the obstructions, and the trial
+  R024 cleared the marker's region; the full run is open.
 - The sign-off's own DRC runs its deck on a sample of the top's windows in
   each draw (168 of the top's 837 in the default draw), and signoff 1.6d
   offers no draw of every window. The whole-die stage `make top-drc-die`
