@@ -261,8 +261,8 @@ inside the pin openings), or the merged obstructions grown across their
 tracks by a few nanometres, so that the top keeps a track away from them.
 Then the top must be laid out again and this run repeated. Neither was done
 in this run. After it, commit aa39abf took the second way, and the trial
-R024 laid the top out again with it and found no violation over the 4 tiles
-of the whole-die stage that hold this marker
+R024 laid the top out again with it and found no violation over 33 of the
+whole-die stage's 99 tiles, this marker's among them
 (``runs/R024-abstract-trial.rst``); a full run of that layout (about 4.5
 hours with the whole-die stage) did not fit in the time left.
 

@@ -21,8 +21,11 @@ of R022's build: the tile's layout was reused, its views were written
 again, and the whole top was laid out again. ``flow/top/drc_die.py`` then
 ran the kit's deck with ``--region 62,203,76,305``, over the 4 of its 99
 tiles that hold the channel between ``u_tile0`` and ``u_tile1`` and both
-tiles' facing edges, the place of R022's marker included
-(``runs/reports/abstract-trial-R024.txt``).
+tiles' facing edges, the place of R022's marker included. From 02:06 to
+02:46 it ran again on three more regions, which hold the channels between
+the tile columns and their facing edges over the die's height (regions
+``120,0,140,306``, ``180,0,200,306`` and ``62,0,76,195``): 33 of the 99
+tiles in all (``runs/reports/abstract-trial-R024.txt``).
 
 ========================================  ================  ================
 Figure (the flow's own reports)           R022              R024
@@ -33,9 +36,8 @@ Hold at SS / TT / FF, func, routed        35.1 / 23.4 /     28.3 / 24.2 /
                                           15.0 ps           15.2 ps
 Setup at TT / FF, func, routed            168.9 / 215.4 ps  161.2 / 218.9 ps
 Mean ``clk`` arrival at the top, SS       416.8 ps          431.5 ps
-Whole-die DRC over the 4 tiles            1 (M3.S.6)        0 violations,
-                                                            80,070 stock
-                                                            markers
+Whole-die DRC, 4 tiles at the marker      1 (M3.S.6)        0 violations
+Whole-die DRC, 33 tiles of the channels   1 (M3.S.6)        0 violations
 ========================================  ================  ================
 
 Commit c4136b8 renewed the top's hand-off SDC, chain document and spare
@@ -43,9 +45,10 @@ list from R024's build, so that a ``make signoff`` of the current commit
 meets committed files that agree with its layout. The tile's layout and
 files did not change.
 
-Not done: the sign-off of this layout, the whole-die DRC over the other
-95 tiles, flat timing, the drop and every other own check. The top's
-mean clock arrival rose by 14.7 ps, so its skew against the tiles must be
-measured again. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a
-clean checkout of the current commit is the next run of release 1.3.
+Not done: the sign-off of this layout, the whole-die DRC over the other 66
+tiles (the die's outer edges and the tiles' inner parts among them), flat
+timing, the drop and every other own check. The top's mean clock arrival
+rose by 14.7 ps, so its skew against the tiles must be measured again.
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+the current commit is the next run of release 1.3.
 The layout picture and the figures of the README stay those of R022.

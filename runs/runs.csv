@@ -37,4 +37,4 @@ R022,fpr,f83d8e5,signoff,0.0,0.0,13.9,0,0,5151,SIGNOFF PASS; full flow with 55 s
 R022,fpr,f83d8e5,whole-die drc,-,-,-,-,1,-,make top-drc-die FAIL: 1 M3.S.6 marker (19.7 nm corner to corner) at u_tile1's west edge in 837 windows; make signoff stopped; the other own checks passed by make -k
 R023,fpr_tile,4318b43,release,23.7,0.0,8.8,0,0,2727,SIGNOFF PASS with --release
 R023,fpr,4318b43,release,0.0,0.0,13.9,0,0,5151,SIGNOFF PASS with --release
-R024,fpr,aa39abf,trial route,14.7,0.0,15.2,0,0,-,grown tile abstract; router 0 markers; whole-die deck over 4 of 99 tiles around R022's marker: 0 violations; not signed off
+R024,fpr,aa39abf,trial route,14.7,0.0,15.2,0,0,-,grown tile abstract; router 0 markers; whole-die deck over 33 of 99 tiles (the channels and R022's marker): 0 violations; not signed off

@@ -51,7 +51,8 @@ Commit aa39abf grows the merged obstructions of the tile's abstract by
 may hide a wire end. Run R024 (`runs/R024-abstract-trial.rst`) laid the top
 out again with it: the router left no marker, the flow's timing held
 (setup +14.7 ps at SS, hold +15.2 ps at FF), and the whole-die deck over
-the 4 of 99 tiles that hold R022's marker found no violation. Commit
+33 of its 99 tiles, the channels between tile columns and R022's marker
+among them, found no violation. Commit
 c4136b8 renewed the top's hand-off SDC, chain document and spare list from
 that layout, so the files under `handoff/` now describe R024's top, which
 is not signed off. The sign-off and own checks of the current commit
