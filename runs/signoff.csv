@@ -4,19 +4,19 @@ fpr,bench_evaluations_per_cycle,128
 fpr,bench_lone_round_cycles,10
 fpr,bench_workload_from_ns,430.2
 fpr,bench_workload_to_ns,2300.4
-fpr,cell_area_um2,5150.62
+fpr,cell_area_um2,4886.06
 fpr,core_area_um2,80528.7
 fpr,die_area_um2,80528.7
 fpr,excepted_endpoints,5328
 fpr,exceptions,10
-fpr,hold_slack_ns,0.013936
+fpr,hold_slack_ns,0.013983
 fpr,max_delays_ns,25.8888
 fpr,period_ns,0.8888
-fpr,power_mw,203.934
+fpr,power_mw,203.49
 fpr,setup_slack_ns,0
 fpr,synth_cells,16599
 fpr,timed_endpoints,58997
-fpr,wire_length_um,696916
+fpr,wire_length_um,685216
 fpr_tile,bench_cycles,2051
 fpr_tile,bench_workload_from_ns,38.6
 fpr_tile,bench_workload_to_ns,1814.6
