@@ -264,7 +264,9 @@ in this run. After it, commit aa39abf took the second way, and the trial
 R024 laid the top out again with it and found no violation over 33 of the
 whole-die stage's 99 tiles, this marker's among them
 (``runs/R024-abstract-trial.rst``); a full run of that layout (about 4.5
-hours with the whole-die stage) did not fit in the time left.
+hours with the whole-die stage) did not fit in the time left. Run R025
+(``runs/R025-signoff.rst``) then made it on a clean checkout of bdeab87:
+both levels signed off, and the whole-die stage found 0 violations.
 
 7.2 The other own checks
 ------------------------
@@ -291,8 +293,8 @@ the placed and routed layouts and the shift simulation of all 64 chains
 
 - The whole-die DRC stage fails on one M3.S.6 marker (section 7.1), so
   ``make signoff`` does not pass in full and release 1.3 is not released.
-  The fix in the tile's abstract (commit aa39abf) was tried in R024 only;
-  its full run is open.
+  The fix in the tile's abstract (commit aa39abf) was tried in R024; its
+  full run, R025, passed (``runs/R025-signoff.rst``).
 - ``drc_windows`` stays in ``signoff/pending`` with a reason that starts
   with "tool:": the sign-off's DRC checked 168 of the top's 837 windows in
   its default draw, and signoff 1.6d, whose options were read again for

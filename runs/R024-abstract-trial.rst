@@ -52,3 +52,7 @@ rose by 14.7 ps, so its skew against the tiles must be measured again.
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of
 the current commit is the next run of release 1.3.
 The layout picture and the figures of the README stay those of R022.
+
+Run R025 (``runs/R025-signoff.rst``) then ran ``make signoff`` on a clean
+checkout of bdeab87 and gave a top whose routed DEF equals R024's byte for
+byte; its whole-die DRC over all 99 tiles found 0 violations.

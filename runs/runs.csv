@@ -38,3 +38,8 @@ R022,fpr,f83d8e5,whole-die drc,-,-,-,-,1,-,make top-drc-die FAIL: 1 M3.S.6 marke
 R023,fpr_tile,4318b43,release,23.7,0.0,8.8,0,0,2727,SIGNOFF PASS with --release
 R023,fpr,4318b43,release,0.0,0.0,13.9,0,0,5151,SIGNOFF PASS with --release
 R024,fpr,aa39abf,trial route,14.7,0.0,15.2,0,0,-,grown tile abstract; router 0 markers; whole-die deck over 33 of 99 tiles (the channels and R022's marker): 0 violations; not signed off
+R025,fpr_tile,bdeab87,signoff,23.7,0.0,8.8,0,0,2727,SIGNOFF PASS; layout equal to R022's; 16 spare groups 0.967%; drop 0.309%
+R025,fpr,bdeab87,signoff,0.0,0.0,14.0,0,0,4886,SIGNOFF PASS; grown tile abstract; 55 spare groups 1.855% reach 28.85 um; drop VDD 1.550% VSS 1.472%; flat setup +27.1 hold +8.9 skew 70.4 ps; combined 2.324%
+R025,fpr,bdeab87,whole-die drc,-,-,-,-,0,-,make top-drc-die PASS: 0 violations in 837 windows (2069340 stock markers); every own check of make signoff passed
+R026,fpr_tile,dedabb8,release,23.7,0.0,8.8,0,0,2727,SIGNOFF PASS with --release
+R026,fpr,dedabb8,release,0.0,0.0,14.0,0,0,4886,SIGNOFF PASS with --release
