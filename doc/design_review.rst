@@ -238,7 +238,7 @@ The spare-cell plan of release 1.3 (plan, section 15) was worked through by
 the cases below, in which a flow step or a later metal-only change meets a
 spare. The project's spare check (``make spares-check``) reads each level's
 final database, and its failing cases run in CI. The status column gives the
-result of run R022.
+result of run R025 (R022 where so marked).
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +292,10 @@ result of run R022.
        placement moves cells off taps.
      - spare check, clearances and pin access; router and whole-die DRC
        on the final layout
-     - spare check passes; the whole-die DRC fails on one marker, at a
-       tile pin and not at a spare (R022 section 7.1)
+     - passes (R025): the spare check and the whole-die DRC with 0
+       violations; R022's layout had one marker, at a tile pin and not
+       at a spare (R022 section 7.1), which the grown tile abstract
+       removed
    * - S6
      - The spares enlarge the tile, so the top's outline passes
        80,600 um2.

@@ -45,11 +45,12 @@ them (SRAM paths, power, drop) is an estimate.
 The figures that follow from the routed layouts of release 1.3 are
 collected here, and the later sections refer to them. Release 1.3 laid out
 both levels anew with their spare cells (section 10), and its figures come
-from R022, the ``make signoff`` of a clean checkout, which signed off both
-levels (SIGNOFF PASS at each) and ran the project's own checks on the same
-layouts. One of them, the whole-die DRC of the top, found one violation
-(section 11), so release 1.3 is not released, and these layouts are not
-for tape-out as they stand.
+from R025, the ``make signoff`` of a clean checkout, which signed off both
+levels (SIGNOFF PASS at each) and passed every own check of the project on
+the same layouts, the whole-die DRC of the top among them; the release run
+R026 passed at both levels. The tile's layout is that of R022, the first
+full run of release 1.3, byte for byte; the top was laid out again with
+the tile's abstract of commit aa39abf (section 11).
 
 2.1 Top
 -------
@@ -60,23 +61,23 @@ tiles timed by their own timing views.
 ==========================================  ============================================  =====
 Figure                                      Value                                         Run
 ==========================================  ============================================  =====
-Die                                         262.548 x 306.720 um                          R022
-Signal pins                                 396 (west 130, east 130, south 136)           R022
-Bumps                                       30 (15 VDD, 15 VSS) at 50 um pitch            R022
-First bump centre (VSS, south-west)         (41.274, 8.000) um                            R022
-Placed cells of its own, spares included    38,322                                        R022
-Spare groups of its own                     55 of 13 cells                                R022
-Power at TT, workload run (estimate)        203.9 mW                                      R022
-Static drop at the peak load, VDD           1.552% (10.9 mV), limit 1.8%, project 1.62%   R022
-Static drop at the peak load, VSS           1.571% (11.0 mV), limit 1.8%, project 1.62%   R022
-Setup slack at SS                           0.0 ps at the lockup latches, which borrow    R022
-Hold slack at FF                            +13.9 ps                                      R022
-Setup and hold slack, flat across levels    +30.4 ps at SS beyond the latches, +8.9 ps     R022
+Die                                         262.548 x 306.720 um                          R025
+Signal pins                                 396 (west 130, east 130, south 136)           R025
+Bumps                                       30 (15 VDD, 15 VSS) at 50 um pitch            R025
+First bump centre (VSS, south-west)         (41.274, 8.000) um                            R025
+Placed cells of its own, spares included    37,173                                        R025
+Spare groups of its own                     55 of 13 cells                                R025
+Power at TT, workload run (estimate)        203.5 mW                                      R025
+Static drop at the peak load, VDD           1.550% (10.8 mV), limit 1.8%, project 1.62%   R025
+Static drop at the peak load, VSS           1.472% (10.3 mV), limit 1.8%, project 1.62%   R025
+Setup slack at SS                           0.0 ps at the lockup latches, which borrow    R025
+Hold slack at FF                            +14.0 ps                                      R025
+Setup and hold slack, flat across levels    +27.1 ps at SS beyond the latches, +8.9 ps     R025
                                             at FF
-DRC violations                              0 in the sign-off's 168 windows; 1 in the     R022
-                                            whole-die stage's 837 (M3.S.6, section 11)
-Scan chains                                 64 of 356 to 357 flip-flops                   R022
-BIST run, ``host_in_ready`` low             1,285 ``clk`` cycles                          R022
+DRC violations                              0 in the sign-off's 168 windows; 0 in the     R025
+                                            whole-die stage's 837
+Scan chains                                 64 of 356 to 357 flip-flops                   R025
+BIST run, ``host_in_ready`` low             1,285 ``clk`` cycles                          R025
 ==========================================  ============================================  =====
 
 The placed cells are the standard cells of the routed DEF, without fillers,
@@ -91,15 +92,15 @@ The tile's figures are listed below.
 ==========================================  ======================================  =====
 Figure                                      Value                                   Run
 ==========================================  ======================================  =====
-Die                                         50.652 x 101.304 um                     R022
-Signal pins                                 470 (west 404, east 44, south 22)       R022
-Placed cells, spares included               18,838                                  R022
-Spare groups                                16 of 13 cells                          R022
-Power at TT, workload run                   9.89 mW                                 R022
-Static drop at the peak load, VDD and VSS   0.289% and 0.309%, limit 0.5%           R022
-Setup and hold slack                        +23.7 ps at SS, +8.8 ps at FF           R022
-Port skew                                   4.6 ps at SS, 3.8 ps at FF              R022
-Scan chains                                 8 of 287 to 288 flip-flops              R022
+Die                                         50.652 x 101.304 um                     R025
+Signal pins                                 470 (west 404, east 44, south 22)       R025
+Placed cells, spares included               18,838                                  R025
+Spare groups                                16 of 13 cells                          R025
+Power at TT, workload run                   9.89 mW                                 R025
+Static drop at the peak load, VDD and VSS   0.289% and 0.309%, limit 0.5%           R025
+Setup and hold slack                        +23.7 ps at SS, +8.8 ps at FF           R025
+Port skew                                   4.6 ps at SS, 3.8 ps at FF              R025
+Scan chains                                 8 of 287 to 288 flip-flops              R025
 ==========================================  ======================================  =====
 
 The tile's pin order is that of the earlier releases, and only the pins'
@@ -113,24 +114,24 @@ The clock figures of both levels are listed below in ps, from the edge at
 the ``clk`` pin of the top. The top's insertion delay is the sign-off's mean
 arrival at the top's registers, from which the port budgets count. The
 tile rows come from the flow's own clock reports, on the flow's extraction.
-The top's report gives its flip-flops alone a mean 6.3 ps earlier at SS
-(417.1 ps), and the hand-off constraints, written on the same extraction,
-count from a mean of 416.8 ps at SS.
+The top's report gives its flip-flops alone a mean 0.8 ps earlier at SS
+(431.9 ps), and the hand-off constraints, written on the same extraction,
+count from a mean of 431.5 ps at SS.
 
 ===============================================  ===============  ===============  ===============  =====
 Figure                                           SS               TT               FF               Run
 ===============================================  ===============  ===============  ===============  =====
-Top insertion delay, mean arrival at registers   423.4            303.0            235.0            R022
-Tile ``clk`` pin arrival, earliest to latest     190.5 to 202.6   139.5 to 149.5   110.2 to 119.2   R022
-Tile insertion delay, pin to its registers       213.0            149.2            113.7            R022
-Tile registers against the top's flip-flops      -13.6 to -1.5    -8.8 to +1.3     -5.9 to +3.0     R022
-Skew across both levels (flat timing)            64.1             49.1             42.7             R022
-Port skew of the top                             21.1             22.1             22.2             R022
-``tck`` mean arrival at the TAP                  178.8            131.1            102.9            R022
+Top insertion delay, mean arrival at registers   432.7            311.3            242.2            R025
+Tile ``clk`` pin arrival, earliest to latest     206.4 to 224.2   148.6 to 164.6   116.8 to 132.2   R025
+Tile insertion delay, pin to its registers       213.0            149.2            113.7            R025
+Tile registers against the top's flip-flops      -12.5 to +5.3    -12.0 to +4.0    -10.2 to +5.1    R025
+Skew across both levels (flat timing)            70.4             58.8             51.9             R025
+Port skew of the top                             19.6             19.0             18.1             R025
+``tck`` mean arrival at the TAP                  146.0            104.6            80.8             R025
 ===============================================  ===============  ===============  ===============  =====
 
 The flow's clock report puts the skew across the registers of the top and
-of all tiles at 42.2 ps at SS, 37.9 ps at TT and 38.5 ps at FF (R022).
+of all tiles at 48.5 ps at SS, 45.1 ps at TT and 43.0 ps at FF (R025).
 
 3. Supplies and bumps
 =====================
@@ -171,12 +172,12 @@ The static drop of the two levels adds, and the specification's limit is
 under 3% at 1.25 times the peak load of the power workload, in which every
 tile evaluates in each cycle, half the window toggles and each SRAM draws
 an estimated 5 mW. The drop of each level is given in section 2. On
-``VDD`` they add to 1.841% at the peak load, which is 2.301% at 1.25 times
-the load, and on ``VSS`` to 1.880% and 2.351% (R022). The combined drop
+``VDD`` they add to 1.839% at the peak load, which is 2.298% at 1.25 times
+the load, and on ``VSS`` to 1.781% and 2.227% (R025). The combined drop
 (``scripts/ir_combined.py``, as ``make ir-combined`` runs it) adds the
-worse net of each level (0.309% and 1.571%) and gives 2.351% at 1.25 times
-the load, under the limit (R022). The power workload draws 203.9 mW at TT,
-about 0.29 A at 0.70 V (an estimate, R022).
+worse net of each level (0.309% and 1.550%) and gives 2.324% at 1.25 times
+the load, under the limit (R025). The power workload draws 203.5 mW at TT,
+about 0.29 A at 0.70 V (an estimate, R025).
 
 4. Clocks
 =========
@@ -329,10 +330,10 @@ through a two-stage synchronizer and an edge register, and
 ``host_in_ready`` falls five cycles after Update-DR. The march takes 1,280
 cycles and the compare pipeline drains in two more. The done bit then
 crosses into ``tck`` through two stages. ``make bist-timing`` runs this
-procedure on the RTL and on the routed netlists, and on those of R022 both
+procedure on the RTL and on the routed netlists, and on those of R025 both
 show ``host_in_ready`` low from 5 to 1,290 cycles after Update-DR (1,285
 cycles) and a clean status after 28 ``tck`` cycles in Run-Test/Idle. After
-27 cycles the status still reads 0 (``make bist-timing-fails``, R022).
+27 cycles the status still reads 0 (``make bist-timing-fails``, R025).
 
 8.1 Status
 ----------
@@ -451,11 +452,11 @@ nearest group.
 =================================  =========================  =========================  =====
 Figure                             Tile                       Top's own                  Run
 =================================  =========================  =========================  =====
-Groups and cells                   16 and 208                 55 and 715                 R022
-Spare area                         26.36 um2                  90.61 um2                  R022
-Share of the standard-cell area    0.967%, bar 0.8 to 1.2%    1.759%, bar 1.5 to 2.0%    R022
-Reach                              13.54 um, bar 20 um        28.76 um, bar 30 um        R022
-Spare signal pins                  608, each with an access   2,090, each with an        R022
+Groups and cells                   16 and 208                 55 and 715                 R025
+Spare area                         26.36 um2                  90.61 um2                  R025
+Share of the standard-cell area    0.967%, bar 0.8 to 1.2%    1.855%, bar 1.5 to 2.0%    R025
+Reach                              13.54 um, bar 20 um        28.85 um, bar 30 um        R025
+Spare signal pins                  608, each with an access   2,090, each with an        R025
                                    point                      access point
 =================================  =========================  =========================  =====
 
@@ -529,7 +530,7 @@ so it fails on a spare that a change has used (section 11).
 11. Known limits and open items
 ===============================
 
-The limits below apply to the layouts of R022 (release 1.3).
+The limits below apply to the layouts of R025 (release 1.3).
 
 * The SRAM timing and power views are typical only. Their paths carry a 10%
   derate and their power is the specification's estimate of 5 mW each, so
@@ -538,25 +539,24 @@ The limits below apply to the layouts of R022 (release 1.3).
 * The sign-off's DRC deck checks a sample of the windows in each draw, 168
   of the top's 837 and 36 of the tile's 66. The whole-die stage
   ``make top-drc-die`` runs the same deck over every window of the top's
-  GDS with the eight tiles merged in. On R022's layout it found one
-  violation, which the sign-off's draw had passed: an M3 corner-to-corner
-  spacing of 19.7 nm against 20 nm (M3.S.6) between a via of the top's
-  net ``net8748`` and the end of an M3 wire under ``u_tile1``'s pin
-  ``win_data[23]``, 0.1 um inside the tile's west edge. The tile's
-  abstract merges the tile's M3 shapes there into one obstruction that
-  hides the wire's end from the router (``runs/R022-spares.rst`` section
-  7.1). The abstract's obstructions are now grown by 2 nm so that the
-  top keeps a track away from them (commit aa39abf); a trial layout of the
-  top with it, R024, found no violation where R022's marker lay, but is
-  not signed off. The hand-off SDC, chain document and spare list of the
-  top under ``handoff/`` now come from R024's layout, while the figures of
-  these notes are R022's.
+  GDS with the eight tiles merged in, and found no violation on R025's
+  layout. On R022's it had found one, which the sign-off's draw had
+  passed: an M3 corner-to-corner spacing of 19.7 nm against 20 nm
+  (M3.S.6) between a via of the top and the end of an M3 wire under
+  ``u_tile1``'s pin ``win_data[23]``, which the tile's abstract had merged
+  into one obstruction and hidden from the router
+  (``runs/R022-spares.rst`` section 7.1). The abstract's merged
+  obstructions are now grown by 2 nm, so that the top keeps a track away
+  from them (commit aa39abf), and R025 laid the top out with it. The
+  abstract still shows the tile's shapes as merged obstructions; a top
+  laid out against the abstract of another tile layout must pass the
+  whole-die stage again.
 * The SRAM macros are checked in DRC and LVS as their LEF pins only. The
   kit has no LVS deck, so LVS traces the layout's metal and vias to the
   cells' pins and extracts no device.
 * The mutant check leaves seven survivors, one in the tile (the clock at the
   ``CLK`` pin of one of a bank's clock gates inverted) and six at the top
-  (R022). None changes a behaviour that the interface specification fixes,
+  (R025). None changes a behaviour that the interface specification fixes,
   and each is proved masked under the specified use (``tb/README.rst``
   section 5). The proof of the BIST drain mutant holds for core resets of
   the specified length only, and the tile's for functional mode.
@@ -572,7 +572,7 @@ The limits below apply to the layouts of R022 (release 1.3).
 * The spare check measures pin access by giving each open spare pin a
   temporary net in its own session and running the router's pin access.
   A pin that the final routing blocks would not be flagged.
-* The top's reach is 28.76 um against its bar of 30 um (section 10.2), so
+* The top's reach is 28.85 um against its bar of 30 um (section 10.2), so
   a fix at the top's farthest cells has little margin of wire.
 * The spare check fails on a spare that a change has used, because it
   holds every spare to its ties, with its output open and off the clock

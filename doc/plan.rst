@@ -235,7 +235,7 @@ Every figure below names its run in ``runs/``.
 
 The tile's die is 50.652 x 101.304 um (5,131.3 um2), twice as tall as wide,
 sized so that the scan netlist, port buffers, taps and spare cells fill
-52.09% of the core (R022). Until release 1.2 it was 50.436 x 100.872 um
+52.09% of the core (R022, R025). Until release 1.2 it was 50.436 x 100.872 um
 (5,087.6 um2, 52.05%, R001).
 
 Tile utilization is measured at the floorplan, as the area of the
@@ -303,7 +303,7 @@ a pin stays within the blocked strip.
 --------
 
 The top's die follows from the tile and the band. The table gives the
-floorplan of release 1.3's layout (R022, ``build/fpr/reports/floorplan.rpt``);
+floorplan of release 1.3's layout (R022 and R025, ``build/fpr/reports/floorplan.rpt``);
 release 1.0's (R014) had a tile of 50.436 x 100.872 um and a die of
 261.684 x 306.180 um (80,123 um2).
 

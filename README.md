@@ -12,7 +12,7 @@ eleven SRAMs and an IEEE 1149.1 TAP.
 
 ![Placed cells of the top level, coloured by unit, with the tiles, macros and spare groups](doc/images/fpr_placement.png)
 
-The picture shows the top's 38,322 placed cells of run R022 without
+The picture shows the top's 37,173 placed cells of run R025 without
 wires, drawn by `make picture` (`flow/top/picture.py`). The eight tiles are
 dark grey, with their pins in yellow, and the SRAMs are blue, with their
 pins in cyan. Registers and named cells take their unit's colour: value
@@ -25,39 +25,27 @@ edges and in the band. The tiles' own spares lie inside the grey boxes.
 
 ## Status
 
-Release 1.3 is not complete. Both levels pass the sign-off: `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit f83d8e5,
-with `build/` and `HOME` empty, gave **SIGNOFF PASS** for the tile
-(`fpr_tile`) and the top (`fpr`) (run R022, `runs/R022-spares.rst`), and
-`signoff run ... --release` passed at both levels on that build at commit
-4318b43 (run R023, `runs/R023-release.rst`). The clean checkout lay outside
-the project's working tree, where the sign-off's lock check had nothing to
-compare and was not applicable; `signoff lock` in the working tree gave
-LOCK PASS. The project's whole-die DRC stage (`make top-drc-die`), which
-`make signoff` runs next, then found **one violation** among the top's 837
-windows: an M3 corner-to-corner spacing of 19.7 nm against the kit's 20 nm
-(M3.S.6), between a via of the top's net `net8748` and the end of an M3
-wire of tile `u_tile1`, 0.1 um inside the tile's west edge. The tile's
-abstract merges the tile's M3 wires there into one obstruction, which hides
-that wire's end from the router. `make signoff` stopped at that stage; its
-remaining own checks were then run on the same build with `make -k` and
-each passed: flat timing, the reset check, the combined drop, BIST from the
-TAP on the routed netlists, the oscillation run, the spare check, the
-mutant proofs and the hand-off check. Release 1.2 (commit 333e7f4, runs
-R020 and R021) stays the last release whose `make signoff` passed in full.
+Release 1.3 is signed off. `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+on a clean checkout of commit bdeab87, with `build/` and `HOME` empty, gave
+**SIGNOFF PASS** for the tile (`fpr_tile`) and the top (`fpr`), and every
+own check of the project that it runs passed, the whole-die DRC stage
+among them with 0 violations in the top's 837 windows (run R025,
+`runs/R025-signoff.rst`). `signoff run ... --release` then passed at both
+levels on that build at commit dedabb8 (run R026, `runs/R026-release.rst`).
+The clean checkout lay outside the project's working tree, where the
+sign-off's lock check had nothing to compare and was not applicable;
+`signoff lock` in the working tree gave LOCK PASS.
 
-Commit aa39abf grows the merged obstructions of the tile's abstract by
-2 nm, so that the top keeps a track away from any obstruction edge that
-may hide a wire end. Run R024 (`runs/R024-abstract-trial.rst`) laid the top
-out again with it: the router left no marker, the flow's timing held
-(setup +14.7 ps at SS, hold +15.2 ps at FF), and the whole-die deck over
-33 of its 99 tiles, the channels between tile columns and R022's marker
-among them, found no violation. Commit
-c4136b8 renewed the top's hand-off SDC, chain document and spare list from
-that layout, so the files under `handoff/` now describe R024's top, which
-is not signed off. The sign-off and own checks of the current commit
-(`make signoff` on a clean checkout) are the next run of release 1.3; the
-figures below stay those of R022.
+The first full run of release 1.3 (R022, commit f83d8e5,
+`runs/R022-spares.rst`) signed off both levels too, but its whole-die DRC
+stage found one violation: an M3 corner-to-corner spacing of 19.7 nm
+against the kit's 20 nm (M3.S.6) between a via of the top and the end of
+an M3 wire of tile `u_tile1`, which the tile's abstract had merged into
+one obstruction and so hidden from the router. Commit aa39abf grows the
+abstract's merged obstructions of M2 to M7 by 2 nm, so that the top keeps
+a track away from any obstruction edge that may hide a wire end. The
+trial R024 and then R025 laid the top out again with it; the tile's
+layout is R022's byte for byte.
 
 Release 1.3 adds spare cells to the base layers of both levels, so that a
 later fix can be made by changing metal alone ([doc/plan.rst](doc/plan.rst)
@@ -67,7 +55,7 @@ tie-high and tie-low cells, with every input tied so that the output holds
 and the clock pins tied low. Groups are named `spare_gNN_<kind>`, placed on
 a grid after global placement, fixed and dont-touch, and kept off the clock
 tree and the scan chains. The tile carries 16 groups (0.97% of its
-standard-cell area) and the top 55 (1.76%). The spare check (`make
+standard-cell area) and the top 55 (1.86%). The spare check (`make
 spares-check`) measures both levels on their final databases, and the
 hand-off lists `handoff/fpr_tile.spares.csv` and `handoff/fpr.spares.csv`
 give every spare's place and ties
@@ -86,7 +74,7 @@ them tighter than the top alone.
 ![Placed cells of the tile with its 16 spare groups ringed and numbered](doc/images/fpr_tile_spares.png)
 
 The tile's picture, drawn by `make tile-picture` (`flow/tile/picture.py`)
-from run R022's layout at 0.1 um a pixel, shows its 18,838 placed
+from run R025's layout (R022's, byte for byte) at 0.1 um a pixel, shows its 18,838 placed
 cells. Registers of configuration bank 0 are orange and bank 1 violet, lane
 registers light blue, window and gather registers red, configuration load
 yellow and result tags pink. Other logic is grey, repair buffers dark
@@ -106,34 +94,34 @@ DEF and run R020's (section 6 of R022's record).
 | 1.0.1 | mutant proofs and further DRC draws | be99d3a | R016 | R017 (6841120) |
 | 1.1 | margin on the top's drop, whole-die DRC | ebd2af8 | R018 | R019 (480a823) |
 | 1.2 | oscillation count, by functional ECO | fedbd81 | R020 | R021 (333e7f4) |
-| 1.3 (not released) | spare cells at both levels, both levels laid out anew; the whole-die DRC stage fails on one M3 corner | f83d8e5 | R022 | R023 (4318b43) |
+| 1.3 | spare cells at both levels, both levels laid out anew; tile abstract with grown obstructions | bdeab87 | R025 | R026 (dedabb8) |
 
-The table compares the specification's targets with the results of R022.
+The table compares the specification's targets with the results of R025.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | tile +23.7 ps; top 0 ps at the lockup latches that borrow, +30.4 ps flat beyond them | R022 |
-| Hold at FF | met | tile +8.8 ps, top +13.9 ps, flat +8.9 ps | R022 |
-| Modes | func, shift, capture, mbist closed | slack passes in every mode and corner at both levels and flat | R022 |
-| Evaluations per cycle | at least 128 | 128.0 | R022 (`+test=workload`) |
-| Lone round | at most 10 cycles | 10.0 | R022 (`+test=lone`) |
-| Host input / output delay | 355 / 445 ps | met | R022 |
-| Core-clock skew across both levels | 100 ps | 64.1 ps at SS, 42.7 ps at FF (flat timing); 49.9 ps in release 1.0 and 69.9 ps in release 1.2 | R022 |
-| Tile utilization | 52% | 52.09% at the floorplan with the spares (57.3% routed); die 5,131.3 um2 against 4,990 to 5,190 | R022 |
-| Top outline | at most 80,600 um2 | 80,529 um2 (262.548 x 306.720 um) | R022 |
-| Channels between tiles | at most 12 um | 11.664 and 11.880 um | R022 |
-| SLVT share per level | at most 25% | 0% at both levels | R022 |
-| Scan chains | 64, lengths within 2% | 64 of 356 to 357 flip-flops (0.28%), shift simulation passes | R022 |
-| Spare cells | about 1% of the tile, 1.5 to 2% of the top | tile 16 groups, 0.97%, every cell within 13.5 um of a group (20 asked); top 55 groups, 1.76%, within 28.8 um (30 asked) | R022 |
-| Static IR drop, tile | at most 0.5% | VDD 0.289%, VSS 0.309% | R022 |
-| Static IR drop, top | at most 1.8% (the project holds it to 1.62%) | VDD 1.552%, VSS 1.571% | R022 |
-| IR drop of both levels at 1.25 times the load | under 3% | 2.351% | R022 |
-| DRC, LVS | clean | **not met**: the sign-off's DRC and LVS pass at both levels, but the whole-die stage found 1 violation (M3.S.6, 19.7 nm against 20 nm) in the top's 837 windows | R022 |
-| Memory BIST from the TAP, routed netlists | every macro passes | 11 of 11 pass; 11 of 11 planted faults caught at their address | R022 |
-| Instances | about 222,000 (estimate) | 189,026 placed cells (8 x 18,838 + 38,322), 140,469 synthesized | R022 |
-| Coverage | 90% lines and branches | top 99.8% / 99.6%, tile 100% / 100% | R022 |
-| Oscillation count | saturates at 65,535, clears with the counters | `+test=oscillation` passes, and fails on a count that wraps | R022 |
-| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20; the seven survivors are proved equivalent under the specified use | R022 |
+| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | tile +23.7 ps; top 0 ps at the lockup latches that borrow, +27.1 ps flat beyond them | R025 |
+| Hold at FF | met | tile +8.8 ps, top +14.0 ps, flat +8.9 ps | R025 |
+| Modes | func, shift, capture, mbist closed | slack passes in every mode and corner at both levels and flat | R025 |
+| Evaluations per cycle | at least 128 | 128.0 | R025 (`+test=workload`) |
+| Lone round | at most 10 cycles | 10.0 | R025 (`+test=lone`) |
+| Host input / output delay | 355 / 445 ps | met | R025 |
+| Core-clock skew across both levels | 100 ps | 70.4 ps at SS, 51.9 ps at FF (flat timing); 49.9 ps in release 1.0, 69.9 ps in release 1.2 and 64.1 ps in R022; set by the top's own spread of 47.8 ps at SS (R025 section 6) | R025 |
+| Tile utilization | 52% | 52.09% at the floorplan with the spares (57.3% routed); die 5,131.3 um2 against 4,990 to 5,190 | R025 |
+| Top outline | at most 80,600 um2 | 80,529 um2 (262.548 x 306.720 um) | R025 |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um | R025 |
+| SLVT share per level | at most 25% | 0% at both levels | R025 |
+| Scan chains | 64, lengths within 2% | 64 of 356 to 357 flip-flops (0.28%), shift simulation passes | R025 |
+| Spare cells | about 1% of the tile, 1.5 to 2% of the top | tile 16 groups, 0.97%, every cell within 13.5 um of a group (20 asked); top 55 groups, 1.86%, within 28.9 um (30 asked) | R025 |
+| Static IR drop, tile | at most 0.5% | VDD 0.289%, VSS 0.309% | R025 |
+| Static IR drop, top | at most 1.8% (the project holds it to 1.62%) | VDD 1.550%, VSS 1.472% | R025 |
+| IR drop of both levels at 1.25 times the load | under 3% | 2.324% | R025 |
+| DRC, LVS | clean | the sign-off's DRC and LVS pass at both levels; the whole-die stage finds 0 violations in the top's 837 windows (R022's layout had 1, M3.S.6) | R025 |
+| Memory BIST from the TAP, routed netlists | every macro passes | 11 of 11 pass; 11 of 11 planted faults caught at their address | R025 |
+| Instances | about 222,000 (estimate) | 187,877 placed cells (8 x 18,838 + 37,173), 140,469 synthesized | R025 |
+| Coverage | 90% lines and branches | top 99.8% / 99.6%, tile 100% / 100% | R025 |
+| Oscillation count | saturates at 65,535, clears with the counters | `+test=oscillation` passes, and fails on a count that wraps | R025 |
+| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20; the seven survivors are proved equivalent under the specified use | R025 |
 
 The maps of the top's VDD drop at the power workload's peak, before
 (R016) and after (R018), drawn by `make ir-picture` from the sign-off's
@@ -145,28 +133,18 @@ solution on one scale of 0 to 13 mV, with the VDD bumps as squares:
 
 Open and known limits:
 
-- The whole-die DRC stage fails on R022's layout with one M3.S.6 marker
-  (`runs/reports/drc-die-top-R022.txt`). The kit's technology LEF gives
-  M3 a corner-to-corner spacing of 20 nm, which the router keeps against
-  every corner that it sees; but the tile's abstract (`flow/tile/views.tcl`)
-  merges the tile's M3 shapes at 0.072 um from its west edge into one
-  obstruction from 2.107 to 13.945 um, while the drawn wire ends at
-  8.779 um, under the M4 pin `win_data[23]`. The router kept 18 nm of
-  parallel spacing to that obstruction and ended its via 8 nm short of the
-  hidden wire end. The fix lies in the abstract, which must show the
-  router each wire end that the top can come near: the drawn shapes in
-  place of the merged obstructions wherever the top can reach a gap (as it
-  already does inside the pin openings), or the obstructions grown across
-  their tracks by a few nanometres. Then the top must be laid out again
-  and R022 repeated. Commit aa39abf grows the obstructions, and the trial
-  R024 cleared the marker's region; the full run is open.
 - The sign-off's own DRC runs its deck on a sample of the top's windows in
   each draw (168 of the top's 837 in the default draw), and signoff 1.6d
   offers no draw of every window. The whole-die stage `make top-drc-die`
-  runs the same deck over every window and stands in for the rest (on
-  R022's layout it found the marker above, which the sign-off's draw had
-  passed); `signoff/pending` keeps the row `drc_windows` with that reason,
-  which starts with "tool:".
+  runs the same deck over every window and stands in for the rest: on
+  R025's layout it found 0 violations, and on R022's it found the M3.S.6
+  marker above, which the sign-off's draw had passed. `signoff/pending`
+  keeps the row `drc_windows` with that reason, which starts with "tool:".
+- The tile's abstract still merges the tile's shapes into obstructions;
+  grown by 2 nm, they keep the top a track away from any wire end that
+  they hide, which R025's whole-die DRC bears out for this layout. A top
+  laid out against an abstract of another tile layout is judged again by
+  that stage.
 - The sign-off refuses `ir_drop_pct` in the `[limits]` of the project's
   configuration, since the locked limits file that it includes sets the
   same key ("limits.ir_drop_pct is already set, to another value, by an
@@ -197,8 +175,8 @@ Open and known limits:
   area share, the tile's reach, the scan chains, the clearances and pin
   access were not seen to fail on a bad input. Pin access is measured by
   the router's pin access with a temporary net on each open pin, so a pin
-  that a routed wire blocks would not be flagged. The top's reach, 28.8 um
-  against 30 um, has little margin.
+  that a routed wire blocks would not be flagged. The top's reach, 28.85 um
+  against 30 um (R025), has little margin.
 - The spares were checked for reach and ties, but no metal-only change
   through them has been made yet; the next release is the first.
 
