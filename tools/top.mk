@@ -7,8 +7,13 @@
 # tool_versions and layout; the Makefile gives BUILD, PLATFORM_DIR,
 # slow_liberty and stamp.
 
+# TOP holds the signed-off top: the new RTL's netlist and the ECO's
+# result. START holds release 1.3's layout, the ECO's start, built by the
+# top's flow from release 1.3's netlist.
 TOP          := $(BUILD)/fpr
-export TOP_BUILD := $(TOP)
+START        := $(BUILD)/fpr_start
+START_NETLIST := eco/release-1.3/fpr.v
+export TOP_BUILD := $(START)
 TOP_RTL      := $(shell cat rtl/files.f)
 TOP_SDC      := $(wildcard constraints/fpr/*.sdc)
 TOP_FLOW     := flow/common/libraries.tcl flow/top/macros.tcl
@@ -39,20 +44,23 @@ synthesize_top = LIBERTY_FILES="$(top_liberty)" RESET_INPUTS="rst_n trst_n" \
                  || { tail -20 $(1); exit 1; }
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-bumps top-cts top-groute top-route top-eco top-eco-case \
-        top-finish top-gds \
+        top-finish start-gds top-gds \
         top-check top-check-fails top-scan-sim top-scan-sim-fails
 
 top-synth: $(TOP)/synth.v
-top-floorplan: $(TOP)/1_floorplan.odb
-top-pdn: $(TOP)/2_pdn.odb
-top-place: $(TOP)/3_place.odb
+top-floorplan: $(START)/1_floorplan.odb
+top-pdn: $(START)/2_pdn.odb
+top-place: $(START)/3_place.odb
 top-bumps: signoff/fpr_bumps.toml
-top-cts: $(TOP)/4_cts.odb
-top-groute: $(TOP)/5_1_groute.odb
-top-route: $(TOP)/5_route.odb
-top-eco: $(TOP)/5_eco.odb
-top-finish: $(TOP)/final.odb
-top-gds: $(TOP)/final.gds
+top-cts: $(START)/4_cts.odb
+top-groute: $(START)/5_1_groute.odb
+top-route: $(START)/5_route.odb
+top-eco: $(START)/5_eco.odb
+top-finish: $(START)/final.odb
+start-gds: $(START)/final.gds
+
+# The layout stages build release 1.3's layout, the ECO's start; top-gds
+# is the signed-off top, the ECO's result (Makefile).
 
 # Synthesis
 $(TOP)/stamps/synth: rtl/files.f $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/top.mk \
@@ -64,80 +72,85 @@ $(TOP)/synth.v: $(TOP)/stamps/synth
 	rm -rf $(TOP)/synth_stages
 	$(call synthesize_top,$(TOP)/logs/0_synth.log)
 
+# Release 1.3's netlist, the start's, is taken as committed
+$(START)/synth.v: $(START_NETLIST)
+	@mkdir -p $(@D)/logs
+	cp $< $@
+
 # Floorplan, power grid and placement
-$(TOP)/stamps/floorplan: $(TOP)/synth.v flow/top/floorplan.tcl flow/top/scan_swap.tcl $(TOP_FLOW) \
+$(START)/stamps/floorplan: $(START)/synth.v flow/top/floorplan.tcl flow/top/scan_swap.tcl $(TOP_FLOW) \
                          $(TILE_VIEWS)/fpr_tile.lef FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
 
-$(TOP)/1_floorplan.odb: $(TOP)/stamps/floorplan
-	$(call layout,flow/top/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
+$(START)/1_floorplan.odb: $(START)/stamps/floorplan
+	$(call layout,flow/top/floorplan.tcl,$(START)/logs/1_floorplan.log)
 
-$(TOP)/stamps/pdn: $(TOP)/1_floorplan.odb flow/top/pdn.tcl flow/top/bumps.tcl FORCE
+$(START)/stamps/pdn: $(START)/1_floorplan.odb flow/top/pdn.tcl flow/top/bumps.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(TOP)/2_pdn.odb: $(TOP)/stamps/pdn
-	$(call layout,flow/top/pdn.tcl,$(TOP)/logs/2_pdn.log)
+$(START)/2_pdn.odb: $(START)/stamps/pdn
+	$(call layout,flow/top/pdn.tcl,$(START)/logs/2_pdn.log)
 
-$(TOP)/stamps/place: $(TOP)/2_pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/spares.tcl $(TOP_FLOW) $(TOP_SDC) \
+$(START)/stamps/place: $(START)/2_pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/spares.tcl $(TOP_FLOW) $(TOP_SDC) \
                      $(TILE_VIEWS)/fpr_tile_ss.lib $(TILE_CHAINS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
 
-$(TOP)/3_place.odb: $(TOP)/stamps/place
-	$(call layout,flow/top/place.tcl,$(TOP)/logs/3_place.log)
+$(START)/3_place.odb: $(START)/stamps/place
+	$(call layout,flow/top/place.tcl,$(START)/logs/3_place.log)
 
 # Bump feed points for the sign-off's power sources, from the placed die
-signoff/fpr_bumps.toml: $(TOP)/3_place.odb flow/top/bumps.tcl
-	tclsh flow/top/bumps.tcl $(TOP)/3_place.def $@
+signoff/fpr_bumps.toml: $(START)/3_place.odb flow/top/bumps.tcl
+	tclsh flow/top/bumps.tcl $(START)/3_place.def $@
 
 # Clock tree and timing repair at every corner
-$(TOP)/stamps/cts: $(TOP)/3_place.odb flow/top/cts.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
+$(START)/stamps/cts: $(START)/3_place.odb flow/top/cts.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST) $(THREADS))
 
-$(TOP)/4_cts.odb: $(TOP)/stamps/cts
-	$(call layout,flow/top/cts.tcl,$(TOP)/logs/4_cts.log)
+$(START)/4_cts.odb: $(START)/stamps/cts
+	$(call layout,flow/top/cts.tcl,$(START)/logs/4_cts.log)
 
 # Global route and repair on its wires
-$(TOP)/stamps/groute: $(TOP)/4_cts.odb flow/top/groute.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
+$(START)/stamps/groute: $(START)/4_cts.odb flow/top/groute.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST) $(THREADS))
 
-$(TOP)/5_1_groute.odb: $(TOP)/stamps/groute
-	$(call layout,flow/top/groute.tcl,$(TOP)/logs/5_1_groute.log)
+$(START)/5_1_groute.odb: $(START)/stamps/groute
+	$(call layout,flow/top/groute.tcl,$(START)/logs/5_1_groute.log)
 
 # Detailed route and repair on extracted wires
-$(TOP)/stamps/route: $(TOP)/5_1_groute.odb flow/top/route.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) FORCE
+$(START)/stamps/route: $(START)/5_1_groute.odb flow/top/route.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST) $(THREADS))
 
-$(TOP)/5_route.odb: $(TOP)/stamps/route
-	$(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log)
+$(START)/5_route.odb: $(START)/stamps/route
+	$(call layout,flow/top/route.tcl,$(START)/logs/5_route.log)
 
 # ECO: findings of every mode and corner on extracted wires, repaired on
 # the routed layout
-$(TOP)/stamps/eco: $(TOP)/5_route.odb flow/top/eco.tcl flow/common/eco.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) FORCE
+$(START)/stamps/eco: $(START)/5_route.odb flow/top/eco.tcl flow/common/eco.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST) $(THREADS))
 
-$(TOP)/5_eco.odb: $(TOP)/stamps/eco
-	$(call layout,flow/top/eco.tcl,$(TOP)/logs/5_eco.log)
+$(START)/5_eco.odb: $(START)/stamps/eco
+	$(call layout,flow/top/eco.tcl,$(START)/logs/5_eco.log)
 
 # The ECO on a damaged routed copy; eco_case is in the Makefile.
-top-eco-case: $(TOP)/5_route.odb
-	@$(call eco_case,top,$(TOP),flow/top/eco.tcl,TOP_BUILD)
+top-eco-case: $(START)/5_route.odb
+	@$(call eco_case,top,$(START),flow/top/eco.tcl,TOP_BUILD)
 
 # Fill, final database, netlist, the top's own stream and parasitics
-$(TOP)/stamps/finish: $(TOP)/5_eco.odb flow/top/finish.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
+$(START)/stamps/finish: $(START)/5_eco.odb flow/top/finish.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/top_only.gds &: $(TOP)/stamps/finish
-	$(call layout,flow/top/finish.tcl,$(TOP)/logs/6_finish.log)
+$(START)/final.odb $(START)/final.def $(START)/final.v $(START)/final.spef $(START)/top_only.gds &: $(START)/stamps/finish
+	$(call layout,flow/top/finish.tcl,$(START)/logs/6_finish.log)
 
 # GDS with the routed tile merged in
-$(TOP)/final.gds: $(TOP)/top_only.gds $(TILE_GDS) flow/top/merge_gds.py
-	$(PYTHON_EXE) flow/top/merge_gds.py $(TOP)/top_only.gds $(TILE_GDS) $@ > $(TOP)/logs/7_merge_gds.log 2>&1 \
-	    || { tail -5 $(TOP)/logs/7_merge_gds.log; exit 1; }
+$(START)/final.gds: $(START)/top_only.gds $(TILE_GDS) flow/top/merge_gds.py
+	$(PYTHON_EXE) flow/top/merge_gds.py $(START)/top_only.gds $(TILE_GDS) $@ > $(START)/logs/7_merge_gds.log 2>&1 \
+	    || { tail -5 $(START)/logs/7_merge_gds.log; exit 1; }
 
 # Floorplan and scan targets of the placed top
 # TOP_CHECKED may name a later stage's database; the chain file and the
-# report lie in its folder.
-TOP_CHECKED ?= $(TOP)/3_place.odb
+# report lie in its folder. Sign-off checks the ECO's result.
+TOP_CHECKED ?= $(START)/3_place.odb
 top_check = export CHECK_PLACED=$(1) CHECK_CHAINS=$(3) CHECK_FLOW=flow/top; \
             $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/check_top.tcl > $(2) 2>&1
 
@@ -149,19 +162,19 @@ top-check: $(TOP_CHECKED)
 # The check must fail on each planted fault, on the item that the fault breaks.
 TOP_FAULTS := latch:lockup_latches orientation:tile_orientation channel:channels chain:scan_chains
 
-top-check-fails: $(TOP)/3_place.odb
-	@mkdir -p $(TOP)/faults
+top-check-fails: $(START)/3_place.odb
+	@mkdir -p $(START)/faults
 	@for entry in $(TOP_FAULTS); do \
 	    fault=$${entry%%:*}; item=$${entry##*:}; \
-	    export CHECK_PLACED=$(TOP)/3_place.odb FAULT=$$fault FAULT_OUT=$(TOP)/faults/$$fault.odb; \
-	    $(LAYPNR) -no_splash -exit scripts/check_top_faults.tcl > $(TOP)/faults/$$fault.log 2>&1 \
-	        || { echo "fault $$fault: not planted"; tail -5 $(TOP)/faults/$$fault.log; exit 1; }; \
-	    if $(call top_check,$(TOP)/faults/$$fault.odb,$(TOP)/faults/$$fault.rpt,$(TOP)/scan_chains.txt); then \
+	    export CHECK_PLACED=$(START)/3_place.odb FAULT=$$fault FAULT_OUT=$(START)/faults/$$fault.odb; \
+	    $(LAYPNR) -no_splash -exit scripts/check_top_faults.tcl > $(START)/faults/$$fault.log 2>&1 \
+	        || { echo "fault $$fault: not planted"; tail -5 $(START)/faults/$$fault.log; exit 1; }; \
+	    if $(call top_check,$(START)/faults/$$fault.odb,$(START)/faults/$$fault.rpt,$(START)/scan_chains.txt); then \
 	        echo "fault $$fault: the check passed"; exit 1; \
 	    fi; \
-	    grep -q "^FAIL $$item " $(TOP)/faults/$$fault.rpt \
-	        || { echo "fault $$fault: $$item did not fail"; grep -E '^(PASS|FAIL)' $(TOP)/faults/$$fault.rpt; exit 1; }; \
-	    echo "fault $$fault: $$(grep "^FAIL $$item " $(TOP)/faults/$$fault.rpt)"; \
+	    grep -q "^FAIL $$item " $(START)/faults/$$fault.rpt \
+	        || { echo "fault $$fault: $$item did not fail"; grep -E '^(PASS|FAIL)' $(START)/faults/$$fault.rpt; exit 1; }; \
+	    echo "fault $$fault: $$(grep "^FAIL $$item " $(START)/faults/$$fault.rpt)"; \
 	done
 
 # Shift through every chain of the routed netlist, with the tile's routed
