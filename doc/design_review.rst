@@ -324,3 +324,110 @@ result of run R025 (R022 where so marked).
      - The list is written from the final database.
      - hand-off check, spare list against the database
      - passes
+
+4. Release 1.4: output order and IDCODE
+=======================================
+
+The output order of release 1.4 (interface specification, section 5.3) and
+its IDCODE version (section 7) were worked through by the cases below, in
+which a status request, a waiting result, a header load and the events
+around them meet. Each case states the rule that the specification now fixes
+and the runs that check it. The change is made on release 1.3's routed top
+through its spare cells. The bench's runs check the RTL against each rule,
+and the sign-off's equivalence checks (``equiv`` and ``rtl``) compare the
+ECO's netlist with that RTL. The status column gives the state on the
+release 1.4 RTL, on which none of the runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - A1
+     - A host sends its next status request as soon as each status packet
+       starts, so a status packet is always pending. It goes ahead of every
+       result that has not started, no result leaves, the slots fill with
+       undelivered results and admission stops.
+     - high
+     - At a packet boundary with a status packet pending and a result
+       waiting, the status packet goes first unless the last header loaded
+       was a status header. The two kinds alternate, and each waits for at
+       most the packet in progress and one packet of the other kind.
+     - the bench's status-starvation case; sign-off ``equiv`` and ``rtl``
+     - not run
+   * - A2
+     - A boundary held by output backpressure lasts many cycles, and a
+       result is offered during it while a status packet is pending. A
+       choice fixed when the boundary is reached and one made when the
+       header is loaded send the two packets in different orders.
+     - medium
+     - The choice is made in the cycle in which the header is loaded, so it
+       can change while ``host_out_ready`` is low.
+     - the bench's status-starvation case
+     - not run
+   * - A3
+     - The kind of the last header survives a core reset, or is changed by
+       a counter clear or a BIST run, so the first choice after these
+       depends on traffic that came before them.
+     - low
+     - Reset clears the last header, so a pending status packet goes first
+       after reset. A counter clear and a BIST run leave it as it is.
+     - the bench's status-starvation case; sign-off ``equiv`` and ``rtl``
+     - not run
+   * - A4
+     - A result that goes ahead of a pending status packet is counted one
+       cycle after its header is loaded. A status header loaded before the
+       count steps would miss an oscillating result ahead of it.
+     - medium
+     - A result has three beats, so the status header is loaded at least
+       three cycles after the result's header, a cycle after the count
+       shows it. The count includes every result ahead in the stream.
+     - the bench's status-starvation case
+     - not run
+   * - A5
+     - A status packet passed over by a result shows in its second beat the
+       state of the boundary at which it was passed over, not that of its
+       own header load.
+     - low
+     - Both status beats show the state of the cycle in which the status
+       header is loaded, also when a result went first.
+     - the bench's status-starvation case
+     - not run
+   * - A6
+     - The pending status clears at every header load, as in release 1.3.
+       A status packet passed over by a result is then dropped, and the
+       request held behind it is taken in its place, so one status request
+       is never answered.
+     - high
+     - The pending status clears only when a status header is loaded. A
+       status request accepted while a status packet is pending is held
+       until that packet has started, which can be one result packet later
+       than before.
+     - the bench's status-starvation case; sign-off ``equiv`` and ``rtl``
+     - not run
+   * - A7
+     - A BIST start arrives while a status packet is pending behind a
+       result that goes first. A run that started once the results had
+       drained would leave the status packet to be sent during the run.
+     - low
+     - The start still waits until the output is idle with no status packet
+       pending, so the status packet leaves before the run.
+     - the bench's status-starvation case; sign-off ``equiv`` and ``rtl``
+     - not run
+   * - I1
+     - Release 1.4 is made in metal alone and would keep release 1.3's
+       IDCODE, so a tester cannot tell which output order a part follows.
+     - medium
+     - The version field is 2 from release 1.4 (32'h2FB1_0001), and the
+       part number and manufacturer field are kept. A part of release 1.3
+       reads 32'h1FB1_0001.
+     - ``+test=bist`` (IDCODE after each TAP reset); ``make bist-timing``
+       (IDCODE read on the RTL and the routed netlists); ``make
+       netlist-bist`` (BIST from the TAP on the routed netlists); sign-off
+       ``equiv`` and ``rtl``
+     - not run

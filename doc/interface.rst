@@ -186,10 +186,14 @@ are.
 4.2 Status
 ----------
 
-The status packet shows the state in the cycle in which its header is loaded
-into the output register. Under output backpressure that cycle can come long
-before the host takes the header, and a later packet can change the state
-meanwhile. The header is loaded as soon as the packet in progress has left.
+Both beats of the status packet show the state in the cycle in which its
+header is loaded into the output register, however late the host takes
+them. Under output backpressure that cycle can come long before the host
+takes the header, and a later packet can change the state meanwhile. The
+header is loaded as soon as the packet in progress has left, unless a
+waiting result goes first under the order of section 5.3 (release 1.4). The
+header is then loaded after that result has left, and both beats show the
+state of that later cycle.
 
 =====  ==========  ==============================================================
 Beat   Bits        Field
@@ -285,7 +289,8 @@ loading or in a slot                  and the loader is idle, then written; it c
                                       bit of any bank that holds the program
 program write, loader busy            held until the loader is idle
 register write                        immediate; queued and running requests keep their limits
-status request, status pending        held until the pending status packet has started
+status request, status pending        held until the pending status packet has started, which can
+                                      be after one result that goes first (section 5.3)
 ====================================  =============================================================
 
 5.2 Admission and rounds
@@ -310,21 +315,60 @@ ten cycles.
 5.3 Output
 ----------
 
-Results leave in the order in which their instances decided. A status packet
-leaves after the packet in progress and before any result that has not
-started. Output backpressure stalls only the output: instances keep running,
-and a slot that has decided holds its result until it is sent.
+Results leave in the order in which their instances decided. Output
+backpressure stalls only the output: instances keep running, and a slot that
+has decided holds its result until it is sent.
+
+The next packet is chosen at a packet boundary, in the cycle in which its
+header is loaded into the output register. A result waits from the cycle in
+which the result engine offers it until its header is loaded. From release
+1.4 a pending status packet and a waiting result take turns, as the table
+below gives. The last header is that of the packet whose header was loaded
+last before the boundary, however long the output has been idle since.
+
+==============  ==============  ==============================  ===========
+Status pending  Result waiting  Last header                     Next packet
+==============  ==============  ==============================  ===========
+no              no              any                             none
+no              yes             any                             result
+yes             no              any                             status
+yes             yes             result, or none since reset     status
+yes             yes             status                          result
+==============  ==============  ==============================  ===========
+
+While both kinds wait they alternate, a status packet and then a result. A
+status packet therefore waits for at most the packet in progress and one
+result, and a result for at most the packet in progress and one status
+packet. In release 1.3 and earlier a pending status packet went ahead of
+every result that had not started, so a host that always kept a status
+request pending received no result.
+
+The following cases are fixed as well.
+
+* Reset clears the last header to none, so after reset a pending status
+  packet goes first. A counter clear (section 3.4) and a BIST run
+  (section 5.4) leave the last header as it is.
+* Under output backpressure the choice is made in the cycle in which the
+  header is loaded, not when the boundary is reached, so it can change while
+  ``host_out_ready`` is low. When the last header was a status header, a
+  result offered during the wait goes ahead of a status packet that was
+  pending before it.
+* A result that goes first is ahead of the status packet in the stream. The
+  status header is loaded at least three cycles after that result's header,
+  so the packet's oscillation count (section 4.2.1) includes the result.
 
 5.4 Memory BIST and traffic
 ---------------------------
 
 A BIST start (section 7) stops the input parser at the next packet boundary,
 waits until the core is idle (no queued request, no occupied slot, loader and
-result engine idle, output packet finished), and then runs. ``host_in_ready``
-is low from the start request until the run has ended. The start clears the
-previous-value valid bits and both banks' valid bits. After a clean run every
-memory word is 0. The round limit, the error count and the counters are kept.
-A start that arrives while a run is in progress is ignored.
+result engine idle, no status packet pending, output packet finished), and
+then runs. A status packet pending at the start therefore leaves before the
+run, in the order of section 5.3. ``host_in_ready`` is low from the start
+request until the run has ended. The start clears the previous-value valid
+bits and both banks' valid bits. After a clean run every memory word is 0.
+The round limit, the error count and the counters are kept. A start that
+arrives while a run is in progress is ignored.
 
 6. Resets
 =========
@@ -337,7 +381,8 @@ cycles. The core enters reset within three cycles of the falling edge and
 leaves it three cycles after the rising edge. While the core is in reset,
 ``host_in_ready`` and ``host_out_valid`` are low. Reset clears the queue, the
 slots, the busy instances, both banks' valid bits, the previous-value valid
-bits, the counters and the error count, and sets the round limit to 255.
+bits, the counters, the error count and the output's last header
+(section 5.3), and sets the round limit to 255.
 
 The contents of the value store and the program store survive a core reset,
 because every register that drives a memory is reset synchronously, all at
@@ -380,15 +425,18 @@ inside a chip, so EXTEST and SAMPLE/PRELOAD are not provided.
 =======  ========  =========  ===========================================================
 Code     Name      DR length  Function
 =======  ========  =========  ===========================================================
-4'b0001  IDCODE    32         32'h1FB1_0001; loaded at Test-Logic-Reset
+4'b0001  IDCODE    32         32'h2FB1_0001; loaded at Test-Logic-Reset
 4'b1000  MBIST     99         BIST start (update) and status (capture)
 4'b1001  SCAN      1          sets test mode while it is the current instruction
 4'b1111  BYPASS    1          bypass register, captures 0
 =======  ========  =========  ===========================================================
 
-The IDCODE holds version 1, part number 16'hFB10 and a manufacturer field of
-0, which chip integration replaces, and bit 0 is 1. Data shift in LSB first,
-and ``tdo`` changes on the falling edge of ``tck``.
+The IDCODE holds version 2, part number 16'hFB10 and a manufacturer field of
+0, which chip integration replaces, and bit 0 is 1. The version is 2 from
+release 1.4 and 1 before it, so a part of release 1.3 reads 32'h1FB1_0001. A
+revision made in metal alone keeps the part number and is told apart by the
+version field. Data shift in LSB first, and ``tdo`` changes on the falling
+edge of ``tck``.
 
 MBIST data register. Update-DR loads bit 0 into the start bit. A rising edge
 of the start bit requests a run. Capture-DR loads the status of each macro *m*

@@ -37,8 +37,10 @@ module fpr_host_output (
   //  Packet selection
   // ====================================================================
 
-  // The packet is chosen as its header is loaded, so a pending status
-  // packet goes ahead of any result whose header has not been loaded.
+  // The packet is chosen as its header is loaded. A pending status packet
+  // goes ahead of a waiting result unless the last header loaded was a
+  // status header, so a host that keeps a status request pending cannot
+  // hold back the results.
   typedef enum logic [1:0] {
     NONE,
     STATUS,
@@ -48,6 +50,8 @@ module fpr_host_output (
   packet_t      packet;
   logic [1:0]   beat;
   logic         result_waiting;
+  logic         last_status;
+  logic         pick_status;
   logic         beat_available;
   logic         last_beat;
   logic [127:0] beat_next;
@@ -56,6 +60,7 @@ module fpr_host_output (
   // A result whose last beat was loaded in the previous cycle is still
   // shown as ready until the engine has seen result_loaded.
   assign result_waiting = result_ready & !result_loaded;
+  assign pick_status    = status_pending & !(last_status & result_waiting);
 
   always_comb begin
     unique case (packet)
@@ -79,7 +84,7 @@ module fpr_host_output (
       {STATUS, 2'd1}: beat_next = status_snapshot;
       {RESULT, 2'd1}: beat_next = result_values;
       {RESULT, 2'd2}: beat_next = result_changes;
-      default:        beat_next = status_pending ? status_header : result_header;
+      default:        beat_next = pick_status ? status_header : result_header;
     endcase
   end
 
@@ -136,7 +141,7 @@ module fpr_host_output (
     if (!rst_n) begin
       oscillating_loaded <= 1'b0;
     end else begin
-      oscillating_loaded <= advance & (packet == NONE) & !status_pending & result_header[24];
+      oscillating_loaded <= advance & (packet == NONE) & !pick_status & result_header[24];
     end
   end
 
@@ -150,7 +155,7 @@ module fpr_host_output (
       beat   <= 2'd0;
     end else if (advance) begin
       if (packet == NONE) begin
-        packet <= status_pending ? STATUS : RESULT;
+        packet <= pick_status ? STATUS : RESULT;
         beat   <= 2'd1;
       end else if (last_beat) begin
         packet <= NONE;
@@ -166,8 +171,17 @@ module fpr_host_output (
       status_pending <= 1'b0;
     end else if (status_request) begin
       status_pending <= 1'b1;
-    end else if (advance & (packet == NONE)) begin
+    end else if (advance & (packet == NONE) & pick_status) begin
       status_pending <= 1'b0;
+    end
+  end
+
+  // Kind of the last header loaded
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_status <= 1'b0;
+    end else if (advance & (packet == NONE)) begin
+      last_status <= pick_status;
     end
   end
 

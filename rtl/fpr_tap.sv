@@ -141,7 +141,7 @@ module fpr_tap (
 
   // IDCODE and MBIST share one shift register. IDCODE uses bits 31 to 0
   // and takes tdi into bit 31.
-  localparam logic [31:0] IDCODE = 32'h1FB1_0001;
+  localparam logic [31:0] IDCODE = 32'h2FB1_0001;
 
   logic [98:0] data_shift;
   logic        bypass;

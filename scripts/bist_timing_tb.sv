@@ -149,7 +149,7 @@ module bist_timing_tb;
     move(1'b0);
 
     scan_data(32, '0, data_out);
-    if (data_out[31:0] !== 32'h1FB1_0001) begin
+    if (data_out[31:0] !== 32'h2FB1_0001) begin
       $display("bist_timing: IDCODE %08h", data_out[31:0]);
       errors++;
     end
