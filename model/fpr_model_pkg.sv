@@ -134,6 +134,9 @@ package fpr_model_pkg;
     bit          clear_in_window;
     int          clear_origin;
     int          clears_before;
+    int          beat_number;
+    bit          effect_known;
+    int          effect_cycle;
   endclass
 
   // A counter clear; it takes effect in a cycle from its acceptance to latest_cycle
@@ -189,6 +192,8 @@ package fpr_model_pkg;
     fpr_clear_record clears [$];
 
     // Bookkeeping of the output stream
+    bit          last_status;
+    int          beats_accepted;
     int          pending        [INSTANCES];
     int          pending_total;
     int          last_delivery  [INSTANCES];
@@ -217,6 +222,7 @@ package fpr_model_pkg;
           word_known[m][w]   = 1'b0;
         end
       packet_count        = 0;
+      beats_accepted      = 0;
       status_accepted     = 0;
       status_delivered    = 0;
       oscillation_exact   = 0;
@@ -240,6 +246,7 @@ package fpr_model_pkg;
       oscillation_loads.delete();
       clears.delete();
       last_any_delivery    = -1000000;
+      last_status          = 1'b0;
       status_delivered     = status_accepted;
       pending_total        = 0;
       round_limit          = 255;
@@ -473,6 +480,9 @@ package fpr_model_pkg;
           status.clear_in_window     = 1'b0;
           status.clear_origin        = cycle;
           status.clears_before       = clears.size();
+          status.beat_number         = beats_accepted;
+          status.effect_known        = 1'b0;
+          status.effect_cycle        = 0;
           for (int i = 0; i < INSTANCES; i++) begin
             status.valid_bits[i] = previous_valid[i];
             status.valid_mask[i] = (pending[i] == 0) && (cycle - last_delivery[i] >= SETTLE_CYCLES) &&
@@ -508,6 +518,18 @@ package fpr_model_pkg;
         void'(write_log.pop_front());
       end
       return text;
+    endfunction
+
+    // Every beat taken by the input port, before accept() sees a packet's last
+    // beat. The buffer holds two beats, so once the second beat behind a status
+    // request is taken, the request has taken effect and its packet is pending.
+    function void beat_accepted(int cycle);
+      beats_accepted++;
+      foreach (statuses[s])
+        if (!statuses[s].effect_known && beats_accepted >= statuses[s].beat_number + 2) begin
+          statuses[s].effect_known = 1'b1;
+          statuses[s].effect_cycle = cycle;
+        end
     endfunction
 
     // Busy from the resolve until shortly after its result has left
@@ -619,10 +641,13 @@ package fpr_model_pkg;
     function string check_result(beat_t header, beat_t values, beat_t changes, int cycle, int load_cycle);
       fpr_expected_result result;
       int                 id;
+      bit                 after_status;
       string              text;
 
-      id = header[5:0];
-      text = "";
+      id           = header[5:0];
+      text         = "";
+      after_status = last_status;
+      last_status  = 1'b0;
       if (header[24])
         oscillation_loads.push_back(load_cycle);
       if (header[123:26] != 0 || header[15:12] != 0 || header[7:6] != 0)
@@ -636,9 +661,16 @@ package fpr_model_pkg;
       last_delivery[id] = cycle;
       last_any_delivery = cycle;
 
-      if (status_delivered < result.statuses_before)
-        text = {text, $sformatf(" result of a resolve accepted after status request %0d came before that status",
-                                result.statuses_before)};
+      // A status packet that was pending at this header load goes first, unless
+      // the header loaded last was a status header. It is surely pending when a
+      // resolve behind its request gave this result, or when its request had
+      // taken effect by the load.
+      if (!after_status && statuses.size() != 0 &&
+          (status_delivered < result.statuses_before ||
+           (statuses[0].effect_known && statuses[0].effect_cycle <= load_cycle)))
+        text = {text, $sformatf(" loaded in cycle %0d behind a result header, ahead of a pending status packet",
+                                load_cycle)};
+
       if (header[11:8] != result.program_number)
         text = {text, $sformatf(" program %0d, expected %0d", header[11:8], result.program_number)};
       if (!result.predictable)
@@ -683,6 +715,7 @@ package fpr_model_pkg;
         return " status packet without a status request";
       status = statuses.pop_front();
       status_delivered++;
+      last_status = 1'b1;
 
       // Every write accepted before the request has landed
       while (write_log.size() != 0) begin

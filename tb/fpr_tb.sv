@@ -20,6 +20,18 @@ module fpr_tb;
   // host_in_ready low through a BIST run that finds the core idle
   localparam int  BIST_HELD_CYCLES = 1285;
 
+  // Bounds of the result engine that the status_starve case takes. After the
+  // last beat of a result is loaded, the next decided result can be loaded
+  // four cycles later, and the case allows five. An admitted instance has
+  // decided within ten cycles a round and this margin.
+  localparam int  ROUND_SLOTS           = 10;
+  localparam int  RESULT_RESTART_CYCLES = 5;
+  localparam int  DECIDE_MARGIN_CYCLES  = 30;
+
+  // From the acceptance of a status request to its header load, with the
+  // output free and no result ahead
+  localparam int  STATUS_ALONE_CYCLES   = 4;
+
   real           period_ns;
   logic          clk;
   logic          rst_n;
@@ -128,6 +140,20 @@ module fpr_tb;
   beat_t         status_counters;
   int            status_loaded;
   bit            counts_seen [int];
+  int            result_end_loaded;
+  bit            stream_log;
+  bit            stream_kinds [$];
+
+  // Status requests always pending (status_starve)
+  bit            status_flood;
+  bit            starve_watch;
+  int            starve_accepts [$];
+  int            starve_sent [$];
+  int            starve_decide_cycles;
+  int            starve_decisions;
+  int            starve_violations;
+  int            starve_status_run;
+  int            starve_longest_run;
 
   // Resets
   int            low_edges;
@@ -242,6 +268,7 @@ module fpr_tb;
         end
       end
       beat_index++;
+      model.beat_accepted(cycle);
       if (access_waiting) begin
         access_latency = cycle - release_cycle;
         access_waiting = 1'b0;
@@ -260,6 +287,8 @@ module fpr_tb;
         if (header[127:124] == TYPE_RESOLVE) begin
           resolves_accepted++;
           resolve_accept_cycle[header[5:0]] = cycle;
+          if (starve_watch)
+            starve_accepts.push_back(cycle);
         end
         current = null;
       end
@@ -314,6 +343,29 @@ module fpr_tb;
     host_out_ready <= !out_hold && out_budget != 0 && random.chance(out_ready_percent);
   end
 
+  // A decided result surely waits at a header load when more of the case's
+  // instances have surely decided than have left, and the result engine has
+  // had time to present the next one. The first ten resolves take slots at
+  // once. Each later one takes the slot that a result frees as it leaves.
+  function automatic bit starve_result_waiting(int load_cycle);
+    int decided;
+    int start;
+    if (load_cycle - result_end_loaded < RESULT_RESTART_CYCLES)
+      return 1'b0;
+    decided = 0;
+    foreach (starve_accepts[j]) begin
+      if (j < ROUND_SLOTS)
+        start = starve_accepts[j];
+      else if (j - ROUND_SLOTS < starve_sent.size())
+        start = starve_accepts[j] > starve_sent[j - ROUND_SLOTS] ? starve_accepts[j] : starve_sent[j - ROUND_SLOTS];
+      else
+        break;
+      if (start + starve_decide_cycles <= load_cycle)
+        decided++;
+    end
+    return decided > starve_sent.size();
+  endfunction
+
   function automatic void take_output();
     beat_t header;
     string text;
@@ -323,7 +375,17 @@ module fpr_tb;
       OUT_RESULT: begin
         if (out_beats.size() < 3)
           return;
-        id   = header[5:0];
+        id = header[5:0];
+        if (starve_watch) begin
+          if (model.last_status && starve_result_waiting(out_header_loaded))
+            starve_decisions++;
+          if (starve_sent.size() != 0 && starve_status_run > starve_longest_run)
+            starve_longest_run = starve_status_run;
+          starve_sent.push_back(cycle);
+          starve_status_run = 0;
+        end
+        if (stream_log)
+          stream_kinds.push_back(1'b0);
         text = model.check_result(out_beats[0], out_beats[1], out_beats[2], cycle, out_header_loaded);
         note($sformatf("out result instance %0d program %0d rounds %0d %s", id, header[11:8], header[23:16],
                        header[24] ? "oscillating" : "converged"));
@@ -334,10 +396,25 @@ module fpr_tb;
         result_arrival_cycle[id] = out_header_cycle;
         result_header[id]        = header;
         result_loaded[id]        = out_header_loaded;
+        result_end_loaded        = out_beat_loaded;
       end
       OUT_STATUS: begin
         if (out_beats.size() < 2)
           return;
+
+        // While a result waits, a status header never follows a status header
+        if (starve_watch) begin
+          if (model.last_status && starve_result_waiting(out_header_loaded)) begin
+            starve_decisions++;
+            starve_violations++;
+            if (starve_violations == 1)
+              fail($sformatf("status header loaded in cycle %0d right behind a status header while a result waited",
+                             out_header_loaded));
+          end
+          starve_status_run++;
+        end
+        if (stream_log)
+          stream_kinds.push_back(1'b1);
         text = model.check_status(out_beats[0], out_beats[1], out_header_cycle, out_header_loaded);
         note($sformatf("out status limit %0d queued %0d slots %03h errors %0d oscillations %0d", header[7:0],
                        header[12:8], header[25:16], header[63:48], header[79:64]));
@@ -386,6 +463,15 @@ module fpr_tb;
   task automatic wait_quiet();
     wait_sent();
     wait_results();
+  endtask
+
+  // Returns a quarter period after the edge that begins the given cycle, or
+  // at once when that cycle has begun
+  task automatic wait_until_cycle(int target);
+    while (cycle < target) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
   endtask
 
   // Starts exactly at a cycle of the given phase when the port is idle
@@ -594,7 +680,7 @@ module fpr_tb;
       tap_step(k == 31, data_in[k], data_out[k]);
     tap_move(1'b1);
     tap_move(1'b0);
-    check(data_out == 32'h1FB1_0001, $sformatf("IDCODE %08h through Pause-DR, expected 1fb10001", data_out));
+    check(data_out == 32'h2FB1_0001, $sformatf("IDCODE %08h through Pause-DR, expected 2fb10001", data_out));
 
     // BYPASS, updated from Exit2-IR
     code = 4'b1111;
@@ -642,7 +728,7 @@ module fpr_tb;
   task automatic read_idcode(string when);
     bit [127:0] data_out;
     tap_dr(32, 128'(random.next()), data_out);
-    check(data_out[31:0] == 32'h1FB1_0001, $sformatf("IDCODE %08h %s, expected 1fb10001", data_out[31:0], when));
+    check(data_out[31:0] == 32'h2FB1_0001, $sformatf("IDCODE %08h %s, expected 2fb10001", data_out[31:0], when));
   endtask
 
   // A one-bit register shows the captured 0 and then tdi one step late
@@ -1270,6 +1356,8 @@ module fpr_tb;
     wait_quiet();
     out_ready_percent = 100;
     quiet_status();
+
+    test_status_starve();
   endtask
 
   // R5: a program rewritten during its own load and during its run
@@ -2000,6 +2088,7 @@ module fpr_tb;
     int    second_accept;
     int    saturating;
     int    count;
+    int    between;
     string text;
 
     write_program(2, PROGRAM_INVERT);
@@ -2156,10 +2245,12 @@ module fpr_tb;
     out_budget = -1;
 
     // The held status shows result 0 alone, which was counted while it waited at
-    // the port. The second shows the clear, which came after its request and before
-    // its header load, and none of the nine results behind it.
+    // the port. Behind a status header a waiting result goes first, so exactly one
+    // result leaves between the two status packets. The second shows the clear,
+    // which came after its request and before its header load, and that result.
     while (statuses_received == first_status)
       @(posedge clk);
+    between = results_received;
     check(cycle - held_status >= 250, $sformatf("status header held for only %0d cycles", cycle - held_status));
     check(status_header[79:64] == base + 1, $sformatf("held status shows oscillation count %0d, expected %0d",
                                                       status_header[79:64], base + 1));
@@ -2168,7 +2259,9 @@ module fpr_tb;
     check(second_accept < clear_accept && clear_accept < status_loaded,
           $sformatf("clear accepted in cycle %0d, not between the second request (%0d) and its header load (%0d)",
                     clear_accept, second_accept, status_loaded));
-    check(status_header[79:64] == 0, $sformatf("status after a clear in its window shows oscillation count %0d",
+    check(results_received - between == 1, $sformatf("%0d results between the held status and the next",
+                                                     results_received - between));
+    check(status_header[79:64] == 1, $sformatf("status after a clear in its window and one result shows oscillation count %0d",
                                                status_header[79:64]));
     wait_quiet();
     check(statuses_received == first_status + 2, "status packets beyond the held and the second one");
@@ -2242,6 +2335,209 @@ module fpr_tb;
   endtask
 
   // ====================================================================
+  //  Status requests that are always pending
+  // ====================================================================
+
+  localparam int STARVE_PROGRAM = 15;
+
+  // A new status request waits at the input port as soon as the last one is taken
+  task automatic start_status_flood();
+    status_flood = 1'b1;
+    fork
+      while (status_flood) begin
+        if (send_queue.size() == 0)
+          send(status_request());
+        @(posedge clk);
+      end
+    join_none
+  endtask
+
+  // Resolves of count instances at the given limit, then status requests
+  // without a break. With held set, the output is held until every instance
+  // in a slot has decided. Every result must arrive, and no status header may
+  // follow a status header while a result waits.
+  task automatic starve_phase(string name, int count, int limit, bit held, int ready_percent);
+    int first_result;
+    int first_status;
+    int start;
+    int deadline;
+
+    send(register_write(limit, 1'b0));
+    wait_quiet();
+    starve_accepts.delete();
+    starve_sent.delete();
+    starve_decide_cycles = 10 * limit + DECIDE_MARGIN_CYCLES;
+    starve_decisions     = 0;
+    starve_violations    = 0;
+    starve_status_run    = 0;
+    starve_longest_run   = 0;
+    first_result         = results_received;
+    first_status         = statuses_received;
+    starve_watch         = 1'b1;
+
+    out_hold = held;
+    for (int i = 0; i < count; i++)
+      send(resolve(i, STARVE_PROGRAM));
+    wait_sent();
+    start_status_flood();
+    if (held) begin
+      wait_cycles(starve_decide_cycles + 100);
+      out_hold = 1'b0;
+    end
+    out_ready_percent = ready_percent;
+
+    start    = cycle;
+    deadline = start + count * (10 * limit + 4000 / ready_percent) + 500;
+    while (results_received - first_result < count && cycle < deadline)
+      @(posedge clk);
+    status_flood = 1'b0;
+    check(results_received - first_result == count,
+          $sformatf("status_starve %s: %0d of %0d results arrived in %0d cycles of status requests", name,
+                    results_received - first_result, count, cycle - start));
+    wait_quiet();
+    out_ready_percent = 100;
+    starve_watch      = 1'b0;
+
+    $display("status_starve %s: %0d results and %0d status packets in %0d cycles, %0d header loads behind a status header with a result waiting, at most %0d status packets between two results",
+             name, results_received - first_result, statuses_received - first_status, cycle - start,
+             starve_decisions, starve_longest_run);
+    check(starve_violations == 0,
+          $sformatf("status_starve %s: %0d status headers right behind a status header while a result waited", name,
+                    starve_violations));
+    check(starve_decisions >= count / 2,
+          $sformatf("status_starve %s: only %0d header loads behind a status header with a result waiting", name,
+                    starve_decisions));
+  endtask
+
+  // Reset and one contested header load. The last header before the reset is
+  // a status header or a result header. After the reset a resolve and, delay
+  // cycles later, a status request are accepted, and status_first tells which
+  // packet came first.
+  task automatic starve_after_reset(bit status_last, int delay, output bit status_first, output int distance);
+    int start;
+
+    if (status_last) begin
+      quiet_status();
+    end else begin
+      send(resolve(40, STARVE_PROGRAM));
+      wait_quiet();
+    end
+    core_reset(16, null);
+    wait_until_cycle(release_cycle + 24);
+    send(register_write(1, 1'b0));
+    send(resolve(41, STARVE_PROGRAM));
+    start = cycle;
+    wait_until_cycle(start + delay);
+    stream_kinds.delete();
+    stream_log = 1'b1;
+    send(status_request());
+    wait_sent();
+    distance = header_accept_cycle - resolve_accept_cycle[41];
+    wait_quiet();
+    stream_log = 1'b0;
+    status_first = stream_kinds.size() == 2 && stream_kinds[0];
+    check(stream_kinds.size() == 2, $sformatf("%0d packets after the reset, expected a result and a status packet",
+                                              stream_kinds.size()));
+  endtask
+
+  task automatic test_status_starve();
+    int    accept;
+    int    earlier;
+    bit    first_kind [2];
+    int    distance [2];
+    bit    seen_status_first;
+    int    result_first_runs;
+    int    boundary;
+    int    delay;
+    string order;
+
+    write_program(STARVE_PROGRAM, PROGRAM_INVERT);
+    for (int i = 0; i < 26; i++)
+      write_values(i, random.beat(), random.beat());
+    write_values(40, random.beat(), random.beat());
+    write_values(41, random.beat(), random.beat());
+    send(register_write(1, 1'b0));
+    send(resolve(0, STARVE_PROGRAM));
+    wait_quiet();
+
+    // Ten decided results in the slots and sixteen queued, with and without
+    // backpressure; then instances that decide while the status requests run
+    starve_phase("held, ready 100%", 26, 1, 1'b1, 100);
+    starve_phase("held, ready 15%", 26, 1, 1'b1, 15);
+    starve_phase("running, ready 100%", 26, 2, 1'b0, 100);
+    starve_phase("running, ready 40%", 26, 4, 1'b0, 40);
+
+    // A counter clear leaves the rule alone. A status header waits at the held
+    // output while results decide, a clear is accepted and a second status is
+    // requested; a result must leave between the two status packets.
+    send(register_write(1, 1'b0));
+    wait_quiet();
+    out_hold = 1'b1;
+    stream_kinds.delete();
+    stream_log = 1'b1;
+    send(status_request());
+    wait_sent();
+    while (host_out_valid !== 1'b1)
+      @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      send(resolve(i, STARVE_PROGRAM));
+    send(register_write(1, 1'b1));
+    send(status_request());
+    wait_sent();
+    wait_cycles(200);
+    out_hold = 1'b0;
+    wait_quiet();
+    stream_log = 1'b0;
+    order = "";
+    foreach (stream_kinds[k])
+      order = {order, stream_kinds[k] ? "S" : "R"};
+    $display("status_starve: clear between two status packets, output order %s", order);
+    check(order == "SRSRRR", $sformatf("output order %s behind a clear, expected SRSRRR", order));
+
+    // A status request alone goes at once, also right behind a status packet
+    for (int n = 0; n < 4; n++) begin
+      earlier = statuses_received;
+      send(status_request());
+      wait_sent();
+      accept = header_accept_cycle;
+      while (statuses_received == earlier)
+        @(posedge clk);
+      check(status_loaded - accept <= STATUS_ALONE_CYCLES,
+            $sformatf("lone status header loaded %0d cycles after its request, behind a status header",
+                      status_loaded - accept));
+    end
+
+    // Reset clears the rule's state. The status request comes ever later behind
+    // the resolve, and the first packet after the reset must not depend on the
+    // kind of the last header before it. At the one delay where both packets
+    // become ready in one cycle, a kept state would send the result first.
+    seen_status_first = 1'b0;
+    result_first_runs = 0;
+    boundary          = -1;
+    for (delay = 10; delay < 160 && result_first_runs < 4; delay++) begin
+      starve_after_reset(1'b1, delay, first_kind[0], distance[0]);
+      starve_after_reset(1'b0, delay, first_kind[1], distance[1]);
+      check(distance[0] == distance[1], $sformatf("status request %0d and %0d cycles behind the resolve", distance[0],
+                                                  distance[1]));
+      check(first_kind[0] == first_kind[1],
+            $sformatf("status %0d cycles behind the resolve: %s first after a reset behind a status header, %s first behind a result header",
+                      distance[0], first_kind[0] ? "status" : "result", first_kind[1] ? "status" : "result"));
+      if (first_kind[1]) begin
+        seen_status_first = 1'b1;
+      end else if (seen_status_first) begin
+        if (result_first_runs == 0)
+          boundary = distance[1];
+        result_first_runs++;
+      end
+    end
+    $display("status_starve: after a reset the result goes first from a status request %0d cycles behind the resolve",
+             boundary);
+    check(seen_status_first && result_first_runs >= 4,
+          "the delays after the reset did not reach both orders");
+    quiet_status();
+  endtask
+
+  // ====================================================================
   //  Sequence
   // ====================================================================
 
@@ -2283,6 +2579,15 @@ module fpr_tb;
     last_out_data       = '0;
     results_received    = 0;
     statuses_received   = 0;
+    result_end_loaded   = -1000000;
+    stream_log          = 1'b0;
+    status_flood        = 1'b0;
+    starve_watch        = 1'b0;
+    starve_decide_cycles = 0;
+    starve_decisions    = 0;
+    starve_violations   = 0;
+    starve_status_run   = 0;
+    starve_longest_run  = 0;
     low_edges           = 0;
     high_edges          = 0;
     reset_acted         = 1'b0;
@@ -2460,8 +2765,17 @@ module fpr_tb;
 
   initial begin
     wait (test_go);
+    if (test_name == "status_starve") begin
+      test_status_starve();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
     if (!(test_name inside {"workload", "lone", "random", "programs", "write_resolve", "backpressure", "rewrite",
-                            "bist", "faults", "macro_faults", "resets", "tap_crossing", "oscillation"})) begin
+                            "bist", "faults", "macro_faults", "resets", "tap_crossing", "oscillation",
+                            "status_starve"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
