@@ -37,8 +37,8 @@ eq_run = echo "equivalence: $(1)" && cd $(1) && $(EQCHECK) --config job.yaml > e
 comma := ,
 space := $(subst ,, )
 
-# Patch logic mapped onto the spare kinds alone:
-# $(call map_to_spares,PATCH_V,DONT_USE_LIST,OUT_V,LOG)
+# Patch logic mapped onto the spare kinds alone, for delay where SDC is
+# given: $(call map_to_spares,PATCH_V,DONT_USE_LIST,OUT_V,LOG,SDC)
 map_to_spares = $(GATESYN) --top eco_patch $(foreach lib,$(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz,$(slow_liberty)),--lib $(lib)) \
-                $$(sed 's/^/--dont-use /' $(2)) -o $(3) $(1) > $(4) 2>&1 \
+                $$(sed 's/^/--dont-use /' $(2)) $(if $(5),--sdc $(5) --goal speed) -o $(3) $(1) > $(4) 2>&1 \
                 || { tail -20 $(4); exit 1; }
