@@ -232,36 +232,131 @@ tile-check-fails: $(TILE)/3_place.odb
 include tools/top.mk
 
 # ----------------------------------------------------------------------
-# Logic patch between two netlists of the top
+# Metal-only ECO of the top through its spare cells
 # ----------------------------------------------------------------------
 
-# Release 1.2 was release 1.1's routed top patched with the new RTL's
-# logic (doc/plan.rst, section 14). From release 1.3 the top is laid out
-# by its full flow, and release 1.2 is rebuilt at its tag. eco/patch.py,
-# which finds the new and changed registers and their cones, stays for
-# the next change, with its failing cases.
-.PHONY: eco-patch-fails
+# Release 1.4 is release 1.3's routed top, rebuilt from its committed
+# netlist into $(START), with the new RTL's logic made in metal through
+# the spares (doc/plan.rst, section 16). eco/spare_map.py finds the nets
+# and pins of the start to rewire and the new logic that they need,
+# synthesis maps that logic onto the spare kinds, and eco/spare_map.py
+# then assigns each gate to a spare and writes the connections.
+# eco/spare_apply.tcl makes them, flow/top/eco_route.tcl routes the
+# changed nets with every other wire held, and eco/finish.tcl writes the
+# final database, netlist, GDS and parasitics.
+.PHONY: eco-start eco-patch eco-map-fails
 
-START_NETLIST := eco/release-1.1/fpr.v
-ECO_LIBERTY   := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeregfile_64x64.lib fakeram7_64x256.lib fakeram7_128x64.lib) \
-                 $(TILE_VIEWS)/fpr_tile_ss.lib
+ECO_DIR      := $(TOP)/eco
+SPARES_USED  ?= eco/spares_used.csv
+ECO_LIBERTY  := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeregfile_64x64.lib fakeram7_64x256.lib fakeram7_128x64.lib) \
+                $(TILE_VIEWS)/fpr_tile_ss.lib
 
-# $(call eco_patch,NEW_NETLIST,TCL,REPORT)
-eco_patch = python3 eco/patch.py --old $(START_NETLIST) --new $(1) \
-                --liberty $(slow_liberty) --macro-liberty $(ECO_LIBERTY) --tcl $(2) --report $(3)
+# Endpoints that scan adds, and the spares themselves, are not compared;
+# scan_en is held low as in the sign-off's functional mode.
+eco_compare := --hold scan_en=0 --ignore '<port>/scan_out*' 'u_tile*/scan_in*' '*/SE' '*/SI' 'scan_lockup_*' 'spare_*'
 
-# The patch must fail on a new netlist in which a new register's input
-# cone is missing, and on one that the start already equals.
-eco-patch-fails: $(TOP)/synth.v tests/cases/eco_cone_missing.sh
-	@mkdir -p $(BUILD)/cases/eco
-	@tests/cases/eco_cone_missing.sh $(TOP)/synth.v $(BUILD)/cases/eco/cone_missing.v
-	@if $(call eco_patch,$(BUILD)/cases/eco/cone_missing.v,$(BUILD)/cases/eco/patch.tcl,$(BUILD)/cases/eco/patch.rpt) \
-	    > $(BUILD)/cases/eco/cone_missing.log 2>&1; then echo "the patch took a new register without its cone"; exit 1; fi
-	@grep 'patch: FAIL  new register .* has no cone' $(BUILD)/cases/eco/cone_missing.log
-	@if $(call eco_patch,$(START_NETLIST),$(BUILD)/cases/eco/patch.tcl,$(BUILD)/cases/eco/patch.rpt) \
-	    > $(BUILD)/cases/eco/same.log 2>&1; then echo "the patch found a change between equal netlists"; exit 1; fi
-	@grep 'patch: FAIL  the two netlists have the same logic' $(BUILD)/cases/eco/same.log
-	@echo "eco/patch.py fails on tests/cases/eco_cone_missing.sh and on equal netlists, as it must"
+# $(call eco_cones,OLD_NETLIST,NEW_NETLIST,DIR)
+eco_cones = python3 eco/spare_map.py cones --old $(1) --new $(2) --liberty $(slow_liberty) \
+                --macro-liberty $(ECO_LIBERTY) $(eco_compare) --out $(3) > $(3)/cones.log 2>&1 \
+                || { tail -5 $(3)/cones.log; exit 1; }
+
+# $(call eco_assign,OLD_NETLIST,DEF,CHAINS,DIR,EXTRA)
+eco_assign = python3 eco/spare_map.py assign --old $(1) --def $(2) --chains $(3) --fixes $(4)/fixes.json \
+                 --mapped $(4)/patch_mapped.v --liberty $(slow_liberty) --macro-liberty $(ECO_LIBERTY) \
+                 --tcl $(4)/connections.tcl --chains-out $(4)/scan_chains.txt --use-list $(4)/spares_used.csv \
+                 --report $(4)/assign.rpt $(5)
+
+eco-start: $(ECO_DIR)/start.rpt
+eco-patch: $(TOP)/final.def
+
+# The rebuilt start must equal release 1.3's routed layout, both levels.
+$(ECO_DIR)/start.rpt: $(START)/final.def $(TILE)/final.def eco/release-1.3/final.def.sha256 \
+                      eco/release-1.3/fpr_tile.final.def.sha256
+	@mkdir -p $(@D)
+	@{ (cd $(START) && sha256sum -c $(CURDIR)/eco/release-1.3/final.def.sha256) && \
+	   (cd $(TILE) && sha256sum -c $(CURDIR)/eco/release-1.3/fpr_tile.final.def.sha256); } > $@ 2>&1 \
+	    || { cat $@; rm -f $@; echo "eco: the rebuilt start differs from release 1.3's routed layout"; exit 1; }
+	@echo "eco: $(START)/final.def and $(TILE)/final.def equal release 1.3's"
+
+# Rewiring and new logic, then the logic on the spare kinds
+$(ECO_DIR)/fixes.json $(ECO_DIR)/patch_logic.v $(ECO_DIR)/dont_use.txt $(ECO_DIR)/patch_ports.txt &: $(TOP)/synth.v $(START)/final.v \
+        $(ECO_DIR)/start.rpt eco/spare_map.py eco/patch.py
+	$(call eco_cones,$(START)/final.v,$(TOP)/synth.v,$(ECO_DIR))
+	@tail -1 $(ECO_DIR)/cones.log
+
+# Arrival and required times of the patch's ports from the start's
+# routed layout, so that the logic is mapped for delay
+$(ECO_DIR)/patch.sdc: $(ECO_DIR)/fixes.json $(START)/final.odb $(START)/final.spef eco/patch_timing.tcl $(TOP_TIMED) \
+                      $(TOP_SDC) $(tile_views)
+	@export ECO_START=$(START) ECO_PORTS=$(ECO_DIR)/patch_ports.txt ECO_SDC=$@; \
+	    $(call layout,eco/patch_timing.tcl,$(ECO_DIR)/patch_timing.log)
+
+$(ECO_DIR)/patch_mapped.v: $(ECO_DIR)/patch_logic.v $(ECO_DIR)/dont_use.txt $(ECO_DIR)/patch.sdc
+	$(call map_to_spares,$<,$(ECO_DIR)/dont_use.txt,$@,$(ECO_DIR)/map.log,$(ECO_DIR)/patch.sdc)
+
+$(ECO_DIR)/connections.tcl $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/spares_used.csv &: $(ECO_DIR)/patch_mapped.v \
+        $(ECO_DIR)/patch.sdc $(ECO_DIR)/fixes.json $(START)/final.def $(START)/scan_chains.txt eco/spare_map.py
+	$(call eco_assign,$(START)/final.v,$(START)/final.def,$(START)/scan_chains.txt,$(ECO_DIR),--sdc $(ECO_DIR)/patch.sdc)
+
+$(TOP)/scan_chains.txt: $(ECO_DIR)/scan_chains.txt
+	cp $< $@
+
+# Connections made on the routed start, and the changed nets routed
+$(ECO_DIR)/patched.def $(ECO_DIR)/nets.txt &: $(ECO_DIR)/connections.tcl $(START)/final.odb eco/spare_apply.tcl
+	@export ECO_START=$(START)/final.odb ECO_CONNECTIONS=$(ECO_DIR)/connections.tcl ECO_DEF=$(ECO_DIR)/patched.def \
+	    ECO_NETS=$(ECO_DIR)/nets.txt; $(call layout,eco/spare_apply.tcl,$(ECO_DIR)/apply.log)
+
+$(ECO_DIR)/routed.def: $(ECO_DIR)/patched.def $(ECO_DIR)/nets.txt flow/top/eco_route.tcl eco/splice_def.py \
+                       $(TILE_VIEWS)/fpr_tile.lef
+	@export ECO_DEF_IN=$(ECO_DIR)/patched.def ECO_NETS=$(ECO_DIR)/nets.txt ECO_DEF_OUT=$@ \
+	    ECO_REPORT=$(ECO_DIR)/route/eco_route.rpt; $(call layout,flow/top/eco_route.tcl,$(ECO_DIR)/route.log)
+
+# Final database, netlist, the top's own stream and parasitics
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/top_only.gds &: $(ECO_DIR)/routed.def \
+        eco/finish.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	@export ECO_DEF=$(ECO_DIR)/routed.def ECO_BUILD=$(TOP); $(call layout,eco/finish.tcl,$(TOP)/logs/6_finish.log)
+
+$(TOP)/final.gds: $(TOP)/top_only.gds $(TILE_GDS) flow/top/merge_gds.py
+	$(PYTHON_EXE) flow/top/merge_gds.py $(TOP)/top_only.gds $(TILE_GDS) $@ > $(TOP)/logs/7_merge_gds.log 2>&1 \
+	    || { tail -5 $(TOP)/logs/7_merge_gds.log; exit 1; }
+
+top-gds: $(TOP)/final.gds $(ECO_DIR)/layers.rpt $(ECO_DIR)/use_list.rpt
+
+# Shapes changed by layer against the start. M1 and the masks above M7
+# must not change, nor any net that the route did not take.
+ECO_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
+            $(TILE_VIEWS)/fpr_tile.lef $(addprefix $(PLATFORM_DIR)/lef/,fakeregfile_64x64.lef fakeram7_64x256.lef fakeram7_128x64.lef)
+
+$(ECO_DIR)/layers.rpt: $(START)/final.def $(TOP)/final.def $(ECO_DIR)/routed.def eco/layer_diff.py
+	python3 eco/layer_diff.py $(START)/final.def $(TOP)/final.def $(addprefix --lef ,$(ECO_LEFS)) \
+	    --nets $(ECO_DIR)/route/eco_route_nets.txt --kept-layers "M1 M8 M9 V7 V8" --report $@.new > $(ECO_DIR)/layers.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/layers.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# The committed use list must be the one that the assignment writes.
+$(ECO_DIR)/use_list.rpt: $(ECO_DIR)/spares_used.csv $(SPARES_USED)
+	@if ! diff $(SPARES_USED) $(ECO_DIR)/spares_used.csv > $@; then \
+	    cat $@; rm -f $@; echo "eco: $(SPARES_USED) differs from $(ECO_DIR)/spares_used.csv"; exit 1; fi
+
+# The mapping must fail where no free spare of a kind lies within reach,
+# and where two gates are given one spare. Run on the placed start and
+# the new netlist, without the layout.
+ECO_CASES := $(BUILD)/cases/eco_map
+eco-map-fails: $(TOP)/synth.v $(START)/3_place.odb $(START)/scan_chains.txt eco/spare_map.py
+	@mkdir -p $(ECO_CASES)
+	@$(call eco_cones,$(START)/synth.v,$(TOP)/synth.v,$(ECO_CASES))
+	@$(call map_to_spares,$(ECO_CASES)/patch_logic.v,$(ECO_CASES)/dont_use.txt,$(ECO_CASES)/patch_mapped.v,$(ECO_CASES)/map.log,)
+	@if $(call eco_assign,$(START)/synth.v,$(START)/3_place.def,$(START)/scan_chains.txt,$(ECO_CASES),--reach 5) \
+	    > $(ECO_CASES)/far.log 2>&1; then echo "the mapping took a spare beyond its reach"; exit 1; fi
+	@grep 'spare_map: FAIL  .* adds .* um of wire, beyond 5.0 um' $(ECO_CASES)/far.log
+	@gate=$$(grep -o '^  NOR2x1_ASAP7_75t_R [^ ]*' $(ECO_CASES)/patch_mapped.v | head -2 | awk '{ print $$2 }'); \
+	    set -- $$gate; \
+	    if $(call eco_assign,$(START)/synth.v,$(START)/3_place.def,$(START)/scan_chains.txt,$(ECO_CASES),--fix $$1=spare_g00_nor2 $$2=spare_g00_nor2) \
+	        > $(ECO_CASES)/doubled.log 2>&1; then echo "the mapping gave two gates one spare"; exit 1; fi
+	@grep 'spare_map: FAIL  two gates assigned to one spare: spare_g00_nor2' $(ECO_CASES)/doubled.log
+	@echo "eco/spare_map.py fails on a spare beyond reach and on two gates given one spare, as it must"
 
 # The floorplan and scan checks of the placed top, again on the final
 # database with its chains
@@ -734,53 +829,84 @@ handoff-docs-fails: $(TOP)/final.v $(TILE)/final.v $(TOP)/scan_chains.txt
 SPARES := $(BUILD)/spares
 
 spare_inputs_tile := $(TILE)/reports/spares_placed.txt $(TILE)/reports/scan_chains.rpt
-spare_inputs_top  := $(TOP)/reports/spares_placed.txt $(TOP)/scan_chains.txt
+spare_inputs_top  := $(START)/reports/spares_placed.txt $(TOP)/scan_chains.txt
+spare_placed_top  := $(START)/reports/spares_placed.txt $(START)/scan_chains.txt
 
-# $(call spares_check,LEVEL,DATABASE,RECORD,CHAINS,NAME) writes $(SPARES)/NAME.rpt and NAME.summary
+# $(call spares_check,LEVEL,DATABASE,RECORD,CHAINS,NAME[,USE_LIST]) writes $(SPARES)/NAME.rpt and NAME.summary
+# Without USE_LIST no spare may be used, whatever the environment holds.
 spares_check = (export SPARES_LEVEL=$(1) SPARES_DB=$(2) SPARES_RECORD=$(3) SPARES_CHAINS=$(4) \
                     SPARES_REPORT=$(SPARES)/$(5).rpt SPARES_SUMMARY=$(SPARES)/$(5).summary; \
+                $(if $(6),export SPARES_USED=$(6),unset SPARES_USED); \
                 $(call layout,scripts/check_spares.tcl,$(SPARES)/$(5).log)) > /dev/null
 
 # $(call spares_both,STAGE,SUFFIX)
+# $(call spares_both,STAGE,SUFFIX,TOP_DATABASE,TOP_INPUTS,USE_LIST)
 spares_both = status=0; \
-              $(call spares_check,tile,$(TILE)/$(1).odb,$(word 1,$(spare_inputs_tile)),$(word 2,$(spare_inputs_tile)),fpr_tile$(2)) || status=1; \
-              $(call spares_check,top,$(TOP)/$(1).odb,$(word 1,$(spare_inputs_top)),$(word 2,$(spare_inputs_top)),fpr$(2)) || status=1; \
+              $(call spares_check,tile,$(TILE)/$(1).odb,$(word 1,$(spare_inputs_tile)),$(word 2,$(spare_inputs_tile)),fpr_tile$(2),$(5)) || status=1; \
+              $(call spares_check,top,$(3),$(word 1,$(4)),$(word 2,$(4)),fpr$(2),$(5)) || status=1; \
               for level in fpr_tile fpr; do \
                   { test -f $(SPARES)/$${level}$(2).rpt && grep -E '^(PASS|FAIL|INFO)' $(SPARES)/$${level}$(2).rpt | sed "s/^/$$level: /"; } \
                       || echo "$$level: FAIL no report"; \
               done; \
               exit $$status
 
-spares-check: $(TILE)/final.odb $(TOP)/final.odb $(spare_inputs_tile) $(spare_inputs_top) scripts/check_spares.tcl
+spares-check: $(TILE)/final.odb $(TOP)/final.odb $(spare_inputs_tile) $(spare_inputs_top) scripts/check_spares.tcl \
+              $(SPARES_USED)
 	@mkdir -p $(SPARES)
-	@$(call spares_both,final,)
+	@$(call spares_both,final,,$(TOP)/final.odb,$(spare_inputs_top),$(SPARES_USED))
 
-spares-check-placed: $(TILE)/3_place.odb $(TOP)/3_place.odb $(spare_inputs_tile) $(spare_inputs_top) scripts/check_spares.tcl
+spares-check-placed: $(TILE)/3_place.odb $(START)/3_place.odb $(spare_inputs_tile) $(spare_placed_top) scripts/check_spares.tcl
 	@mkdir -p $(SPARES)
-	@$(call spares_both,3_place,_placed)
+	@$(call spares_both,3_place,_placed,$(START)/3_place.odb,$(spare_placed_top),)
 
 # The check must fail on a placed copy of each level with one spare input
 # floating, with one group removed, with a spare flip-flop's clock on the
 # level's clock net, with an output driving a net, with an input on another
-# group's tie, and with a spare left free, each at the item that the damage
-# breaks.
-# $(call spares_case,LEVEL,NAME,DAMAGE,ITEM)
-spares_case = case=$(SPARES)/cases/$(2)_$(3); \
-              (export DAMAGE_DB=$(BUILD)/$(2)/3_place.odb DAMAGE_KIND=$(3) DAMAGE_OUT=$$case.odb; \
-               $(call layout,tests/cases/spares_damage.tcl,$$case.damage.log)) > /dev/null || exit 1; \
-              if $(call spares_check,$(1),$$case.odb,$(word 1,$(spare_inputs_$(1))),$(word 2,$(spare_inputs_$(1))),cases/$(2)_$(3)); then \
-                  echo "check_spares passed $(2) with damage $(3)"; exit 1; fi; \
-              grep -q '^FAIL $(4) ' $$case.rpt || { echo "check_spares failed $(2) with damage $(3), but not at $(4)"; exit 1; }; \
-              echo "check_spares fails on $(2) with damage $(3), at $(4), as it must"
+# group's tie, with a spare left free, with a spare of another flavour,
+# with less logic, with the north row of groups removed, with a spare
+# flip-flop on a chain, with a cell on a spare and with a group's tie nets
+# special, each at the item that the damage breaks. Spares used as in
+# tests/cases/spares_used.csv must fail without that list, with a list
+# that leaves one out, names an unused or absent spare, names other nets,
+# puts an input on another group's tie or cannot be read, and where an
+# output drives no load.
+# The placed start of the top serves its cases.
+case_db_fpr_tile := $(TILE)/3_place.odb
+case_db_fpr      := $(START)/3_place.odb
+case_inputs_tile := $(spare_inputs_tile)
+case_inputs_top  := $(spare_placed_top)
 
-spares-check-fails: $(TILE)/3_place.odb $(TOP)/3_place.odb $(spare_inputs_tile) $(spare_inputs_top) \
-                    scripts/check_spares.tcl tests/cases/spares_damage.tcl
+# $(call spares_case,LEVEL,NAME,DAMAGE,ITEMS[,USE_LIST])
+spares_case = case=$(SPARES)/cases/$(2)_$(3)$(if $(5),_$(basename $(notdir $(5)))); \
+              (export DAMAGE_DB=$(case_db_$(2)) DAMAGE_KIND=$(3) DAMAGE_OUT=$$case.odb; \
+               $(call layout,tests/cases/spares_damage.tcl,$$case.damage.log)) > /dev/null || exit 1; \
+              if $(call spares_check,$(1),$$case.odb,$(word 1,$(case_inputs_$(1))),$(word 2,$(case_inputs_$(1))),cases/$(2)_$(3)$(if $(5),_$(basename $(notdir $(5)))),$(5)); then \
+                  echo "check_spares passed $(2) with damage $(3)$(if $(5), and $(5))"; exit 1; fi; \
+              for item in $(4); do grep -q "^FAIL $$item " $$case.rpt \
+                  || { echo "check_spares failed $(2) with damage $(3)$(if $(5), and $(5)), but not at $$item"; exit 1; }; done; \
+              echo "check_spares fails on $(2) with damage $(3)$(if $(5), and $(5)), at $(4), as it must"
+
+# The check must pass a placed copy of each level with spares used exactly
+# as the use list names them, with every item.
+# $(call spares_pass,LEVEL,NAME,DAMAGE,USE_LIST,LISTED)
+spares_pass = case=$(SPARES)/cases/$(2)_$(3)_passes; \
+              (export DAMAGE_DB=$(case_db_$(2)) DAMAGE_KIND=$(3) DAMAGE_OUT=$$case.odb; \
+               $(call layout,tests/cases/spares_damage.tcl,$$case.damage.log)) > /dev/null || exit 1; \
+              $(call spares_check,$(1),$$case.odb,$(word 1,$(case_inputs_$(1))),$(word 2,$(case_inputs_$(1))),cases/$(2)_$(3)_passes,$(4)) \
+                  || { grep '^FAIL' $$case.rpt; echo "check_spares failed $(2) with damage $(3) and $(4)"; exit 1; }; \
+              grep -q '^PASS used_as_listed  *$(5) listed spares' $$case.rpt \
+                  || { echo "check_spares passed $(2) with damage $(3) and $(4), but not with $(5) listed spares"; exit 1; }; \
+              echo "check_spares passes $(2) with damage $(3) and $(4), as it must"
+
+spares-check-fails: $(TILE)/3_place.odb $(START)/3_place.odb $(spare_inputs_tile) $(spare_placed_top) \
+                    scripts/check_spares.tcl tests/cases/spares_damage.tcl $(wildcard tests/cases/spares_used*.csv)
 	@mkdir -p $(SPARES)/cases
+	@rm -f $(SPARES)/cases/no_use_list.csv
 	@$(call spares_case,tile,fpr_tile,floating,inputs_tied)
-	@$(call spares_case,tile,fpr_tile,group,placed_record)
+	@$(call spares_case,tile,fpr_tile,group,placed_record groups)
 	@$(call spares_case,tile,fpr_tile,clock,off_clock)
 	@$(call spares_case,top,fpr,floating,inputs_tied)
-	@$(call spares_case,top,fpr,group,placed_record)
+	@$(call spares_case,top,fpr,group,placed_record groups)
 	@$(call spares_case,top,fpr,clock,off_clock)
 	@$(call spares_case,tile,fpr_tile,output,outputs_open)
 	@$(call spares_case,tile,fpr_tile,shared,ties_per_group)
@@ -788,8 +914,36 @@ spares-check-fails: $(TILE)/3_place.odb $(TOP)/3_place.odb $(spare_inputs_tile) 
 	@$(call spares_case,top,fpr,output,outputs_open)
 	@$(call spares_case,top,fpr,shared,ties_per_group)
 	@$(call spares_case,top,fpr,loose,fixed)
+	@$(call spares_case,tile,fpr_tile,flavour,group_cells)
+	@$(call spares_case,top,fpr,flavour,group_cells)
+	@$(call spares_case,tile,fpr_tile,thinned,area_share)
+	@$(call spares_case,top,fpr,thinned,area_share)
+	@$(call spares_case,tile,fpr_tile,north,reach)
+	@$(call spares_case,top,fpr,north,reach)
+	@$(call spares_case,tile,fpr_tile,scan,off_scan)
+	@$(call spares_case,top,fpr,scan,off_scan)
+	@$(call spares_case,tile,fpr_tile,overlap,clearances)
+	@$(call spares_case,top,fpr,overlap,clearances)
+	@$(call spares_case,tile,fpr_tile,special,pin_access)
+	@$(call spares_case,top,fpr,special,pin_access)
+	@$(call spares_pass,tile,fpr_tile,use,tests/cases/spares_used.csv,2)
+	@$(call spares_pass,top,fpr,use,tests/cases/spares_used.csv,2)
+	@$(call spares_case,tile,fpr_tile,use,used_listed)
+	@$(call spares_case,tile,fpr_tile,use,used_listed,tests/cases/spares_used_unnamed.csv)
+	@$(call spares_case,top,fpr,use,used_listed,tests/cases/spares_used_unnamed.csv)
+	@$(call spares_case,tile,fpr_tile,use,listed_used,tests/cases/spares_used_unused.csv)
+	@$(call spares_case,top,fpr,use,listed_used,tests/cases/spares_used_unused.csv)
+	@$(call spares_case,tile,fpr_tile,use,listed_used,tests/cases/spares_used_absent.csv)
+	@$(call spares_case,tile,fpr_tile,use,used_as_listed,tests/cases/spares_used_nets.csv)
+	@$(call spares_case,top,fpr,use,used_as_listed,tests/cases/spares_used_nets.csv)
+	@$(call spares_case,tile,fpr_tile,foreign,used_as_listed,tests/cases/spares_used_foreign.csv)
+	@$(call spares_case,top,fpr,foreign,used_as_listed,tests/cases/spares_used_foreign.csv)
+	@$(call spares_case,tile,fpr_tile,unloaded,used_as_listed,tests/cases/spares_used.csv)
+	@$(call spares_case,tile,fpr_tile,use,use_list,tests/cases/spares_used_unread.csv)
+	@$(call spares_case,tile,fpr_tile,use,use_list,$(SPARES)/cases/no_use_list.csv)
 
-# Hand-off list of each level's spares, written from its final database.
+# Hand-off list of each level's spares, written from its final database,
+# with the function of each spare that the use list SPARES_USED names.
 # The committed copies in handoff/ must equal what the databases give.
 SPARE_LISTS  := $(HANDOFF)/fpr_tile.spares.csv $(HANDOFF)/fpr.spares.csv
 HANDOFF_DOCS += $(SPARE_LISTS)
@@ -798,30 +952,40 @@ handoff-docs: $(SPARE_LISTS)
 handoff-check: handoff-spares-check
 handoff-check-fails: handoff-spares-check-fails
 
-$(HANDOFF)/%.spares.csv: $(BUILD)/%/final.odb scripts/spare_list.tcl
-	@mkdir -p $(@D) $(SPARES)
-	@export SPARES_DB=$< SPARES_LIST=$@; $(call layout,scripts/spare_list.tcl,$(SPARES)/$*.list.log)
+spare_use_list = $(if $(SPARES_USED),export SPARES_USED=$(SPARES_USED),unset SPARES_USED)
 
-# $(call spare_list_compare,DATABASE,LIST,NAME)
-spare_list_compare = (export SPARES_DB=$(1) SPARES_LIST=$(SPARES)/list/$(3).spares.csv SPARES_COMPARE=$(2); \
+$(HANDOFF)/%.spares.csv: $(BUILD)/%/final.odb scripts/spare_list.tcl $(SPARES_USED)
+	@mkdir -p $(@D) $(SPARES)
+	@export SPARES_DB=$< SPARES_LIST=$@ SPARES_LEVEL=$(if $(filter fpr_tile,$*),tile,top); $(spare_use_list); \
+	    $(call layout,scripts/spare_list.tcl,$(SPARES)/$*.list.log)
+
+# $(call spare_list_compare,DATABASE,LIST,NAME,LEVEL)
+spare_list_compare = (export SPARES_DB=$(1) SPARES_LIST=$(SPARES)/list/$(3).spares.csv SPARES_COMPARE=$(2) SPARES_LEVEL=$(4); \
+                         $(spare_use_list); \
                          $(call layout,scripts/spare_list.tcl,$(SPARES)/list/$(3).log)) > /dev/null
 
-handoff-spares-check: $(TILE)/final.odb $(TOP)/final.odb scripts/spare_list.tcl handoff/fpr_tile.spares.csv handoff/fpr.spares.csv
+handoff-spares-check: $(TILE)/final.odb $(TOP)/final.odb scripts/spare_list.tcl handoff/fpr_tile.spares.csv handoff/fpr.spares.csv \
+                      $(SPARES_USED)
 	@mkdir -p $(SPARES)/list
 	@status=0; \
-	$(call spare_list_compare,$(TILE)/final.odb,handoff/fpr_tile.spares.csv,fpr_tile) || status=1; \
-	$(call spare_list_compare,$(TOP)/final.odb,handoff/fpr.spares.csv,fpr) || status=1; \
+	$(call spare_list_compare,$(TILE)/final.odb,handoff/fpr_tile.spares.csv,fpr_tile,tile) || status=1; \
+	$(call spare_list_compare,$(TOP)/final.odb,handoff/fpr.spares.csv,fpr,top) || status=1; \
 	grep -hE '^(PASS|FAIL)' $(SPARES)/list/fpr_tile.log $(SPARES)/list/fpr.log; \
 	exit $$status
 
-# The comparison must fail on a list in which one spare moved by a site.
+# The comparison must fail on a list in which one spare moved by a site,
+# and on one in which an unused spare has a function.
 handoff-spares-check-fails: $(TILE)/final.odb scripts/spare_list.tcl tests/cases/spare_list_row_changed.sh handoff/fpr_tile.spares.csv
 	@mkdir -p $(SPARES)/list
 	@tests/cases/spare_list_row_changed.sh handoff/fpr_tile.spares.csv $(SPARES)/list/row_changed.csv
-	@if $(call spare_list_compare,$(TILE)/final.odb,$(SPARES)/list/row_changed.csv,row_changed); then \
+	@if $(call spare_list_compare,$(TILE)/final.odb,$(SPARES)/list/row_changed.csv,row_changed,tile); then \
 	    echo "spare_list passed a list with one row changed"; exit 1; fi
 	@grep -q '^FAIL spare_list  spare_g00_xnor2 x_um' $(SPARES)/list/row_changed.log
-	@echo "spare_list fails on tests/cases/spare_list_row_changed.sh, as it must"
+	@tests/cases/spare_list_row_changed.sh handoff/fpr_tile.spares.csv $(SPARES)/list/use_changed.csv use
+	@if $(call spare_list_compare,$(TILE)/final.odb,$(SPARES)/list/use_changed.csv,use_changed,tile); then \
+	    echo "spare_list passed a list with one use changed"; exit 1; fi
+	@grep -q '^FAIL spare_list  spare_g00_xnor2 use' $(SPARES)/list/use_changed.log
+	@echo "spare_list fails on both cases of tests/cases/spare_list_row_changed.sh, as it must"
 
 # ----------------------------------------------------------------------
 # BIST from the TAP

@@ -320,8 +320,10 @@ backpressure stalls only the output: instances keep running, and a slot that
 has decided holds its result until it is sent.
 
 The next packet is chosen at a packet boundary, in the cycle in which its
-header is loaded into the output register. A result waits from the cycle in
-which the result engine offers it until its header is loaded. From release
+header is loaded into the output register. For this choice a result waits
+from the cycle after the result engine offers it until its header is loaded,
+so that the engine's ready signal, which settles late in the cycle, stays out
+of the header select. From release
 1.4 a pending status packet and a waiting result take turns, as the table
 below gives. The last header is that of the packet whose header was loaded
 last before the boundary, however long the output has been idle since.

@@ -398,7 +398,9 @@ report, a review or a failing test. Coverage of lines and branches joined the
 checks of every landing at the freeze. The freeze ends for release 1.2's
 oscillation count alone (section 14), which changes only the status unit,
 the output packetizer's pulse that marks an oscillating result, and their
-wiring.
+wiring. It ends again for release 1.4 (section 16), which changes the output
+packetizer's choice of the next packet (register ``last_status`` and term
+``pick_status``) and the IDCODE version in the TAP.
 
 14. Release 1.2 by functional ECO
 =================================
@@ -639,3 +641,99 @@ The flow writes a spare-cell list for each level from the final database
 (``handoff/fpr_tile.spares.csv``, ``handoff/fpr.spares.csv``), with each
 cell's instance, master, group, place, orientation and tie nets, and the
 hand-off check compares it with the database.
+
+16. Release 1.4 by metal-only ECO
+=================================
+
+Release 1.4 makes the output order fair (interface section 5.3) and reads
+IDCODE version 2 (interface section 7). The tile does not change. The top's
+base layers stay exactly as release 1.3 built them: the change is made in
+metal through the spare cells of section 15, and no cell is added, removed,
+moved or resized.
+
+16.1 Logic
+----------
+
+The output packetizer gains one register, ``last_status``, which records
+whether the last header loaded was a status header, and the term
+``pick_status = status_pending & !(last_status & result_waiting)``. The term
+takes the place of ``status_pending`` in the header select of the first
+beat, in the packet's next state and in the oscillation pulse, and the
+pending flag clears only when a status header loads. In the TAP, bits 28
+and 29 of the IDCODE capture change from 1 and 0 to 0 and 1.
+
+16.2 Start
+----------
+
+The start is release 1.3's routed top, rebuilt by the top's own layout
+stages from release 1.3's synthesized netlist, which is committed as a
+generated file (``eco/release-1.3/fpr.v``, the netlist of run R025), as
+release 1.2 did with release 1.1's (section 14.2). ``make eco-start``
+compares the SHA-256 of the rebuilt ``build/fpr_start/final.def`` and of the
+tile's ``build/fpr_tile/final.def`` with those of run R025 and fails on a
+difference. The new RTL's top is synthesized into ``build/fpr/synth.v``,
+which is the sign-off's ``files.synth``. Its own layout is not the release.
+
+16.3 Stages
+-----------
+
+The following table lists the ECO's stages, in the order in which
+``make top-gds`` runs them.
+
+==========================  ===============================================================
+Stage                       Result
+==========================  ===============================================================
+``eco/spare_map.py cones``  nets and load pins of the start's routed netlist to rewire, and
+                            the new logic that they need, taken from the new netlist. Both
+                            netlists are simulated under the same 8,192 random patterns at
+                            registers, blocks and ports, with ``scan_en`` held low. A
+                            candidate is a net, a load pin, or a signal of the start read
+                            on every load pin that leads only to changed endpoints (as
+                            ``status_pending`` is read for ``pick_status``), and its
+                            required values are those that make every endpoint that it
+                            reaches equal to the new netlist's. The candidate that fixes
+                            the most endpoints with the fewest copied gates is taken in
+                            each pass, until no endpoint differs.
+synthesis onto the spares   the new logic mapped with every cell barred but the spare kinds
+                            (``tools/tools.mk``, ``map_to_spares``)
+``eco/spare_map.py assign`` each gate on a free spare of its kind, chosen by the wire that
+                            it adds to the nets that it joins, in four sweeps; each new
+                            register on a spare flip-flop, clocked from the leaf net of the
+                            nearest register on an ungated clock leaf, and spliced into the
+                            chain ahead of the nearest flip-flop of its unit; the
+                            connections, the renewed chain file and the use list
+                            ``eco/spares_used.csv``
+``eco/spare_apply.tcl``     the connections made on release 1.3's final database, and the
+                            changed nets' wiring removed
+``flow/top/eco_route.tcl``  the changed nets routed on M2 to M7 in a session in which every
+                            other net is held as special wires; a marker that two routed
+                            nets leave is given room by routing the held nets within half
+                            a micron of it again; the routed nets' wiring is spliced into
+                            the patched DEF (``eco/splice_def.py``)
+``eco/finish.tcl``          router check, final database, DEF, netlist, the top's own GDS,
+                            parasitics and timing reports
+``eco/layer_diff.py``       shapes changed on each layer against the start, failing on a
+                            change on M8, M9, V7 or V8 or outside the routed nets
+==========================  ===============================================================
+
+Each stage fails on what it cannot do: a start register or block missing
+from the new netlist, a changed port, an endpoint that no rewiring fixes,
+a gate whose nearest free spare adds more than 300 um of wire (five pins,
+each a group pitch or two away), two
+gates on one spare, a changed cell count, or router markers left after
+four rounds. ``make eco-map-fails`` runs the mapping on the placed start
+with a reach of 5 um and with two gates fixed on one spare, and both must
+fail. It needs no layout, so CI runs it.
+
+16.4 Sign-off of the ECO
+------------------------
+
+The top's sign-off judges the ECO's result. Its equivalence checks compare
+the changed netlist with the new RTL's netlist and with the RTL. Its frozen
+table names ``build/fpr_start/final.def`` as the start and keeps the base
+layers, ports, pins, pin order, outline and clock tree, and the layers of
+the power mesh above the signals (M8, M9, V7 and V8). The spare flip-flop
+that holds ``last_status`` is a new sink of the clock tree and is the one
+name in its except list. The spare check reads the use list: a spare that
+it names must be connected exactly as listed, and every other spare must
+still be in its tie state.

@@ -51,6 +51,7 @@ module fpr_host_output (
   logic [1:0]   beat;
   logic         result_waiting;
   logic         last_status;
+  logic         result_waited;
   logic         pick_status;
   logic         beat_available;
   logic         last_beat;
@@ -60,7 +61,7 @@ module fpr_host_output (
   // A result whose last beat was loaded in the previous cycle is still
   // shown as ready until the engine has seen result_loaded.
   assign result_waiting = result_ready & !result_loaded;
-  assign pick_status    = status_pending & !(last_status & result_waiting);
+  assign pick_status    = status_pending & !(last_status & result_waited);
 
   always_comb begin
     unique case (packet)
@@ -174,6 +175,14 @@ module fpr_host_output (
     end else if (advance & (packet == NONE) & pick_status) begin
       status_pending <= 1'b0;
     end
+  end
+
+  // The choice counts a result as waiting from the cycle after the engine
+  // offers it, which keeps the engine's late ready out of the header
+  // select. Right after a result packet this copy can still show the
+  // result just sent, but last_status is then 0 and the copy unread.
+  always_ff @(posedge clk) begin
+    result_waited <= result_waiting;
   end
 
   // Kind of the last header loaded

@@ -5,8 +5,10 @@
 
 # The level, its database, placement record and chain file come in
 # SPARES_LEVEL (tile or top), SPARES_DB, SPARES_RECORD and SPARES_CHAINS.
-# Verdicts go to SPARES_REPORT and figures, as key and value, to
-# SPARES_SUMMARY. An item that cannot be measured fails.
+# SPARES_USED, where set, names the use list of a metal-only change, and
+# without it no spare may be used. Verdicts go to SPARES_REPORT and
+# figures, as key and value, to SPARES_SUMMARY. An item that cannot be
+# measured fails.
 set started [clock milliseconds]
 foreach name {SPARES_LEVEL SPARES_DB SPARES_RECORD SPARES_CHAINS SPARES_REPORT SPARES_SUMMARY} {
     if {![info exists ::env($name)]} {
@@ -268,7 +270,7 @@ if {![llength $logic] || !$group_count} {
 }
 
 # ----------------------------------------------------------------------
-# Ties, outputs, clock and scan
+# Used spares
 # ----------------------------------------------------------------------
 
 proc net_name {iterm} {
@@ -281,11 +283,263 @@ proc signal_iterms {inst} {
     }]
 }
 
-# Every input on its own group's tie net of the table's value
+# Fields of one line of comma-separated values. A field that starts with
+# a double quote runs to the closing quote and may hold commas.
+proc csv_fields {line} {
+    set fields {}
+    set field ""
+    set quoted 0
+    set started 0
+    set length [string length $line]
+    for {set index 0} {$index < $length} {incr index} {
+        set char [string index $line $index]
+        if {$quoted} {
+            if {$char ne "\""} {
+                append field $char
+            } elseif {[string index $line [expr {$index + 1}]] eq "\""} {
+                append field "\""
+                incr index
+            } else {
+                set quoted 0
+            }
+        } elseif {$char eq "\"" && !$started} {
+            set quoted 1
+            set started 1
+        } elseif {$char eq ","} {
+            lappend fields $field
+            set field ""
+            set started 0
+        } else {
+            append field $char
+            set started 1
+        }
+    }
+    if {$quoted} { error "a quoted field is not closed" }
+    lappend fields $field
+    return $fields
+}
+
+# Use list: one row a used spare, with the net of every signal pin
+set use_header "level,instance,kind,function,pins"
+set use_faults {}
+set listed [dict create]
+set other_rows 0
+if {![info exists ::env(SPARES_USED)]} {
+    set use_source ""
+} elseif {[catch {open $::env(SPARES_USED)} channel]} {
+    set use_source $::env(SPARES_USED)
+    lappend use_faults "'$use_source' unreadable"
+} else {
+    set use_source $::env(SPARES_USED)
+    set header_seen 0
+    set line_number 0
+    foreach line [split [read $channel] \n] {
+        incr line_number
+        set line [string trimright $line \r]
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        if {!$header_seen} {
+            set header_seen 1
+            if {$line ne $use_header} { lappend use_faults "line $line_number is '$line', not the header '$use_header'" }
+            continue
+        }
+        if {[catch {csv_fields $line} fields]} {
+            lappend use_faults "line $line_number: $fields"
+            continue
+        }
+        if {[llength $fields] < 5} {
+            lappend use_faults "line $line_number has [llength $fields] fields, not 5"
+            continue
+        }
+        # A function with commas that was not quoted spans several fields.
+        lassign $fields row_level name kind
+        set function [join [lrange $fields 3 end-1] ,]
+        set pins [dict create]
+        set row_faults {}
+        if {$row_level ni {tile top}} { lappend row_faults "level '$row_level' is neither tile nor top" }
+        if {$name eq ""} { lappend row_faults "no instance" }
+        if {[string trim [lindex $fields end]] eq ""} { lappend row_faults "no pins" }
+        foreach entry [split [lindex $fields end] ";"] {
+            if {![regexp {^([A-Za-z0-9_]+)=(\S*)$} $entry -> pin net]} {
+                lappend row_faults "pin entry '$entry' is not PIN=NET"
+            } elseif {[dict exists $pins $pin]} {
+                lappend row_faults "pin $pin given twice"
+            } else {
+                dict set pins $pin $net
+            }
+        }
+        if {[llength $row_faults]} {
+            foreach fault $row_faults { lappend use_faults "line $line_number: $fault" }
+            continue
+        }
+        if {$row_level ne $level} {
+            incr other_rows
+            continue
+        }
+        if {[dict exists $listed $name]} {
+            lappend use_faults "line $line_number: $name listed twice"
+            continue
+        }
+        dict set listed $name [dict create kind $kind function $function pins $pins]
+    }
+    close $channel
+    if {!$header_seen} { lappend use_faults "'$use_source' has no header line" }
+}
+figure used_listed_rows [dict size $listed]
+if {$use_source eq ""} {
+    verdict use_list 1 "SPARES_USED not set, so no spare is listed as used"
+} else {
+    verdict use_list [expr {![llength $use_faults]}] \
+        [expr {[llength $use_faults] ? "$use_source unread, faults [faults $use_faults]" :
+               "$use_source lists [dict size $listed] spares of this level and $other_rows of the other"}]
+}
+
+# A spare is in its tie state when every input is on its own group's tie
+# net of the table's value and every output is open, but for the tie
+# cells, which drive their own group's net.
+set off_tie [dict create]
+foreach group $group_names {
+    dict for {kind inst} [dict get $groups $group] {
+        set ties [dict get $kind_ties $kind]
+        set changes {}
+        foreach iterm [signal_iterms $inst] {
+            set pin [[$iterm getMTerm] getName]
+            set net [net_name $iterm]
+            if {[dict exists $tie_kinds $kind]} {
+                set expected spare_${group}_[lindex [dict get $tie_kinds $kind] 1]
+            } elseif {[[$iterm getMTerm] getIoType] eq "INPUT" && [dict exists $ties $pin]} {
+                set expected spare_${group}_[dict get $ties $pin]
+            } else {
+                set expected ""
+            }
+            if {$net eq $expected} continue
+            lappend changes [expr {$net eq "" ? "$pin floating" : "$pin on $net"}]
+        }
+        if {[llength $changes]} { dict set off_tie [$inst getName] $changes }
+    }
+}
+figure spares_off_tie [dict size $off_tie]
+
+# Listed spares are left out of the items that hold a spare to its ties,
+# unless the list cannot be read.
+set exempt [expr {[llength $use_faults] ? {} : [dict keys $listed]}]
+set exempt_note [expr {[llength $exempt] ? ", [llength $exempt] listed spares left out" : ""}]
+
+# Every spare off its tie state listed
+set unlisted {}
+dict for {name changes} $off_tie {
+    if {$name ni $exempt} { lappend unlisted "$name ([join $changes {, }])" }
+}
+if {[llength $use_faults]} {
+    verdict used_listed 0 "not measured: the use list has faults"
+} else {
+    verdict used_listed [expr {![llength $unlisted]}] \
+        [expr {[llength $unlisted] ? "off their tie state and not listed [faults $unlisted]" :
+               [dict size $off_tie] ? "[dict size $off_tie] spares off their tie state, each listed" :
+               "every spare in its tie state"}]
+}
+
+# Every listed spare present and off its tie state
+set unused {}
+dict for {name row} $listed {
+    if {![regexp {^spare_(g\d{2,})_([a-z0-9]+)$} $name -> group kind] || ![dict exists $groups $group $kind]} {
+        lappend unused "$name is no spare of [$block getName]"
+    } elseif {![dict exists $off_tie $name]} {
+        lappend unused "$name still in its tie state"
+    }
+}
+if {[llength $use_faults]} {
+    verdict listed_used 0 "not measured: the use list has faults"
+} else {
+    verdict listed_used [expr {![llength $unused]}] \
+        [expr {[llength $unused] ? "listed but not used [faults $unused]" :
+               [dict size $listed] ? "[dict size $listed] listed spares, each present and off its tie state" :
+               "no spare of this level listed"}]
+}
+
+# Every pin of a listed spare on its listed net. An input on a tie stays
+# on its own group's tie, and an output drives its own net with a load.
+set mismatches {}
+set listed_pins 0
+set listed_outputs 0
+dict for {name row} $listed {
+    if {![regexp {^spare_(g\d{2,})_([a-z0-9]+)$} $name -> group kind] || ![dict exists $groups $group $kind]} continue
+    set inst [dict get $groups $group $kind]
+    if {[dict get $row kind] ni [list $kind [string map {inv0 inv inv1 inv} $kind]]} {
+        lappend mismatches "$name listed as kind [dict get $row kind]"
+    }
+    set pins [dict get $row pins]
+    set cell_pins {}
+    foreach iterm [signal_iterms $inst] {
+        set pin [[$iterm getMTerm] getName]
+        lappend cell_pins $pin
+        incr listed_pins
+        if {![dict exists $pins $pin]} {
+            lappend mismatches "$name/$pin not listed"
+            continue
+        }
+        set wanted [dict get $pins $pin]
+        set net [net_name $iterm]
+        set foreign [expr {[regexp {^spare_(g\d{2,})_(high|low)$} $net -> owner] && $owner ne $group}]
+        set foreign_listed [expr {[regexp {^spare_(g\d{2,})_(high|low)$} $wanted -> owner] && $owner ne $group}]
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            if {$net eq ""} {
+                lappend mismatches "$name/$pin floating"
+            } elseif {$foreign} {
+                lappend mismatches "$name/$pin on $net, a tie net of another group"
+            } elseif {$foreign_listed} {
+                lappend mismatches "$name/$pin listed on $wanted, a tie net of another group"
+            }
+            if {$net ne "" && $net ne $wanted} { lappend mismatches "$name/$pin on $net, listed on '$wanted'" }
+            continue
+        }
+        incr listed_outputs
+        if {$net ne $wanted} {
+            lappend mismatches "$name/$pin on '$net', listed on '$wanted'"
+            continue
+        }
+        if {$net eq ""} {
+            lappend mismatches "$name/$pin open"
+            continue
+        }
+        if {[regexp {^spare_g\d{2,}_(high|low)$} $net]} { lappend mismatches "$name/$pin drives tie net $net" }
+        set loads 0
+        set drivers {}
+        foreach other [[$iterm getNet] getITerms] {
+            if {$other eq $iterm} continue
+            if {[$other isInputSignal]} { incr loads }
+            if {[$other isOutputSignal]} { lappend drivers [[$other getInst] getName]/[[$other getMTerm] getName] }
+        }
+        foreach bterm [[$iterm getNet] getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { lappend drivers "port [$bterm getName]" } else { incr loads }
+        }
+        if {!$loads} { lappend mismatches "$name/$pin drives $net, which has no load" }
+        if {[llength $drivers]} { lappend mismatches "$name/$pin shares $net with [join $drivers {, }]" }
+    }
+    foreach pin [dict keys $pins] {
+        if {$pin ni $cell_pins} { lappend mismatches "$name has no signal pin $pin" }
+    }
+}
+figure listed_pins $listed_pins
+if {[llength $use_faults]} {
+    verdict used_as_listed 0 "not measured: the use list has faults"
+} else {
+    verdict used_as_listed [expr {![llength $mismatches]}] \
+        [expr {[llength $mismatches] ? "differ from the list [faults $mismatches]" :
+               [dict size $listed] ? "[dict size $listed] listed spares, $listed_pins pins on their listed nets, $listed_outputs outputs each driving its own net with a load" :
+               "no spare of this level listed"}]
+}
+
+# ----------------------------------------------------------------------
+# Ties, outputs, clock and scan
+# ----------------------------------------------------------------------
+
+# Every input of an unused spare on its own group's tie net of the
+# table's value
 set untied {}
 set input_count 0
 foreach group $group_names {
     dict for {kind inst} [dict get $groups $group] {
+        if {[$inst getName] in $exempt} continue
         set ties [dict get $kind_ties $kind]
         set seen {}
         foreach iterm [signal_iterms $inst] {
@@ -310,7 +564,7 @@ foreach group $group_names {
 figure inputs $input_count
 verdict inputs_tied [expr {$input_count > 0 && ![llength $untied]}] \
     [expr {[llength $untied] ? "untied [faults $untied]" :
-           "$input_count inputs, each on its own group's tie net of the table's value"}]
+           "$input_count inputs, each on its own group's tie net of the table's value$exempt_note"}]
 
 # Tie nets: driven by the group's own tie cell, loading only its own spares
 set tie_faults {}
@@ -349,11 +603,13 @@ verdict ties_per_group [expr {$group_count > 0 && ![llength $tie_faults]}] \
     [expr {[llength $tie_faults] ? "faults [faults $tie_faults]" :
            "[llength $tie_nets] tie nets, each driven by its own group's tie cell and loading only that group"}]
 
-# Outputs open, but for the tie cells on their own group's net
+# Outputs of unused spares open, but for the tie cells on their own
+# group's net
 set driven {}
 set output_count 0
 foreach group $group_names {
     dict for {kind inst} [dict get $groups $group] {
+        if {[$inst getName] in $exempt} continue
         foreach iterm [signal_iterms $inst] {
             if {[[$iterm getMTerm] getIoType] eq "INPUT"} continue
             incr output_count
@@ -378,7 +634,7 @@ foreach group $group_names {
 figure outputs $output_count
 verdict outputs_open [expr {$output_count > 0 && ![llength $driven]}] \
     [expr {[llength $driven] ? "connected [faults $driven]" :
-           "$output_count outputs, open but for the tie cells' own nets"}]
+           "$output_count outputs, open but for the tie cells' own nets$exempt_note"}]
 
 # A net is on the clock tree when it is of type CLOCK or reaches a clock
 # pin of a cell that is not a spare or a clock port.
@@ -396,6 +652,7 @@ set clocked {}
 set pin_count 0
 foreach group $group_names {
     dict for {kind inst} [dict get $groups $group] {
+        if {[$inst getName] in $exempt} continue
         foreach iterm [signal_iterms $inst] {
             incr pin_count
             set net [$iterm getNet]
@@ -412,9 +669,10 @@ foreach group $group_names {
 figure signal_pins $pin_count
 verdict off_clock [expr {$pin_count > 0 && ![llength $clocked]}] \
     [expr {[llength $clocked] ? "pins off their ties [faults $clocked]" :
-           "$pin_count pins, none on a clock net or on a net but their group's ties"}]
+           "$pin_count pins, none on a clock net or on a net but their group's ties$exempt_note"}]
 
-# Chain file: no spare named, and no spare SI or QN on a chain net
+# Chain file: no unused spare named, and no SI or QN of an unused spare
+# on a chain net
 set scan_faults {}
 set chain_count 0
 set chain_entries 0
@@ -429,7 +687,9 @@ if {[catch {open $::env(SPARES_CHAINS)} channel]} {
         } elseif {[regexp {^(?:flop )?\d+ (\S+)$} $line -> name] || [regexp {^latch (\S+)$} $line -> name] ||
                   [regexp {^tile (\S+) chain \d+ length \d+$} $line -> name]} {
             incr chain_entries
-            if {[regexp {(^|[./\\])spare_g\d+_} $name]} { lappend scan_faults "$name in the chain file" }
+            if {[regexp {(^|[./\\])spare_g\d+_} $name] && [string map {\\ {}} $name] ni $exempt} {
+                lappend scan_faults "$name in the chain file"
+            }
         } else {
             lappend scan_faults "unread line '$line'"
         }
@@ -451,6 +711,7 @@ proc chain_net {net} {
 foreach group $group_names {
     if {![dict exists $groups $group dff]} continue
     set flop [dict get $groups $group dff]
+    if {[$flop getName] in $exempt} continue
     foreach pin {SI QN} {
         set iterm [$flop findITerm $pin]
         if {$iterm eq "NULL"} {
@@ -464,7 +725,7 @@ figure chains $chain_count
 figure chain_entries $chain_entries
 verdict off_scan [expr {$group_count > 0 && ![llength $scan_faults]}] \
     [expr {[llength $scan_faults] ? "faults [faults $scan_faults]" :
-           "$chain_count chains of $chain_entries entries name no spare, no spare SI or QN on a chain net"}]
+           "$chain_count chains of $chain_entries entries name no spare, no spare SI or QN on a chain net$exempt_note"}]
 
 # ----------------------------------------------------------------------
 # Place, status and record
@@ -591,16 +852,18 @@ verdict clearances [expr {[llength $spares] > 0 && ![llength $crowded]}] \
 # The router keeps no access points in the database, so its pin access
 # runs in this session. Each open spare pin first gets a net of its own,
 # as a metal-only change would give it, since access points are chosen
-# only for connected pins. Nothing is written back.
+# only for connected pins. Nothing is written back. Listed spares are
+# connected by the change itself and left out.
+set probed [lmap inst $spares { expr {[$inst getName] in $exempt ? [continue] : $inst} }]
 set stored 0
-foreach inst $spares {
+foreach inst $probed {
     foreach iterm [signal_iterms $inst] {
         if {[llength [$iterm getPrefAccessPoints]]} { incr stored }
     }
 }
 figure access_points_stored $stored
 set probes 0
-foreach inst $spares {
+foreach inst $probed {
     $inst setDoNotTouch 0
     foreach iterm [signal_iterms $inst] {
         if {[$iterm getNet] ne "NULL"} continue
@@ -612,7 +875,7 @@ set access_error ""
 if {[catch {pin_access} message]} { set access_error $message }
 set blind {}
 set pins_checked 0
-foreach inst $spares {
+foreach inst $probed {
     foreach iterm [signal_iterms $inst] {
         incr pins_checked
         if {![llength [$iterm getPrefAccessPoints]]} { lappend blind "[$inst getName]/[[$iterm getMTerm] getName]" }
@@ -623,8 +886,8 @@ if {$access_error ne ""} {
     verdict pin_access 0 "not measured: the router's pin access failed, $access_error"
 } else {
     verdict pin_access [expr {$pins_checked > 0 && ![llength $blind]}] \
-        [format "%d spare signal pins, %d of them open and given a probe net, %d without an access point (%d had one stored)%s" \
-             $pins_checked $probes [llength $blind] $stored [expr {[llength $blind] ? ": [faults $blind]" : ""}]]
+        [format "%d spare signal pins, %d of them open and given a probe net, %d without an access point (%d had one stored)%s%s" \
+             $pins_checked $probes [llength $blind] $stored $exempt_note [expr {[llength $blind] ? ": [faults $blind]" : ""}]]
 }
 
 finish

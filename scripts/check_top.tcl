@@ -352,11 +352,16 @@ proc check_beside {latch iterm} {
 }
 set latch_farthest 0.0
 
-# Spare flip-flops stay out of the chains until a change uses them.
+# Spare flip-flops stay out of the chains until a change uses them. One
+# whose clock has left its group's tie net is in use and must be chained.
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} continue
-    if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL" || [string match spare_g*_low [$clock getName]]} continue
+    }
+    dict set scan_flops [$inst getName] 0
 }
 set traced {}
 set lengths {}

@@ -52,14 +52,14 @@ step tile-early signoff run signoff/fpr_tile.toml --early build/fpr_tile/3_place
 step top-place                  make top-place THREADS="$threads"
 step top-floorplan-check        make top-check THREADS="$threads"
 step top-checks-fail-when-bad   make top-check-fails THREADS="$threads"
-step top-early signoff run signoff/fpr.toml --early build/fpr/3_place.def --out "$out/top_early"
+step top-early signoff run signoff/fpr.toml --early build/fpr_start/3_place.def --out "$out/top_early"
 
 # Spare groups of both placed levels, and the spare check on its failing cases
 step spares-placed make spares-check-placed THREADS="$threads"
 step spares-check-fails-when-bad make spares-check-fails THREADS="$threads"
 
-# The logic patch between two netlists of the top, on its failing cases
-step eco-patch-fails make eco-patch-fails THREADS="$threads"
+# The spare mapping of the metal-only ECO, on its failing cases
+step eco-map-fails make eco-map-fails THREADS="$threads"
 
 # Own checks that need no layout, on their failing cases
 step oscillation-test make top-oscillation-test

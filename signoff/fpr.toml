@@ -116,6 +116,23 @@ gds  = "build/fpr_tile/final.gds"
 lib  = { slow = "build/fpr_tile/views/fpr_tile_ss.lib", typical = "build/fpr_tile/views/fpr_tile_tt.lib", fast = "build/fpr_tile/views/fpr_tile_ff.lib" }
 
 # ----------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------
+
+# Release 1.4 is release 1.3's routed top with the new output arbitration
+# and IDCODE made in metal through the spare cells (make eco-patch). The
+# start is rebuilt from release 1.3's committed netlist and equals the
+# routed DEF of run R025. Only wires and vias from M2 to M7 change, so the
+# base layers, ports, pins, outline and the clock tree's cells stay, and
+# so do the power mesh's layers above the signals.
+[frozen]
+start  = "build/fpr_start/final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["spare_g29_dff", "spare_g38_dff"]
+reason = "The spare flip-flops that hold the new registers u_output.last_status (spare_g29_dff) and u_output.result_waited (spare_g38_dff) are new sinks of the clock tree, each on the leaf net of the nearest register clocked by clk without a gate (build/fpr/eco/assign.rpt)."
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
@@ -206,6 +223,12 @@ built     = "build/handoff/fpr.tap.rst"
 [[rebuilt]]
 committed = "handoff/fpr.spares.csv"
 built     = "build/handoff/fpr.spares.csv"
+
+# The use list of the spares, which the spare check and the hand-off list
+# read, must be the one that the ECO's assignment writes.
+[[rebuilt]]
+committed = "eco/spares_used.csv"
+built     = "build/fpr/eco/spares_used.csv"
 
 # ----------------------------------------------------------------------
 # Hand-off constraints
