@@ -358,6 +358,16 @@ eco-map-fails: $(TOP)/synth.v $(START)/3_place.odb $(START)/scan_chains.txt eco/
 	@grep 'spare_map: FAIL  two gates assigned to one spare: spare_g00_nor2' $(ECO_CASES)/doubled.log
 	@echo "eco/spare_map.py fails on a spare beyond reach and on two gates given one spare, as it must"
 
+# The band around the output unit with the spares that the ECO uses and
+# the nets that it routed, for the README
+.PHONY: eco-picture
+eco-picture: $(TOP)/final.def $(SPARES_USED) $(ECO_DIR)/routed.def eco/picture.py
+	@mkdir -p doc/images $(TOP)/logs
+	PICTURE_DEF=$(TOP)/final.def PICTURE_USED=$(SPARES_USED) PICTURE_NETS=$(ECO_DIR)/route/eco_route_nets.txt \
+	    PICTURE_PNG=$(CURDIR)/doc/images/fpr_eco_spares.png TILE_VIEWS=$(TILE_VIEWS) \
+	    openroad -python -no_splash -exit eco/picture.py > $(TOP)/logs/eco_picture.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/eco_picture.log; exit 1; }
+
 # The floorplan and scan checks of the placed top, again on the final
 # database with its chains
 .PHONY: top-check-final

@@ -480,6 +480,9 @@ Column           Contents
 ``orientation``  ``R0`` or ``MX``
 ``ties``         the net of each input, as ``pin=net`` with a semicolon
                  between inputs, empty for the tie cells
+``use``          the function that a metal-only change gave the spare, as
+                 the use list ``eco/spares_used.csv`` names it, empty for
+                 a spare that no change uses
 ===============  ============================================================
 
 The tile's places are in the tile's own coordinates, and a copy's spares
@@ -523,9 +526,13 @@ whose table names release 1.3's final database of the level as the start
 and keeps its base layers, the same cells in the same places with the
 fill. A change inside the tile changes all eight copies alike, since the
 top places one tile layout eight times, and the top is then signed off
-again with the new tile. As it stands, the spare check holds every spare
-to its ties, with its output open and off the clock tree and the chains,
-so it fails on a spare that a change has used (section 11).
+again with the new tile. The change writes a use list
+(``eco/spares_used.csv``) with each used spare's instance, function and the
+net of every signal pin. The spare check holds each listed spare to its
+row (every pin on its listed net, no input floating or on another group's
+tie, each output driving its own net with a load), fails on a spare that
+left its tie state without a row and on a row whose spare is still tied,
+and holds every other spare to its ties as before.
 
 11. Known limits and open items
 ===============================
@@ -563,18 +570,18 @@ The limits below apply to the layouts of R025 (release 1.3).
 * The TAP has no boundary-scan register. The IDCODE manufacturer field is
   0 and is replaced by chip integration. ``tdo`` drives 0 outside Shift-IR
   and Shift-DR and has no output enable.
-* Six items of the spare check have never been seen to fail, since no
-  failing case exercises them: ``group_cells``, ``area_share``, the
-  tile's ``reach``, ``off_scan``, ``clearances`` and ``pin_access``. The
-  failing cases of ``make spares-check-fails`` cover ``inputs_tied``,
-  ``placed_record``, ``off_clock``, ``outputs_open``, ``ties_per_group``
-  and ``fixed`` at both levels.
+* Every item of the spare check is seen to fail once on a bad input in
+  ``make spares-check-fails``, which CI runs on the placed databases. The
+  ``pin_access`` item fails only where a group's tie nets are made
+  special: obstructions of M1 to M3, special wires or an overlapping cell
+  over one spare left the router's access points in place, which it takes
+  once for each kind of cell rather than for each instance.
 * The spare check measures pin access by giving each open spare pin a
   temporary net in its own session and running the router's pin access.
   A pin that the final routing blocks would not be flagged.
 * The top's reach is 28.85 um against its bar of 30 um (section 10.2), so
   a fix at the top's farthest cells has little margin of wire.
-* The spare check fails on a spare that a change has used, because it
-  holds every spare to its ties, with its output open and off the clock
-  tree and the chains. It must learn which spares a change took before a
-  metal-only change can pass ``make spares-check`` (section 10.4).
+* The spare check compares a used spare's nets with its row of the use
+  list by name only. That a used flip-flop is clocked from a leaf of the
+  clock tree and sits in the right chain is checked by the top's scan
+  check and the shift simulation, not by the spare check.

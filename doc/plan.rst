@@ -477,6 +477,37 @@ finish                    fill, final database, DEF, netlist, GDS and parasitics
                           the start (``flow/top/finish.tcl``)
 ========================  =================================================================
 
+The spares lie 31 um apart across and 51 um up the die, and a group has
+one NAND2, one NOR2 and two inverters, so the patch's gates spread over
+several groups, each hop driven by the smallest drive in the kit. The
+assignment therefore works on timing as well as wire. Synthesis maps the
+patch for delay against the arrival and required times of its ports in
+the start's routed layout (``eco/patch_timing.tcl``). The assignment folds
+a NAND2 that reads a NAND2 of two inverted signals into one AOI22 with its
+first input on both pairs, drives an output that takes over eight loads or
+more through a spare BUFx4, drives the outputs of the spare flip-flops
+through a spare BUFx2 where they feed two gates, merges gates of one kind
+on the same inputs, and weighs each net's wire by its slack as the ports'
+times and 50 ps a level estimate it, up to sixteen times for a net short of
+250 ps. The following table gives the worst setup slack at SS in
+functional mode after each step, from the ECO's finish in the working
+build.
+
+=======================================================  ===============
+Step                                                     Setup at SS
+=======================================================  ===============
+``result_waiting`` in the term, gates mapped for area    -407 ps
+``result_waited`` in the term, gates by wire alone       -587 ps
+moves and swaps on the whole wire                        -101 ps
+AOI22 fold, BUFx4 on the two wide outputs                -102 ps
+BUFx2 on the spare flip-flops' outputs                   -25 ps
+wide outputs' buffers also drive the patch's readers     -128 ps
+nets between spares counted three times                  -105 ps
+nets weighed by estimated slack, reach 300 um            -44 ps
+gates of one kind on the same inputs merged              -16 ps
+slack weight steeper (sixteen times below 250 ps)        +14.2 ps
+=======================================================  ===============
+
 Each stage fails on what it cannot do: a new register without a cone, a
 start register or block missing from the new netlist, a changed output
 port or clock, a start cell moved by legalization or resized by repair,
@@ -654,13 +685,22 @@ moved or resized.
 16.1 Logic
 ----------
 
-The output packetizer gains one register, ``last_status``, which records
-whether the last header loaded was a status header, and the term
-``pick_status = status_pending & !(last_status & result_waiting)``. The term
-takes the place of ``status_pending`` in the header select of the first
-beat, in the packet's next state and in the oscillation pulse, and the
-pending flag clears only when a status header loads. In the TAP, bits 28
-and 29 of the IDCODE capture change from 1 and 0 to 0 and 1.
+The output packetizer gains two registers. ``last_status`` records whether
+the last header loaded was a status header, and ``result_waited`` holds
+``result_waiting`` of the cycle before. The term
+``pick_status = status_pending & !(last_status & result_waited)`` takes the
+place of ``status_pending`` in the header select of the first beat, in the
+packet's next state and in the oscillation pulse, and the pending flag
+clears only when a status header loads. In the TAP, bits 28 and 29 of the
+IDCODE capture change from 1 and 0 to 0 and 1.
+
+The choice reads the waiting result one cycle late because the engine's
+ready settles about 780 ps into the cycle at SS, and the header select,
+which fans out to the 128 data register bits through release 1.3's own
+logic, must settle by about 910 ps. With ``result_waiting`` in the term,
+the first ECO layout missed setup at SS by 407 ps. Right after a result
+packet the late copy can still show the result just sent, but
+``last_status`` is then 0 and the copy is not read.
 
 16.2 Start
 ----------
@@ -715,6 +755,37 @@ synthesis onto the spares   the new logic mapped with every cell barred but the 
 ``eco/layer_diff.py``       shapes changed on each layer against the start, failing on a
                             change on M8, M9, V7 or V8 or outside the routed nets
 ==========================  ===============================================================
+
+The spares lie 31 um apart across and 51 um up the die, and a group has
+one NAND2, one NOR2 and two inverters, so the patch's gates spread over
+several groups, each hop driven by the smallest drive in the kit. The
+assignment therefore works on timing as well as wire. Synthesis maps the
+patch for delay against the arrival and required times of its ports in
+the start's routed layout (``eco/patch_timing.tcl``). The assignment folds
+a NAND2 that reads a NAND2 of two inverted signals into one AOI22 with its
+first input on both pairs, drives an output that takes over eight loads or
+more through a spare BUFx4, drives the outputs of the spare flip-flops
+through a spare BUFx2 where they feed two gates, merges gates of one kind
+on the same inputs, and weighs each net's wire by its slack as the ports'
+times and 50 ps a level estimate it, up to sixteen times for a net short of
+250 ps. The following table gives the worst setup slack at SS in
+functional mode after each step, from the ECO's finish in the working
+build.
+
+=======================================================  ===============
+Step                                                     Setup at SS
+=======================================================  ===============
+``result_waiting`` in the term, gates mapped for area    -407 ps
+``result_waited`` in the term, gates by wire alone       -587 ps
+moves and swaps on the whole wire                        -101 ps
+AOI22 fold, BUFx4 on the two wide outputs                -102 ps
+BUFx2 on the spare flip-flops' outputs                   -25 ps
+wide outputs' buffers also drive the patch's readers     -128 ps
+nets between spares counted three times                  -105 ps
+nets weighed by estimated slack, reach 300 um            -44 ps
+gates of one kind on the same inputs merged              -16 ps
+slack weight steeper (sixteen times below 250 ps)        +14.2 ps
+=======================================================  ===============
 
 Each stage fails on what it cannot do: a start register or block missing
 from the new netlist, a changed port, an endpoint that no rewiring fixes,

@@ -27,6 +27,15 @@ foreach cell {fakeregfile_64x64 fakeram7_64x256 fakeram7_128x64} {
 read_def $::env(ECO_DEF)
 set block [ord::get_db_block]
 
+# A DEF carries no dont-touch flag, so the spares and their tie nets get
+# theirs back, as the placement step set it.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+    if {[regexp {^spare_g[0-9]+_(high|low)$} [$net getName]]} { $net setDoNotTouch 1 }
+}
+
 # ----------------------------------------------------------------------
 # Checks of the routed layout
 # ----------------------------------------------------------------------
