@@ -306,14 +306,19 @@ $(ECO_DIR)/patched.def $(ECO_DIR)/nets.txt &: $(ECO_DIR)/connections.tcl $(START
 	@export ECO_START=$(START)/final.odb ECO_CONNECTIONS=$(ECO_DIR)/connections.tcl ECO_DEF=$(ECO_DIR)/patched.def \
 	    ECO_NETS=$(ECO_DIR)/nets.txt; $(call layout,eco/spare_apply.tcl,$(ECO_DIR)/apply.log)
 
-$(ECO_DIR)/routed.def: $(ECO_DIR)/patched.def $(ECO_DIR)/nets.txt flow/top/eco_route.tcl eco/splice_def.py \
-                       $(TILE_VIEWS)/fpr_tile.lef
+$(TOP)/stamps/eco_route: $(ECO_DIR)/patched.def $(ECO_DIR)/nets.txt flow/top/eco_route.tcl eco/splice_def.py \
+                         $(TILE_VIEWS)/fpr_tile.lef FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(ECO_DIR)/routed.def: $(TOP)/stamps/eco_route
 	@export ECO_DEF_IN=$(ECO_DIR)/patched.def ECO_NETS=$(ECO_DIR)/nets.txt ECO_DEF_OUT=$@ \
 	    ECO_REPORT=$(ECO_DIR)/route/eco_route.rpt; $(call layout,flow/top/eco_route.tcl,$(ECO_DIR)/route.log)
 
 # Final database, netlist, the top's own stream and parasitics
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/top_only.gds &: $(ECO_DIR)/routed.def \
-        eco/finish.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK)
+$(TOP)/stamps/eco_finish: $(ECO_DIR)/routed.def eco/finish.tcl $(TOP_TIMED) $(TOP_SDC) $(tile_views) $(TILE_CLOCK) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VT_LIST))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/top_only.gds &: $(TOP)/stamps/eco_finish
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	@export ECO_DEF=$(ECO_DIR)/routed.def ECO_BUILD=$(TOP); $(call layout,eco/finish.tcl,$(TOP)/logs/6_finish.log)
 

@@ -336,7 +336,8 @@ and the runs that check it. The change is made on release 1.3's routed top
 through its spare cells. The bench's runs check the RTL against each rule,
 and the sign-off's equivalence checks (``equiv`` and ``rtl``) compare the
 ECO's netlist with that RTL. The status column gives the state on the
-release 1.4 RTL, on which none of the runs has been made yet.
+release 1.4 RTL of commit 98468a6 and on the ECO's layout in the working
+build (run R027).
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +360,7 @@ release 1.4 RTL, on which none of the runs has been made yet.
        was a status header. The two kinds alternate, and each waits for at
        most the packet in progress and one packet of the other kind.
      - the bench's status-starvation case; sign-off ``equiv`` and ``rtl``
-     - not run
+     - passed (bench, R027 equiv and rtl)
    * - A2
      - A boundary held by output backpressure lasts many cycles, and a
        result is offered during it while a status packet is pending. A
@@ -369,7 +370,7 @@ release 1.4 RTL, on which none of the runs has been made yet.
      - The choice is made in the cycle in which the header is loaded, so it
        can change while ``host_out_ready`` is low.
      - the bench's status-starvation case
-     - not run
+     - passed (bench)
    * - A3
      - The kind of the last header survives a core reset, or is changed by
        a counter clear or a BIST run, so the first choice after these
@@ -378,7 +379,7 @@ release 1.4 RTL, on which none of the runs has been made yet.
      - Reset clears the last header, so a pending status packet goes first
        after reset. A counter clear and a BIST run leave it as it is.
      - the bench's status-starvation case; sign-off ``equiv`` and ``rtl``
-     - not run
+     - passed (bench, R027 equiv and rtl)
    * - A4
      - A result that goes ahead of a pending status packet is counted one
        cycle after its header is loaded. A status header loaded before the
@@ -388,7 +389,7 @@ release 1.4 RTL, on which none of the runs has been made yet.
        three cycles after the result's header, a cycle after the count
        shows it. The count includes every result ahead in the stream.
      - the bench's status-starvation case
-     - not run
+     - passed (bench)
    * - A5
      - A status packet passed over by a result shows in its second beat the
        state of the boundary at which it was passed over, not that of its
@@ -397,7 +398,7 @@ release 1.4 RTL, on which none of the runs has been made yet.
      - Both status beats show the state of the cycle in which the status
        header is loaded, also when a result went first.
      - the bench's status-starvation case
-     - not run
+     - passed (bench)
    * - A6
      - The pending status clears at every header load, as in release 1.3.
        A status packet passed over by a result is then dropped, and the
@@ -409,7 +410,7 @@ release 1.4 RTL, on which none of the runs has been made yet.
        until that packet has started, which can be one result packet later
        than before.
      - the bench's status-starvation case; sign-off ``equiv`` and ``rtl``
-     - not run
+     - passed (bench, R027 equiv and rtl)
    * - A7
      - A BIST start arrives while a status packet is pending behind a
        result that goes first. A run that started once the results had
@@ -418,7 +419,21 @@ release 1.4 RTL, on which none of the runs has been made yet.
      - The start still waits until the output is idle with no status packet
        pending, so the status packet leaves before the run.
      - the bench's status-starvation case; sign-off ``equiv`` and ``rtl``
-     - not run
+     - passed (bench, R027 equiv and rtl)
+   * - A8
+     - The engine's ready settles about 780 ps into the cycle at SS. Read
+       by the choice, it reaches the header select of the 128 data
+       register bits late, and the first ECO layout missed setup at SS by
+       407 ps.
+     - medium
+     - The choice counts a result as waiting from the cycle after the
+       engine offers it (register ``result_waited``), so the select reads
+       registers only. Right after a result packet the copy can still show
+       the result just sent, but ``last_status`` is then 0 and the copy is
+       not read.
+     - the bench's status-starvation case; sign-off ``equiv``, ``rtl`` and
+       ``slack``
+     - passed (bench, R027)
    * - I1
      - Release 1.4 is made in metal alone and would keep release 1.3's
        IDCODE, so a tester cannot tell which output order a part follows.
@@ -430,4 +445,5 @@ release 1.4 RTL, on which none of the runs has been made yet.
        (IDCODE read on the RTL and the routed netlists); ``make
        netlist-bist`` (BIST from the TAP on the routed netlists); sign-off
        ``equiv`` and ``rtl``
-     - not run
+     - passed on the RTL (``+test=bist``) and in R027's equiv and rtl;
+       ``make bist-timing`` and ``make netlist-bist`` not run on R027

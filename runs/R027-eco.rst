@@ -1,0 +1,177 @@
+==============================================================
+R027: release 1.4 ECO through the top's spares, working build
+==============================================================
+
+Release 1.4 makes the output order fair and reads IDCODE version 2
+(``doc/interface.rst`` sections 5.3 and 7). It is made in metal alone on
+release 1.3's routed top, through the spare cells of release 1.3
+(``doc/plan.rst`` section 16). This record gives the ECO's layout as the
+flow built it in the working build on 25 December, between 08:34 and
+11:50, and the checks that were run on it there. It is not the release's
+sign-off: the clean-checkout ``make signoff`` and the release run have not
+been made.
+
+1. Start
+========
+
+``make start-gds THREADS=8`` rebuilt release 1.3's top from the committed
+netlist ``eco/release-1.3/fpr.v`` into ``build/fpr_start``, and
+``make eco-start`` compared both levels' routed DEFs with run R025's::
+
+   build/fpr_start/final.def  e7c854b8152b4cad5cf1ace123b4c22e0f98ef1c8384e520e202423692bd75ce  OK
+   build/fpr_tile/final.def   e95ddb1a51d06ce238fe311918c50b2a7044b769a5383008dfebe32ee3d62d8b  OK
+
+The same comparison passed again after two rebuilds of the start that a
+``make`` run with another ``THREADS`` setting had set off (section 6).
+Release 1.3 therefore stays buildable from committed files.
+
+2. Logic
+========
+
+Synthesis of the new RTL took 5 s. ``eco/spare_map.py cones`` compared it
+with the start's routed netlist under 8,192 random patterns, with
+``scan_en`` held low and the scan and spare pins left out::
+
+   spare_map: pass 0: 77 failing endpoints
+   spare_map: 1 nets or pins to the new logic of _16489_, 3 gates, fixes 1 endpoints
+   spare_map: 19 nets or pins to the new logic of _08904_, 0 gates, fixes 71 endpoints
+   spare_map: 2 nets or pins to the new logic of _16461_ (negated), 0 gates, fixes 2 endpoints
+   spare_map: 1 nets or pins to the new logic of _16262_, 1 gates, fixes 1 endpoints
+   spare_map: 1 nets or pins to the new logic of _16265_, 2 gates, fixes 1 endpoints
+   spare_map: pass 6: 0 failing endpoints
+   spare_map: 25 rewirings, 2 new registers, 11 gates of new logic before mapping, 3 gates left dead
+
+The 71 endpoints of the third pass are the header select of
+``host_out_data``, ``packet``, ``status_pending`` and the oscillation
+pulse: the 19 load pins on which the start reads ``status_pending`` (or its
+complement) for those endpoints now read ``pick_status``. Synthesis mapped
+the 11 gates onto the spare kinds for delay (23 cells). The assignment
+folded one NAND2 pair into an AOI22, merged a duplicate NAND2, buffered
+the two wide outputs through BUFx4 spares and the new flip-flops' outputs
+through a BUFx2, and placed 25 spares. The three gates left dead are
+``_28144_`` (OA331x1), ``_28147_`` (OA222x2) and ``_28148_`` (INVx1) of the
+IDCODE capture, whose outputs are open (``build/fpr/eco/assign.rpt`` lists
+their inputs' nets).
+
+====================================  ============  =======================
+Figure                                Release 1.3   Release 1.4 (R027)
+====================================  ============  =======================
+Cells added, removed, moved, resized  --            0, 0, 0, 0
+Spares used                           0 of 715      25 (groups 17 to 20,
+                                                    27 to 29, 38)
+New registers on spare flip-flops     --            ``last_status`` on
+                                                    ``spare_g29_dff``,
+                                                    ``result_waited`` on
+                                                    ``spare_g38_dff``
+Nets that the change connects         --            67
+Nets routed                           --            67, none beyond
+Router markers                        0             0 (one round, 7.2 s)
+Scan chains                           64, 356-357   64, 356-358
+====================================  ============  =======================
+
+The spares used, with the wire that each adds to the nets that it joins
+(``build/fpr/eco/assign.rpt``), are the following: the output unit's logic
+in g28, g29 and g38 (1 to 69 um each), the IDCODE bits' logic in g17 to g20
+and g27 (37 to 235 um each, on the ``tck`` side). ``spare_g29_dff`` is
+clocked from ``clknet_leaf_143_clk`` and ``spare_g38_dff`` from
+``clknet_leaf_158_clk``, both leaves of ``clk`` without a gate, and both
+are spliced into chains next to a register of ``u_output``.
+
+3. Shapes by layer
+==================
+
+``eco/layer_diff.py`` compared the final DEF with the start's. COMPONENTS,
+PINS, every other section and every via definition are identical, and the
+67 routed nets are the only ones whose wiring changed::
+
+   Layer   Wires +  Wires -  Vias +  Vias -  Landings +  Landings -  In pins +  In pins -  Mask
+   M1            0        0                           0           0        142        123  kept
+   V1                           142     123                                                changed
+   M2          360      223                         564         296          6          5  changed
+   V2                           428     178                                                changed
+   M3          380      182                         613         246          0          0  changed
+   V3                           185      68                                                changed
+   M4          195       59                         336          87          0          0  changed
+   V4                           151      19                                                changed
+   M5          289       32                         285          29          0          0  changed
+   V5                           134      10                                                changed
+   M6          118       15                         226          25          0          0  changed
+   V6                            92      15                                                changed
+   M7           52       10                          92          15          0          0  changed
+   V7 M8 V8 M9 V9 Pad           0        0        0       0                                kept
+   Masks changed                   12: V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+A fab would remake those twelve masks: V1, M2 to M7 and V2 to V6. The base
+layers and M1, the supply mesh's V7, M8, V8 and M9, and V9 and the pads
+stay.
+
+4. Timing
+=========
+
+The following table gives the ECO's finish report (functional mode,
+extracted wires) against the start's, which is R025's layout.
+
+======  =================  =================  ===============  ===============
+Corner  Setup, start (ps)  Setup, R027 (ps)   Hold, start (ps) Hold, R027 (ps)
+======  =================  =================  ===============  ===============
+SS      +14.7              +14.2              28.3             28.2
+TT      +161.2             +161.3             24.2             24.2
+FF      +218.9             +218.9             15.2             15.2
+======  =================  =================  ===============  ===============
+
+The worst setup at SS runs from ``host_out_ready`` through the start's
+``advance`` term and the spare logic of ``status_pending``. Plan section
+16.3 gives the steps that took the first layout's -407 ps (and -587 ps
+with the late copy of the waiting result) to +14.2 ps. The sign-off's
+``slack`` check (section 5) read setup 0 at the borrowing latches and hold
++14.0 ps. Flat timing across both levels was not run.
+
+5. Checks run
+=============
+
+In the working build, at commit 3ed1711 and then 98468a6 (which changes
+only the finish's dont-touch flags, plan and integration notes):
+
+* ``signoff run signoff/fpr.toml --only equiv,rtl,frozen,rebuilt,slack,electrical,clocks -j 4``:
+  all 7 passed. ``frozen`` passed 11 of 11 items, ``base_layers`` among
+  them, with the two spare flip-flops as the clock tree's allowed changes.
+  ``clocks`` 32 of 32. ``equiv`` compares the changed netlist with the
+  new RTL's netlist, ``rtl`` with the RTL.
+* ``signoff run signoff/fpr.toml --only lock,design,bench -j 4`` on the
+  final RTL: 16 of 16 bench runs passed.
+* ``make top-scan-sim``: ``scan_shift: PASS, 64 chains of 356 to 358
+  flip-flops, 16458 bits checked``.
+* ``make top-check-final``: every item passed, ``scan_chains`` 64 chains
+  of 356 to 358 (spread 0.56%), SLVT 0.0%.
+* ``make spares-check`` with the use list: every item of both levels
+  passed, ``used_as_listed`` 25 listed spares with 78 pins on their listed
+  nets. The first run failed ``fixed`` on all 825 spares of the top, since
+  the finish read the routed DEF, which carries no dont-touch flag; the
+  finish now sets it again on the spares and their tie nets.
+* ``make eco-map-fails``: both failing cases fail as they must.
+* The bench's status-starvation case fails on release 1.3's RTL
+  (``tb/README.rst`` section 8.1).
+
+The full ``signoff run`` of the top and the whole-die DRC stage were
+started on this build at 11:44 and 11:47 (section 7).
+
+6. What went wrong
+==================
+
+Two ``make`` calls with ``THREADS=4`` and one with ``THREADS=6`` reran the
+tile's ECO stage, whose stamp holds the thread count, and one of them the
+start's layout stages after it. Each was stopped or undone by a call with
+``THREADS=8``, after which both routed DEFs again equalled R025's
+(section 1). Only the working build was touched.
+
+7. Not run
+==========
+
+* ``make signoff`` on a clean checkout, and ``signoff run ... --release``.
+* Flat timing, the four-state reset check, the combined drop, BIST from
+  the TAP and the IDCODE read on the routed netlists (``make netlist-bist``,
+  ``make bist-timing``), the oscillation run, the hand-off check, and the
+  mutant and gate proofs on this layout.
+* A proof that the hand edit leaving ``last_status`` unreset is masked. The
+  edit passes the bench since ``result_waited`` was added (``tb/README.rst``
+  section 8 gives the argument).

@@ -25,6 +25,30 @@ edges and in the band. The tiles' own spares lie inside the grey boxes.
 
 ## Status
 
+Release 1.4 is in progress and not signed off. It makes the output order
+fair, so that a host that keeps a status request pending still receives
+every result, and reads IDCODE version 2 (32'h2FB1_0001). It is made in
+metal alone on release 1.3's routed top, through the top's spare cells:
+the base layers stay as release 1.3 built them, 25 spares are used (two of
+them flip-flops for the new registers `last_status` and `result_waited`),
+and V1 and M2 to M7 change ([doc/plan.rst](doc/plan.rst) section 16). In
+the working build the sign-off's `equiv`, `rtl`, `frozen` (base layers
+kept), `rebuilt`, `slack`, `electrical` and `clocks` checks passed on the
+ECO's layout, and its functional-mode setup slack at SS is +14.2 ps beyond
+the borrowing latches (run R027, `runs/R027-eco.rst`). The clean-checkout
+`make signoff` and the release run of release 1.4 have not been made yet.
+Release 1.3 stays buildable: the top's layout stages rebuild it from its
+committed netlist (`eco/release-1.3/fpr.v`) into `build/fpr_start`, and
+`make eco-start` checks that both levels' routed DEFs equal run R025's.
+
+![Spares used by the release 1.4 ECO around the output unit, and the nets that it routed](doc/images/fpr_eco_spares.png)
+
+The picture, drawn by `make eco-picture` (`eco/picture.py`) from R027's
+layout, shows the band around the output unit (its cells lavender) with
+the spare groups that the change uses framed in red and each used spare
+labelled, and the wiring of the 67 routed nets by layer. The TAP's two
+IDCODE bits take the groups along the south edge of the band.
+
 Release 1.3 is signed off. `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
 on a clean checkout of commit bdeab87, with `build/` and `HOME` empty, gave
 **SIGNOFF PASS** for the tile (`fpr_tile`) and the top (`fpr`), and every
@@ -95,6 +119,7 @@ DEF and run R020's (section 6 of R022's record).
 | 1.1 | margin on the top's drop, whole-die DRC | ebd2af8 | R018 | R019 (480a823) |
 | 1.2 | oscillation count, by functional ECO | fedbd81 | R020 | R021 (333e7f4) |
 | 1.3 | spare cells at both levels, both levels laid out anew; tile abstract with grown obstructions | bdeab87 | R025 | R026 (dedabb8) |
+| 1.4 | fair output order and IDCODE version 2, by metal-only ECO through the top's spares | not yet | not yet (trial R027) | not yet |
 
 The table compares the specification's targets with the results of R025.
 
@@ -169,16 +194,21 @@ Open and known limits:
   99.8% and 99.6% coverage). The draw places no mutant in the count, so
   seven hand edits of it are caught only by this run (`tb/README.rst`
   sections 5 and 7).
-- The spare check has failing cases for a floating input, a removed
-  group, a spare on the clock net, a driven output, a tie shared across
-  groups and a spare left free. Its items for the cells of a group, the
-  area share, the tile's reach, the scan chains, the clearances and pin
-  access were not seen to fail on a bad input. Pin access is measured by
-  the router's pin access with a temporary net on each open pin, so a pin
-  that a routed wire blocks would not be flagged. The top's reach, 28.85 um
-  against 30 um (R025), has little margin.
-- The spares were checked for reach and ties, but no metal-only change
-  through them has been made yet; the next release is the first.
+- Every item of the spare check is seen to fail once on a bad input
+  (`make spares-check-fails`, 39 cases, in CI), and the check reads the
+  ECO's use list (`eco/spares_used.csv`). Pin access is measured by the
+  router's pin access with a temporary net on each open pin, so a pin
+  that a routed wire blocks would not be flagged, and its failing case
+  works only by making a group's tie nets special. The top's reach,
+  28.85 um against 30 um (R025), has little margin.
+- Release 1.4's ECO layout has been made and checked only in the working
+  build (R027): the clean-checkout `make signoff`, its whole-die DRC and
+  own checks, and the release run are still to be made.
+- The bench's reset step of the status-starvation case was written for
+  the rule that counts a result from the cycle in which it is offered.
+  With `result_waited`, a hand edit that leaves `last_status` unreset
+  passes the bench, and by the argument in `tb/README.rst` section 8 it
+  cannot be seen at the ports; no proof of that has been run.
 
 ## Use
 
@@ -192,7 +222,8 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make ci` | the test command (`scripts/ci.sh`): benches, coverage and mutants of both levels, both levels through global placement, equivalence, the own checks and their failing cases, early sign-off |
 | `make tile-place`, `make top-place` | each level through global placement |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each, the whole-die DRC of the top, flat timing, the four-state reset check, the combined drop, BIST from the TAP on the routed netlists, the oscillation run, the spare check, the mutant proofs and the hand-off views with their check |
-| `make top-gds` | the top through its full flow, from synthesis to the GDS with the tile merged in; `make eco-patch-fails` runs the failing cases of the logic patch `eco/patch.py` |
+| `make start-gds` | release 1.3's top, the ECO's start, rebuilt from its committed netlist into `build/fpr_start`; `make eco-start` checks both levels' routed DEFs against run R025's |
+| `make top-gds` | release 1.4's top: synthesis of the new RTL, the metal-only ECO on the start through the spares (`eco/spare_map.py`, `eco/spare_apply.tcl`, `flow/top/eco_route.tcl`, `eco/finish.tcl`), the GDS with the tile merged in, the shapes changed by layer and the use list's check; `make eco-map-fails` runs the spare mapping's failing cases |
 | `make spares-check` | the spare groups of both levels on their final databases (`scripts/check_spares.tcl`): groups, cells, area share, reach, ties, open outputs, clock and scan, place against the placement record, clearances and pin access; `make spares-check-placed` runs it on the placed databases and `make spares-check-fails` on damaged copies, each of which must fail |
 | `make top-oscillation-test` | the bench's oscillation count run on the RTL; `make top-oscillation-test-fails` runs it on a count that wraps |
 | `make top-drc-die` | the flow's KLayout deck over the whole final GDS of the top in 99 tiles (`flow/top/drc_die.py`), with the SRAMs' LEF pins drawn in; it lists the sign-off's stock rules and markers of the kit's macro abstract apart, and fails on any other marker; `make top-drc-die-fails` runs its failing cases |
