@@ -585,3 +585,37 @@ The limits below apply to the layouts of R025 (release 1.3).
   list by name only. That a used flip-flop is clocked from a leaf of the
   clock tree and sits in the right chain is checked by the top's scan
   check and the shift simulation, not by the spare check.
+
+12. Release 1.4
+===============
+
+Release 1.4 is made in metal alone on release 1.3's routed top, through
+the top's spare cells, and is not yet signed off (run R027 gives its
+layout in the working build). The tile and the top's base layers are
+release 1.3's, so a part of either release has the same cells in the same
+places, the same ports, pins, outline, supplies and clock tree, and takes
+the same sockets. The table below lists what a 1.3 part and a 1.4 part
+differ in.
+
+====================  ===============================  ================================
+Item                  Release 1.3                      Release 1.4
+====================  ===============================  ================================
+Output order          a pending status packet goes     a pending status packet and a
+                      ahead of every result that has   waiting result take turns
+                      not started                      (interface section 5.3)
+IDCODE                32'h1FB1_0001 (version 1)        32'h2FB1_0001 (version 2)
+Spares used           none                             25 of the top's 715
+                                                       (``eco/spares_used.csv``)
+Scan chains           64 of 356 to 357 flip-flops      64 of 356 to 358; two spare
+                                                       flip-flops spliced in
+                                                       (``handoff/fpr.chains.rst``)
+Masks                 --                               V1, M2 to M7 and V2 to V6
+                                                       differ; base layers, M1, V7,
+                                                       M8, V8, M9 and above are equal
+====================  ===============================  ================================
+
+A tester tells the two apart by the IDCODE's version field. The hand-off
+files under ``handoff/`` now follow the release 1.4 layout of R027: the
+chain document, the spare lists with their ``use`` column, the TAP map and
+the top's standalone SDC. The pin orders and the tile's files are
+release 1.3's and unchanged.

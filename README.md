@@ -233,6 +233,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: database, DEF, GDS, abstract, netlist, and Liberty, SPEF and SDC at each corner, with `MANIFEST.sha256` |
 | `make handoff-check` | each hand-off SDC read alone in sta, and its slacks compared with those of the project's constraints; each committed spare list compared with its final database |
 | `make picture`, `make tile-picture` | the placement pictures of the top and the tile with the spare groups marked |
+| `make eco-picture` | the band around the output unit with the spares that the ECO uses and the nets that it routed (`eco/picture.py`) |
 
 The hand-off SDC stand alone: the mean clock arrival, which the
 constraints take from the sign-off's helper, is written into them as
