@@ -123,8 +123,19 @@ The worst setup at SS runs from ``host_out_ready`` through the start's
 ``advance`` term and the spare logic of ``status_pending``. Plan section
 16.3 gives the steps that took the first layout's -407 ps (and -587 ps
 with the late copy of the waiting result) to +14.2 ps. The sign-off's
-``slack`` check (section 5) read setup 0 at the borrowing latches and hold
-+14.0 ps. Flat timing across both levels was not run.
+``slack`` check (section 5) read setup 0 at the borrowing latches in every
+mode and corner and hold +14.0 ps at FF. Flat timing across both levels
+(``make flat-timing``) passed in every mode and corner.
+
+=========================================  ===============  ===============
+Flat timing, both levels                   R025             R027
+=========================================  ===============  ===============
+Setup at SS beyond the borrowing latches   +27.1 ps         +26.6 ps
+Hold at FF, every mode                     +8.9 ps          +8.9 ps
+Skew across the levels, SS / TT / FF       70.4 / 58.8 /    70.0 / 58.5 /
+                                           51.9 ps          51.6 ps
+=========================================  ===============  ===============
+
 
 5. Checks run
 =============
@@ -152,8 +163,42 @@ only the finish's dont-touch flags, plan and integration notes):
 * The bench's status-starvation case fails on release 1.3's RTL
   (``tb/README.rst`` section 8.1).
 
-The full ``signoff run`` of the top and the whole-die DRC stage were
-started on this build at 11:44 and 11:47 (section 7).
+* ``signoff run signoff/fpr.toml -j 8 --out build/signoff/fpr``, 11:44 to
+  12:54: 30 checks passed, ``levels`` and ``record`` failed, ``antenna``
+  and ``faults`` not applicable. ``drc`` passed on its draw (0
+  violations), and so did ``frozen`` (cells added, removed, resized and
+  moved 0, nets rerouted 67), ``equiv``, ``rtl``, ``gatesim``, ``slack``,
+  ``electrical``, ``clocks``, ``ir``, ``goals``, ``bench``,
+  ``coverage`` (99.8% of lines, 99.6% of branches) and ``mutants`` (28 of
+  30, 16 of 20 of the control logic). The two failures come from the
+  working build, not the layout:
+
+  - ``levels``: "fpr_tile: no run of its own has judged this GDS". The
+    tile's own sign-off was not run in this build, whose tile is R025's
+    byte for byte; a clean ``make signoff`` runs it first.
+  - ``record``: "excepted_endpoints: 5332, recorded as 5328" (the two
+    spare flip-flops' scan and data ends) and "power_mw: 124.35, recorded
+    as 203.49". Without the tile's own run the top's power leaves out the
+    eight tiles' 79 mW, and its drop (1.48%) is low for the same reason.
+    The recorded figures are release 1.3's, which ``--record`` renews.
+
+* ``make flat-timing``: every mode and corner passed (section 4).
+* ``make xcheck``: RTL and netlist, control outputs 0 in reset and known
+  for 200 cycles after it.
+* ``make netlist-bist``: BIST from the TAP on the RTL and on the routed
+  netlists, 11 of 11 macros pass and 11 planted faults caught.
+* ``make bist-timing``: RTL and routed netlists pass; the bench reads the
+  IDCODE after reset and expects 32'h2FB1_0001.
+* ``make top-oscillation-test``: PASS.
+* ``make mutant-proofs``, ``make tile-gate-proof``: every proof passed.
+* ``make ir-combined``: 2.239% at 1.25 times the load (limit under 3%),
+  with the top's drop read without the tiles' power (above).
+* ``make handoff-check``: both spare lists equal their databases.
+
+The whole-die DRC stage (``flow/top/drc_die.py``, 6 jobs) was started at
+11:47 on this build's GDS. It ran at low priority beside the sign-off and
+CI, and had finished 23 of its 99 tiles without a violation by 13:02
+(section 7).
 
 6. What went wrong
 ==================
@@ -168,10 +213,8 @@ start's layout stages after it. Each was stopped or undone by a call with
 ==========
 
 * ``make signoff`` on a clean checkout, and ``signoff run ... --release``.
-* Flat timing, the four-state reset check, the combined drop, BIST from
-  the TAP and the IDCODE read on the routed netlists (``make netlist-bist``,
-  ``make bist-timing``), the oscillation run, the hand-off check, and the
-  mutant and gate proofs on this layout.
+* The whole-die DRC stage over all 99 tiles of the top's GDS.
+* The tile's own sign-off in this build (R025's stands for its layout).
 * A proof that the hand edit leaving ``last_status`` unreset is masked. The
   edit passes the bench since ``result_waited`` was added (``tb/README.rst``
   section 8 gives the argument).

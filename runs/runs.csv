@@ -43,3 +43,4 @@ R025,fpr,bdeab87,signoff,0.0,0.0,14.0,0,0,4886,SIGNOFF PASS; grown tile abstract
 R025,fpr,bdeab87,whole-die drc,-,-,-,-,0,-,make top-drc-die PASS: 0 violations in 837 windows (2069340 stock markers); every own check of make signoff passed
 R026,fpr_tile,dedabb8,release,23.7,0.0,8.8,0,0,2727,SIGNOFF PASS with --release
 R026,fpr,dedabb8,release,0.0,0.0,14.0,0,0,4886,SIGNOFF PASS with --release
+R027,fpr,98468a6,metal-only eco (working build),0.0,0.0,14.0,0,0,4886,signoff 30 passed; levels and record failed (no tile run in the build; record of release 1.3); flat setup +26.6 ps beyond the latches; 25 spares used; 0 cells added/removed/moved/resized; 67 nets rerouted

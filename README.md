@@ -32,10 +32,16 @@ metal alone on release 1.3's routed top, through the top's spare cells:
 the base layers stay as release 1.3 built them, 25 spares are used (two of
 them flip-flops for the new registers `last_status` and `result_waited`),
 and V1 and M2 to M7 change ([doc/plan.rst](doc/plan.rst) section 16). In
-the working build the sign-off's `equiv`, `rtl`, `frozen` (base layers
-kept), `rebuilt`, `slack`, `electrical` and `clocks` checks passed on the
-ECO's layout, and its functional-mode setup slack at SS is +14.2 ps beyond
-the borrowing latches (run R027, `runs/R027-eco.rst`). The clean-checkout
+the working build (run R027, `runs/R027-eco.rst`) the top's sign-off passed
+30 checks on the ECO's layout, `equiv`, `rtl`, `frozen` (base layers kept;
+0 cells added, removed, moved or resized; 67 nets rerouted), `slack`,
+`drc` on its draw and `goals` among them. It failed `levels` and `record`
+only because that build holds no sign-off run of the tile, whose layout is
+R025's byte for byte, and because the recorded figures are release 1.3's.
+Flat timing passed with +26.6 ps of setup at SS beyond the borrowing
+latches and +8.9 ps of hold at FF, and the spare check, scan shift, BIST
+and IDCODE on the routed netlists, four-state reset check, proofs and
+hand-off check passed. The whole-die DRC stage, the clean-checkout
 `make signoff` and the release run of release 1.4 have not been made yet.
 Release 1.3 stays buildable: the top's layout stages rebuild it from its
 committed netlist (`eco/release-1.3/fpr.v`) into `build/fpr_start`, and
