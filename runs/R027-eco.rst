@@ -196,9 +196,12 @@ only the finish's dont-touch flags, plan and integration notes):
 * ``make handoff-check``: both spare lists equal their databases.
 
 The whole-die DRC stage (``flow/top/drc_die.py``, 6 jobs) was started at
-11:47 on this build's GDS. It ran at low priority beside the sign-off and
-CI, and had finished 23 of its 99 tiles without a violation by 13:02
-(section 7).
+11:47 on this build's GDS, at low priority beside the sign-off and CI, and
+a second copy on the northern 36 tiles (``--region 0,196,262.548,306.72``)
+at 13:13. Both were stopped at 13:50, when the first had run tiles 0 to 60
+and the second 14 of its 36. The stage sorts the markers into the
+sign-off's stock rules, macro pins and violations only after its last
+tile, so these runs gave no verdict (section 7).
 
 6. What went wrong
 ==================

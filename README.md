@@ -41,8 +41,10 @@ R025's byte for byte, and because the recorded figures are release 1.3's.
 Flat timing passed with +26.6 ps of setup at SS beyond the borrowing
 latches and +8.9 ps of hold at FF, and the spare check, scan shift, BIST
 and IDCODE on the routed netlists, four-state reset check, proofs and
-hand-off check passed. The whole-die DRC stage, the clean-checkout
-`make signoff` and the release run of release 1.4 have not been made yet.
+hand-off check passed. The whole-die DRC stage was started on that build
+and stopped before its last tile, so it gave no verdict; it, the
+clean-checkout `make signoff` and the release run of release 1.4 have
+not been made yet.
 Release 1.3 stays buildable: the top's layout stages rebuild it from its
 committed netlist (`eco/release-1.3/fpr.v`) into `build/fpr_start`, and
 `make eco-start` checks that both levels' routed DEFs equal run R025's.
