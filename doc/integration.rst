@@ -284,7 +284,8 @@ the chains. A test runs as follows.
    holds while SCAN is the current instruction. It hands the core reset to
    ``rst_n``.
 3. Hold ``rst_n`` high, raise ``scan_en`` with ``clk`` stopped and shift
-   357 cycles at up to 200 MHz, with ``scan_in`` within its 2.5 ns budget.
+   as many cycles as the longest chain in the chain description (358) at
+   up to 200 MHz, with ``scan_in`` within its 2.5 ns budget.
    ``scan_en`` selects the scan input of every flip-flop and opens every
    clock gate.
    A bit leaves ``scan_out[k]`` after as many rising edges as the chain is
@@ -317,9 +318,11 @@ TAP goes as follows.
 2. Scan 99 bits into the MBIST register with bit 0 set. The start bit is
    loaded in Update-DR, and its rising edge requests a run. If the start
    bit is already 1, scan a 0 first.
-3. Wait at least 1,290 ``clk`` cycles and two ``tck`` cycles from that
-   Update-DR to the next Capture-DR. At 1.125 GHz and 25 MHz, 28 ``tck``
-   cycles in Run-Test/Idle before Select-DR-Scan are enough. Traffic that
+3. Wait at least 1,290 ``clk`` cycles and two ``tck`` cycles from the
+   falling edge of ``tck`` in Update-DR to the rising edge that ends
+   Capture-DR. At 1.125 GHz and 25 MHz that is 28 rising edges of ``tck``
+   with ``tms`` low after the edge that enters Run-Test/Idle, so the
+   controller stays in Run-Test/Idle for 29 ``tck`` cycles. Traffic that
    is still in the core delays the start until the core is idle.
 4. Scan the MBIST register again. Its status reads 0 until the run has
    ended.
@@ -327,13 +330,17 @@ TAP goes as follows.
 
 The 1,290 cycles follow from the RTL. The start crosses into ``clk``
 through a two-stage synchronizer and an edge register, and
-``host_in_ready`` falls five cycles after Update-DR. The march takes 1,280
-cycles and the compare pipeline drains in two more. The done bit then
-crosses into ``tck`` through two stages. ``make bist-timing`` runs this
-procedure on the RTL and on the routed netlists, and on those of R025 both
-show ``host_in_ready`` low from 5 to 1,290 cycles after Update-DR (1,285
-cycles) and a clean status after 28 ``tck`` cycles in Run-Test/Idle. After
-27 cycles the status still reads 0 (``make bist-timing-fails``, R025).
+``host_in_ready`` is low from the fourth rising edge of ``clk`` after the
+falling edge of ``tck`` in Update-DR (the fifth if the synchronizer
+resolves late). The march takes 1,280 cycles and the compare pipeline
+drains in two more. The done bit then crosses into ``tck`` through two
+stages. ``make bist-timing`` runs this procedure on the RTL and on the
+routed netlists, and on those of R025 both show ``host_in_ready`` low for
+1,285 cycles, from the fourth to the 1,289th rising edge of ``clk`` after
+that falling edge of ``tck`` (the bench prints the first edges that sample
+it low and high, 5 and 1,290), and a clean status after 28 rising edges of
+``tck`` with ``tms`` low in Run-Test/Idle. After 27 such edges the status
+still reads 0 (``make bist-timing-fails``, R025).
 
 8.1 Status
 ----------

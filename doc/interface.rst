@@ -137,7 +137,9 @@ The request is answered by one status packet (section 4.2).
 A header with an unknown type is dropped as a one-beat packet. A program write
 naming macro 6 or 7 is taken whole, with its two data beats, and dropped. A
 register write with a limit of 0 is dropped. Each of these adds one to the
-error count, which saturates at 65,535 and is cleared only by reset.
+error count, which saturates at 65,535 and is cleared only by reset. A
+malformed packet is counted when the parser takes its header, so a program
+write that names macro 6 or 7 is counted before its data beats.
 
 4. Host output packets
 ======================
@@ -169,6 +171,9 @@ Beat   Bits      Field
 1      [127:0]   values of loop nets 0 to 127 after the deciding round
 2      [127:0]   change events
 =====  ========  ==================================================================
+
+Bits of beat 0 that the table does not name ([7:6], [15:12] and [123:26])
+are sent as 0.
 
 A round evaluates all 128 lanes on the window as it stood at the start of the
 round (every lane sees the old values), and then replaces the 128 loop nets.
@@ -220,7 +225,17 @@ interval is 128 times the change in round count over the change in cycle
 count. Both counters wrap at 2^32.
 
 Bits of beat 0 that the table does not name ([15:13], [31:28], [39:37] and
-[47:45]) are sent as 0, like the reserved field.
+[47:45]) are sent as 0, like the reserved field. A bank's program field is
+free while its valid bit is 0.
+
+The cycle count is 0 in the cycle after the edge that clears it, which is
+the edge at which the core leaves reset or the edge that ends the cycle in
+which the clearing register write takes effect (section 4.2.1).
+
+An instance's previous-value valid bit is set once the engine has updated
+its previous values, whether or not the result has left: a status header
+loaded after the result's last beat is loaded shows it, and one loaded
+earlier, also one ahead of the result in the stream, may.
 
 4.2.1 Oscillation count
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +287,8 @@ sends a status request behind it and waits for the status packet.
 
 An instance is busy from the acceptance of a resolve request naming it until
 the result engine has sent the last beat of its result and finished its
-previous-value update. The following rules apply.
+previous-value update. Its previous-value valid bit can show in a status
+packet before then (section 4.2). The following rules apply.
 
 ====================================  =============================================================
 Request                               Outcome
@@ -307,7 +323,9 @@ request at the head is admitted when all of the following hold:
 
 When the head request's program is in neither bank, the loader fills the bank
 that no occupied slot uses, in 24 cycles, and marks it valid with the program
-number. A program change therefore costs the longer of the drain of the old
+number. When no occupied slot uses either bank, it fills a bank that is not
+valid, bank 0 first, and otherwise the bank that the last admission did not
+use. A program change therefore costs the longer of the drain of the old
 program and the load. With ten instances of one program in the slots, 128
 evaluations complete in every cycle. A lone instance completes one round every
 ten cycles.
@@ -323,8 +341,11 @@ The next packet is chosen at a packet boundary, in the cycle in which its
 header is loaded into the output register. For this choice a result waits
 from the cycle after the result engine offers it until its header is loaded,
 so that the engine's ready signal, which settles late in the cycle, stays out
-of the header select. From release
-1.4 a pending status packet and a waiting result take turns, as the table
+of the header select. With no status packet pending, a result's header is
+loaded in the cycle in which the engine offers it. A status packet pending
+in that cycle goes first, whatever the last header, so at an idle output the
+last header never decides: it decides only behind a packet in progress or a
+stalled output. From release 1.4 a pending status packet and a waiting result take turns, as the table
 below gives. The last header is that of the packet whose header was loaded
 last before the boundary, however long the output has been idle since.
 
@@ -340,10 +361,13 @@ yes             yes             status                          result
 
 While both kinds wait they alternate, a status packet and then a result. A
 status packet therefore waits for at most the packet in progress and one
-result, and a result for at most the packet in progress and one status
-packet. In release 1.3 and earlier a pending status packet went ahead of
-every result that had not started, so a host that always kept a status
-request pending received no result.
+result, and a waiting result for at most the packet in progress and one
+status packet. The engine offers a result four cycles after the last beat
+of the result ahead of it is loaded, at the earliest, so while a status
+packet is always pending and the host takes every beat, two status packets
+can leave between two results. In release 1.3 and earlier a pending status
+packet went ahead of every result that had not started, so a host that
+always kept a status request pending received no result.
 
 The following cases are fixed as well.
 
@@ -362,15 +386,17 @@ The following cases are fixed as well.
 5.4 Memory BIST and traffic
 ---------------------------
 
-A BIST start (section 7) stops the input parser at the next packet boundary,
-waits until the core is idle (no queued request, no occupied slot, loader and
-result engine idle, no status packet pending, output packet finished), and
-then runs. A status packet pending at the start therefore leaves before the
-run, in the order of section 5.3. ``host_in_ready`` is low from the start
-request until the run has ended. The start clears the previous-value valid
+A BIST start (section 7) stops the input parser, waits until the core is
+idle (no queued request, no occupied slot, loader and result engine idle, no
+status packet pending, output packet finished), and then runs. The run falls after the last packet that the parser has taken
+when the request reaches it. Packets still in the input buffer, and a
+packet whose remaining beats could not be accepted before ``host_in_ready``
+fell, take effect after the run, whole. A status packet pending at the start
+therefore leaves before the run, in the order of section 5.3.
+``host_in_ready`` is low from the start request until the run has ended. The start clears the previous-value valid
 bits and both banks' valid bits. After a clean run every memory word is 0.
 The round limit, the error count and the counters are kept. A start that
-arrives while a run is in progress is ignored.
+arrives while a run is requested or in progress is ignored.
 
 6. Resets
 =========
@@ -381,8 +407,9 @@ arrives while a run is in progress is ignored.
 ``rst_n`` is asserted asynchronously and must stay low for at least 16 ``clk``
 cycles. The core enters reset within three cycles of the falling edge and
 leaves it three cycles after the rising edge. While the core is in reset,
-``host_in_ready`` and ``host_out_valid`` are low. Reset clears the queue, the
-slots, the busy instances, both banks' valid bits, the previous-value valid
+``host_in_ready`` and ``host_out_valid`` are low. ``host_in_ready`` rises at
+the fourth rising edge of ``clk`` after ``rst_n`` rises, so the first input
+beat can be taken at the fifth. Reset clears the queue, the slots, the busy instances, both banks' valid bits, the previous-value valid
 bits, the counters, the error count and the output's last header
 (section 5.3), and sets the round limit to 255.
 
@@ -414,7 +441,9 @@ may or may not start a run.
 ``tck`` cycles (or ``tms`` high for five ``tck`` cycles). It puts the TAP
 into Test-Logic-Reset with IDCODE in the instruction register, clears the
 start bit and test mode, and leaves the core alone. A BIST run in progress
-completes, and its status can be read afterwards.
+completes, and its status can be read afterwards. A start bit that
+``trst_n`` clears within a ``clk`` cycle of its Update-DR may or may not
+start a run. A run once requested completes.
 
 7. Test access port
 ===================
@@ -471,9 +500,11 @@ in the run that returned a wrong word.
 The sequencer steps through the 128 addresses of the largest macro with one
 operation in each ``clk`` cycle, and the 64-word macros are idle at addresses
 64 to 127. A run is therefore ten operations on each of 128 addresses, or
-1,280 cycles. When the core is idle at the request, ``host_in_ready`` is low
-for exactly 1,285 cycles, which are the march and five cycles for the idle
-check, the read pipeline and the end of the request. A Capture-DR before
+1,280 cycles. ``host_in_ready`` is low from the fourth rising edge of ``clk``
+after the falling edge of ``tck`` in Update-DR (the fifth if the
+synchronizer resolves late). When the core is idle at the request, it stays
+low for exactly 1,285 cycles, which are the march and five cycles for the
+idle check, the read pipeline and the end of the request. A Capture-DR before
 ``host_in_ready`` rises reads 0, and one three or more ``tck`` cycles after it
 rises reads every done bit as 1.
 
@@ -481,8 +512,9 @@ rises reads every done bit as 1.
 =====================
 
 The SCAN instruction sets test mode. In test mode the core reset follows
-``rst_n`` directly, without the synchronizer, and clock gates pass the clock
-while ``scan_en`` is high. There are 64 scan chains from ``scan_in[k]`` to
+``rst_n`` without the synchronizer: the core's registers take ``rst_n`` at
+the next rising edge of ``clk``, and the tiles' registers one edge later.
+Clock gates pass the clock while ``scan_en`` is high. There are 64 scan chains from ``scan_in[k]`` to
 ``scan_out[k]``. The chain description (``handoff/fpr.chains.rst``) lists each
 chain's cells in shift order. ``scan_en`` and ``scan_in`` must be 0 in
 functional mode.
