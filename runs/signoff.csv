@@ -7,16 +7,16 @@ fpr,bench_workload_to_ns,2300.4
 fpr,cell_area_um2,4886.06
 fpr,core_area_um2,80528.7
 fpr,die_area_um2,80528.7
-fpr,excepted_endpoints,5328
+fpr,excepted_endpoints,5332
 fpr,exceptions,10
 fpr,hold_slack_ns,0.013983
 fpr,max_delays_ns,25.8888
 fpr,period_ns,0.8888
-fpr,power_mw,203.49
+fpr,power_mw,203.501
 fpr,setup_slack_ns,0
-fpr,synth_cells,16599
-fpr,timed_endpoints,58997
-fpr,wire_length_um,685216
+fpr,synth_cells,16555
+fpr,timed_endpoints,59013
+fpr,wire_length_um,686653
 fpr_tile,bench_cycles,2051
 fpr_tile,bench_workload_from_ns,38.6
 fpr_tile,bench_workload_to_ns,1814.6
