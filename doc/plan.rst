@@ -803,8 +803,15 @@ The top's sign-off judges the ECO's result. Its equivalence checks compare
 the changed netlist with the new RTL's netlist and with the RTL. Its frozen
 table names ``build/fpr_start/final.def`` as the start and keeps the base
 layers, ports, pins, pin order, outline and clock tree, and the layers of
-the power mesh above the signals (M8, M9, V7 and V8). The spare flip-flop
-that holds ``last_status`` is a new sink of the clock tree and is the one
-name in its except list. The spare check reads the use list: a spare that
-it names must be connected exactly as listed, and every other spare must
-still be in its tie state.
+the power mesh above the signals (M8, M9, V7 and V8). The spare flip-flops that hold
+``last_status`` and ``result_waited`` are new sinks of the clock tree and
+are the two names in its except list. The spare check reads the use list:
+a spare that it names must be connected exactly as listed, and every other
+spare must still be in its tie state.
+
+Run R028, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean
+checkout of c746f5a, rebuilt the start and the ECO from committed files and
+signed off both levels (SIGNOFF PASS), with ``frozen`` passing 11 of 11
+items and every own check of ``make signoff`` passing, the whole-die DRC
+among them (0 violations). Run R029, the release run at both levels on that
+build, passed (``runs/R028-signoff.rst``, ``runs/R029-release.rst``).

@@ -44,3 +44,7 @@ R025,fpr,bdeab87,whole-die drc,-,-,-,-,0,-,make top-drc-die PASS: 0 violations i
 R026,fpr_tile,dedabb8,release,23.7,0.0,8.8,0,0,2727,SIGNOFF PASS with --release
 R026,fpr,dedabb8,release,0.0,0.0,14.0,0,0,4886,SIGNOFF PASS with --release
 R027,fpr,98468a6,metal-only eco (working build),0.0,0.0,14.0,0,0,4886,signoff 30 passed; levels and record failed (no tile run in the build; record of release 1.3); flat setup +26.6 ps beyond the latches; 25 spares used; 0 cells added/removed/moved/resized; 67 nets rerouted
+R028,fpr_tile,c746f5a,signoff (clean checkout),23.7,0.0,8.8,0,0,2727,SIGNOFF PASS; layout equal to R025 (release 1.3)
+R028,fpr,c746f5a,signoff (clean checkout),0.0,0.0,14.0,0,0,4886,SIGNOFF PASS; metal-only ECO: 25 spares used; 0 cells added/removed/moved/resized; 67 nets rerouted; flat setup +26.6 ps beyond the latches; whole-die DRC 0 violations; every own check passed
+R029,fpr_tile,607080d,release,23.7,0.0,8.8,0,0,2727,SIGNOFF PASS with --release
+R029,fpr,607080d,release,0.0,0.0,14.0,0,0,4886,SIGNOFF PASS with --release; frozen 11 of 11
