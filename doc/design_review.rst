@@ -336,8 +336,8 @@ and the runs that check it. The change is made on release 1.3's routed top
 through its spare cells. The bench's runs check the RTL against each rule,
 and the sign-off's equivalence checks (``equiv`` and ``rtl``) compare the
 ECO's netlist with that RTL. The status column gives the state on the
-release 1.4 RTL of commit 98468a6 and on the ECO's layout in the working
-build (run R027).
+release 1.4 RTL and on the ECO's layout of run R028, the clean-checkout
+sign-off of commit c746f5a.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +360,7 @@ build (run R027).
        was a status header. The two kinds alternate, and each waits for at
        most the packet in progress and one packet of the other kind.
      - the bench's status-starvation case; sign-off ``equiv`` and ``rtl``
-     - passed (bench, R027 equiv and rtl)
+     - passed (bench, R028 equiv and rtl)
    * - A2
      - A boundary held by output backpressure lasts many cycles, and a
        result is offered during it while a status packet is pending. A
@@ -379,7 +379,7 @@ build (run R027).
      - Reset clears the last header, so a pending status packet goes first
        after reset. A counter clear and a BIST run leave it as it is.
      - the bench's status-starvation case; sign-off ``equiv`` and ``rtl``
-     - passed (bench, R027 equiv and rtl)
+     - passed (bench, R028 equiv and rtl)
    * - A4
      - A result that goes ahead of a pending status packet is counted one
        cycle after its header is loaded. A status header loaded before the
@@ -410,7 +410,7 @@ build (run R027).
        until that packet has started, which can be one result packet later
        than before.
      - the bench's status-starvation case; sign-off ``equiv`` and ``rtl``
-     - passed (bench, R027 equiv and rtl)
+     - passed (bench, R028 equiv and rtl)
    * - A7
      - A BIST start arrives while a status packet is pending behind a
        result that goes first. A run that started once the results had
@@ -419,7 +419,7 @@ build (run R027).
      - The start still waits until the output is idle with no status packet
        pending, so the status packet leaves before the run.
      - the bench's status-starvation case; sign-off ``equiv`` and ``rtl``
-     - passed (bench, R027 equiv and rtl)
+     - passed (bench, R028 equiv and rtl)
    * - A8
      - The engine's ready settles about 780 ps into the cycle at SS. Read
        by the choice, it reaches the header select of the 128 data
@@ -433,7 +433,7 @@ build (run R027).
        not read.
      - the bench's status-starvation case; sign-off ``equiv``, ``rtl`` and
        ``slack``
-     - passed (bench, R027)
+     - passed (bench, R028 equiv, rtl and slack)
    * - I1
      - Release 1.4 is made in metal alone and would keep release 1.3's
        IDCODE, so a tester cannot tell which output order a part follows.
@@ -445,5 +445,6 @@ build (run R027).
        (IDCODE read on the RTL and the routed netlists); ``make
        netlist-bist`` (BIST from the TAP on the routed netlists); sign-off
        ``equiv`` and ``rtl``
-     - passed on the RTL (``+test=bist``) and in R027's equiv and rtl;
-       ``make bist-timing`` and ``make netlist-bist`` not run on R027
+     - passed on the RTL (``+test=bist``), in R028's equiv and rtl, and
+       by ``make netlist-bist`` and ``make bist-timing`` (IDCODE
+       2FB10001 on the RTL and the routed netlists) on R028's build

@@ -42,15 +42,16 @@ them (SRAM paths, power, drop) is an estimate.
 2. Figures of the layouts
 =========================
 
-The figures that follow from the routed layouts of release 1.3 are
-collected here, and the later sections refer to them. Release 1.3 laid out
-both levels anew with their spare cells (section 10), and its figures come
-from R025, the ``make signoff`` of a clean checkout, which signed off both
-levels (SIGNOFF PASS at each) and passed every own check of the project on
-the same layouts, the whole-die DRC of the top among them; the release run
-R026 passed at both levels. The tile's layout is that of R022, the first
-full run of release 1.3, byte for byte; the top was laid out again with
-the tile's abstract of commit aa39abf (section 11).
+The figures that follow from the routed layouts of release 1.4 are
+collected here, and the later sections refer to them. Release 1.4 changes
+the top in metal alone through its spare cells (section 12), and its
+figures come from R028, the ``make signoff`` of a clean checkout, which
+rebuilt release 1.3's layouts, made the change, signed off both levels
+(SIGNOFF PASS at each) and passed every own check of the project on the
+same layouts, the whole-die DRC of the top among them; the release run
+R029 passed at both levels. The tile's layout and the top's cells are
+those of release 1.3 (R025), which laid out both levels anew with their
+spare cells (section 10), and whose tile is that of R022 byte for byte.
 
 2.1 Top
 -------
@@ -61,23 +62,23 @@ tiles timed by their own timing views.
 ==========================================  ============================================  =====
 Figure                                      Value                                         Run
 ==========================================  ============================================  =====
-Die                                         262.548 x 306.720 um                          R025
-Signal pins                                 396 (west 130, east 130, south 136)           R025
-Bumps                                       30 (15 VDD, 15 VSS) at 50 um pitch            R025
-First bump centre (VSS, south-west)         (41.274, 8.000) um                            R025
-Placed cells of its own, spares included    37,173                                        R025
-Spare groups of its own                     55 of 13 cells                                R025
-Power at TT, workload run (estimate)        203.5 mW                                      R025
-Static drop at the peak load, VDD           1.550% (10.8 mV), limit 1.8%, project 1.62%   R025
-Static drop at the peak load, VSS           1.472% (10.3 mV), limit 1.8%, project 1.62%   R025
-Setup slack at SS                           0.0 ps at the lockup latches, which borrow    R025
-Hold slack at FF                            +14.0 ps                                      R025
-Setup and hold slack, flat across levels    +27.1 ps at SS beyond the latches, +8.9 ps     R025
+Die                                         262.548 x 306.720 um                          R028
+Signal pins                                 396 (west 130, east 130, south 136)           R028
+Bumps                                       30 (15 VDD, 15 VSS) at 50 um pitch            R028
+First bump centre (VSS, south-west)         (41.274, 8.000) um                            R028
+Placed cells of its own, spares included    37,173                                        R028
+Spare groups of its own                     55 of 13 cells                                R028
+Power at TT, workload run (estimate)        203.5 mW                                      R028
+Static drop at the peak load, VDD           1.550% (10.8 mV), limit 1.8%, project 1.62%   R028
+Static drop at the peak load, VSS           1.472% (10.3 mV), limit 1.8%, project 1.62%   R028
+Setup slack at SS                           0.0 ps at the lockup latches, which borrow    R028
+Hold slack at FF                            +14.0 ps                                      R028
+Setup and hold slack, flat across levels    +26.6 ps at SS beyond the latches, +8.9 ps     R028
                                             at FF
-DRC violations                              0 in the sign-off's 168 windows; 0 in the     R025
+DRC violations                              0 in the sign-off's 168 windows; 0 in the     R028
                                             whole-die stage's 837
-Scan chains                                 64 of 356 to 357 flip-flops                   R025
-BIST run, ``host_in_ready`` low             1,285 ``clk`` cycles                          R025
+Scan chains                                 64 of 356 to 358 flip-flops                   R028
+BIST run, ``host_in_ready`` low             1,285 ``clk`` cycles                          R028
 ==========================================  ============================================  =====
 
 The placed cells are the standard cells of the routed DEF, without fillers,
@@ -92,15 +93,15 @@ The tile's figures are listed below.
 ==========================================  ======================================  =====
 Figure                                      Value                                   Run
 ==========================================  ======================================  =====
-Die                                         50.652 x 101.304 um                     R025
-Signal pins                                 470 (west 404, east 44, south 22)       R025
-Placed cells, spares included               18,838                                  R025
-Spare groups                                16 of 13 cells                          R025
-Power at TT, workload run                   9.89 mW                                 R025
-Static drop at the peak load, VDD and VSS   0.289% and 0.309%, limit 0.5%           R025
-Setup and hold slack                        +23.7 ps at SS, +8.8 ps at FF           R025
-Port skew                                   4.6 ps at SS, 3.8 ps at FF              R025
-Scan chains                                 8 of 287 to 288 flip-flops              R025
+Die                                         50.652 x 101.304 um                     R028
+Signal pins                                 470 (west 404, east 44, south 22)       R028
+Placed cells, spares included               18,838                                  R028
+Spare groups                                16 of 13 cells                          R028
+Power at TT, workload run                   9.89 mW                                 R028
+Static drop at the peak load, VDD and VSS   0.289% and 0.309%, limit 0.5%           R028
+Setup and hold slack                        +23.7 ps at SS, +8.8 ps at FF           R028
+Port skew                                   4.6 ps at SS, 3.8 ps at FF              R028
+Scan chains                                 8 of 287 to 288 flip-flops              R028
 ==========================================  ======================================  =====
 
 The tile's pin order is that of the earlier releases, and only the pins'
@@ -115,23 +116,23 @@ the ``clk`` pin of the top. The top's insertion delay is the sign-off's mean
 arrival at the top's registers, from which the port budgets count. The
 tile rows come from the flow's own clock reports, on the flow's extraction.
 The top's report gives its flip-flops alone a mean 0.8 ps earlier at SS
-(431.9 ps), and the hand-off constraints, written on the same extraction,
-count from a mean of 431.5 ps at SS.
+(432.5 ps), and the hand-off constraints, written on the same extraction,
+count from a mean of 432.0 ps at SS.
 
 ===============================================  ===============  ===============  ===============  =====
 Figure                                           SS               TT               FF               Run
 ===============================================  ===============  ===============  ===============  =====
-Top insertion delay, mean arrival at registers   432.7            311.3            242.2            R025
-Tile ``clk`` pin arrival, earliest to latest     206.4 to 224.2   148.6 to 164.6   116.8 to 132.2   R025
-Tile insertion delay, pin to its registers       213.0            149.2            113.7            R025
-Tile registers against the top's flip-flops      -12.5 to +5.3    -12.0 to +4.0    -10.2 to +5.1    R025
-Skew across both levels (flat timing)            70.4             58.8             51.9             R025
-Port skew of the top                             19.6             19.0             18.1             R025
-``tck`` mean arrival at the TAP                  146.0            104.6            80.8             R025
+Top insertion delay, mean arrival at registers   433.3            311.6            242.4            R028
+Tile ``clk`` pin arrival, earliest to latest     207.3 to 224.2   149.2 to 164.9   117.3 to 132.4   R028
+Tile insertion delay, pin to its registers       213.0            149.2            113.7            R028
+Tile registers against the top's flip-flops      -12.1 to +4.8    -11.7 to +3.9    -10.0 to +5.0    R028
+Skew across both levels (flat timing)            70.0             58.5             51.6             R028
+Port skew of the top                             19.6             19.0             18.1             R028
+``tck`` mean arrival at the TAP                  146.1            104.7            80.9             R028
 ===============================================  ===============  ===============  ===============  =====
 
 The flow's clock report puts the skew across the registers of the top and
-of all tiles at 48.5 ps at SS, 45.1 ps at TT and 43.0 ps at FF (R025).
+of all tiles at 48.1 ps at SS, 44.8 ps at TT and 42.7 ps at FF (R028).
 
 3. Supplies and bumps
 =====================
@@ -173,11 +174,11 @@ under 3% at 1.25 times the peak load of the power workload, in which every
 tile evaluates in each cycle, half the window toggles and each SRAM draws
 an estimated 5 mW. The drop of each level is given in section 2. On
 ``VDD`` they add to 1.839% at the peak load, which is 2.298% at 1.25 times
-the load, and on ``VSS`` to 1.781% and 2.227% (R025). The combined drop
+the load, and on ``VSS`` to 1.781% and 2.227% (R028). The combined drop
 (``scripts/ir_combined.py``, as ``make ir-combined`` runs it) adds the
 worse net of each level (0.309% and 1.550%) and gives 2.324% at 1.25 times
-the load, under the limit (R025). The power workload draws 203.5 mW at TT,
-about 0.29 A at 0.70 V (an estimate, R025).
+the load, under the limit (R028). The power workload draws 203.5 mW at TT,
+about 0.29 A at 0.70 V (an estimate, R028).
 
 4. Clocks
 =========
@@ -335,12 +336,13 @@ falling edge of ``tck`` in Update-DR (the fifth if the synchronizer
 resolves late). The march takes 1,280 cycles and the compare pipeline
 drains in two more. The done bit then crosses into ``tck`` through two
 stages. ``make bist-timing`` runs this procedure on the RTL and on the
-routed netlists, and on those of R025 both show ``host_in_ready`` low for
-1,285 cycles, from the fourth to the 1,289th rising edge of ``clk`` after
-that falling edge of ``tck`` (the bench prints the first edges that sample
-it low and high, 5 and 1,290), and a clean status after 28 rising edges of
-``tck`` with ``tms`` low in Run-Test/Idle. After 27 such edges the status
-still reads 0 (``make bist-timing-fails``, R025).
+routed netlists, and on those of R025 and R028 both show
+``host_in_ready`` low for 1,285 cycles, from the fourth to the 1,289th
+rising edge of ``clk`` after that falling edge of ``tck`` (the bench
+prints the first edges that sample it low and high, 5 and 1,290), and a
+clean status after 28 rising edges of ``tck`` with ``tms`` low in
+Run-Test/Idle. After 27 such edges the status
+still reads 0 (``make bist-timing-fails``, R025 and R028).
 
 8.1 Status
 ----------
@@ -459,12 +461,13 @@ nearest group.
 =================================  =========================  =========================  =====
 Figure                             Tile                       Top's own                  Run
 =================================  =========================  =========================  =====
-Groups and cells                   16 and 208                 55 and 715                 R025
-Spare area                         26.36 um2                  90.61 um2                  R025
-Share of the standard-cell area    0.967%, bar 0.8 to 1.2%    1.855%, bar 1.5 to 2.0%    R025
-Reach                              13.54 um, bar 20 um        28.85 um, bar 30 um        R025
-Spare signal pins                  608, each with an access   2,090, each with an        R025
-                                   point                      access point
+Groups and cells                   16 and 208                 55 and 715                 R028
+Spare area                         26.36 um2                  90.61 um2                  R028
+Share of the standard-cell area    0.967%, bar 0.8 to 1.2%    1.855%, bar 1.5 to 2.0%    R028
+Reach                              13.54 um, bar 20 um        28.85 um, bar 30 um        R028
+Spare signal pins                  608, each with an access   2,012 of the unused        R028
+                                   point                      spares, each with an
+                                                              access point; 25 used
 =================================  =========================  =========================  =====
 
 10.3 Spare lists
@@ -544,7 +547,8 @@ and holds every other spare to its ties as before.
 11. Known limits and open items
 ===============================
 
-The limits below apply to the layouts of R025 (release 1.3).
+The limits below apply to the layouts of R028 (release 1.4), whose tile
+and top cells are those of R025 (release 1.3).
 
 * The SRAM timing and power views are typical only. Their paths carry a 10%
   derate and their power is the specification's estimate of 5 mW each, so
@@ -554,7 +558,7 @@ The limits below apply to the layouts of R025 (release 1.3).
   of the top's 837 and 36 of the tile's 66. The whole-die stage
   ``make top-drc-die`` runs the same deck over every window of the top's
   GDS with the eight tiles merged in, and found no violation on R025's
-  layout. On R022's it had found one, which the sign-off's draw had
+  layout or on R028's. On R022's it had found one, which the sign-off's draw had
   passed: an M3 corner-to-corner spacing of 19.7 nm against 20 nm
   (M3.S.6) between a via of the top and the end of an M3 wire under
   ``u_tile1``'s pin ``win_data[23]``, which the tile's abstract had merged
@@ -597,9 +601,8 @@ The limits below apply to the layouts of R025 (release 1.3).
 ===============
 
 Release 1.4 is made in metal alone on release 1.3's routed top, through
-the top's spare cells, and is not yet signed off (run R027 gives its
-layout in the working build). The tile and the top's base layers are
-release 1.3's, so a part of either release has the same cells in the same
+the top's spare cells, and is signed off (runs R028 and R029). The tile
+and the top's base layers are release 1.3's, so a part of either release has the same cells in the same
 places, the same ports, pins, outline, supplies and clock tree, and takes
 the same sockets. The table below lists what a 1.3 part and a 1.4 part
 differ in.
@@ -622,7 +625,8 @@ Masks                 --                               V1, M2 to M7 and V2 to V6
 ====================  ===============================  ================================
 
 A tester tells the two apart by the IDCODE's version field. The hand-off
-files under ``handoff/`` now follow the release 1.4 layout of R027: the
+files under ``handoff/`` follow the release 1.4 layout of R028 (equal to
+that of R027, in which they were written): the
 chain document, the spare lists with their ``use`` column, the TAP map and
 the top's standalone SDC. The pin orders and the tile's files are
 release 1.3's and unchanged.

@@ -25,26 +25,28 @@ edges and in the band. The tiles' own spares lie inside the grey boxes.
 
 ## Status
 
-Release 1.4 is in progress and not signed off. It makes the output order
-fair, so that a host that keeps a status request pending still receives
-every result, and reads IDCODE version 2 (32'h2FB1_0001). It is made in
-metal alone on release 1.3's routed top, through the top's spare cells:
-the base layers stay as release 1.3 built them, 25 spares are used (two of
-them flip-flops for the new registers `last_status` and `result_waited`),
-and V1 and M2 to M7 change ([doc/plan.rst](doc/plan.rst) section 16). In
-the working build (run R027, `runs/R027-eco.rst`) the top's sign-off passed
-30 checks on the ECO's layout, `equiv`, `rtl`, `frozen` (base layers kept;
-0 cells added, removed, moved or resized; 67 nets rerouted), `slack`,
-`drc` on its draw and `goals` among them. It failed `levels` and `record`
-only because that build holds no sign-off run of the tile, whose layout is
-R025's byte for byte, and because the recorded figures are release 1.3's.
-Flat timing passed with +26.6 ps of setup at SS beyond the borrowing
-latches and +8.9 ps of hold at FF, and the spare check, scan shift, BIST
-and IDCODE on the routed netlists, four-state reset check, proofs and
-hand-off check passed. The whole-die DRC stage was started on that build
-and stopped before its last tile, so it gave no verdict; it, the
-clean-checkout `make signoff` and the release run of release 1.4 have
-not been made yet.
+Release 1.4 is signed off. It makes the output order fair, so that a host
+that keeps a status request pending still receives every result, and reads
+IDCODE version 2 (32'h2FB1_0001). It is made in metal alone on release
+1.3's routed top, through the top's spare cells: the base layers stay as
+release 1.3 built them, 25 spares are used (two of them flip-flops for the
+new registers `last_status` and `result_waited`), and V1 and M2 to M7
+change ([doc/plan.rst](doc/plan.rst) section 16). `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean checkout of commit c746f5a, with
+`build/` and `HOME` empty, rebuilt release 1.3's top as the start, made the
+ECO and gave **SIGNOFF PASS** for the tile (`fpr_tile`) and the top (`fpr`):
+`frozen` passed 11 of 11 items against release 1.3's routed DEF (0 cells
+added, removed, moved or resized; 67 nets rerouted), and every own check
+of the project that it runs passed, the whole-die DRC stage among them
+with 0 violations in the top's 837 windows (run R028,
+`runs/R028-signoff.rst`). `signoff run ... --release` then passed at both
+levels on that build at commit 607080d (run R029,
+`runs/R029-release.rst`). The clean checkout lay outside the project's
+working tree, where the sign-off's lock check had nothing to compare and
+was not applicable; `signoff lock` in the working tree gave LOCK PASS. The
+working build's run R027 (`runs/R027-eco.rst`) gives the ECO's steps in
+detail.
+
 Release 1.3 stays buildable: the top's layout stages rebuild it from its
 committed netlist (`eco/release-1.3/fpr.v`) into `build/fpr_start`, and
 `make eco-start` checks that both levels' routed DEFs equal run R025's.
@@ -52,12 +54,12 @@ committed netlist (`eco/release-1.3/fpr.v`) into `build/fpr_start`, and
 ![Spares used by the release 1.4 ECO around the output unit, and the nets that it routed](doc/images/fpr_eco_spares.png)
 
 The picture, drawn by `make eco-picture` (`eco/picture.py`) from R027's
-layout, shows the band around the output unit (its cells lavender) with
-the spare groups that the change uses framed in red and each used spare
-labelled, and the wiring of the 67 routed nets by layer. The TAP's two
+layout, whose ECO stages gave the same layer table and timing as R028's,
+shows the band around the output unit (its cells lavender) with the spare
+groups that the change uses framed in red and each used spare labelled, and the wiring of the 67 routed nets by layer. The TAP's two
 IDCODE bits take the groups along the south edge of the band.
 
-Release 1.3 is signed off. `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+Release 1.3 was signed off before it. `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
 on a clean checkout of commit bdeab87, with `build/` and `HOME` empty, gave
 **SIGNOFF PASS** for the tile (`fpr_tile`) and the top (`fpr`), and every
 own check of the project that it runs passed, the whole-die DRC stage
@@ -127,34 +129,37 @@ DEF and run R020's (section 6 of R022's record).
 | 1.1 | margin on the top's drop, whole-die DRC | ebd2af8 | R018 | R019 (480a823) |
 | 1.2 | oscillation count, by functional ECO | fedbd81 | R020 | R021 (333e7f4) |
 | 1.3 | spare cells at both levels, both levels laid out anew; tile abstract with grown obstructions | bdeab87 | R025 | R026 (dedabb8) |
-| 1.4 | fair output order and IDCODE version 2, by metal-only ECO through the top's spares | not yet | not yet (trial R027) | not yet |
+| 1.4 | fair output order and IDCODE version 2, by metal-only ECO through the top's spares | c746f5a | R028 (working-build trial R027) | R029 (607080d) |
 
-The table compares the specification's targets with the results of R025.
+The table compares the specification's targets with the results of R028,
+release 1.4's sign-off. The tile's layout and the top's cells are release
+1.3's (R025), so the floorplan's figures are the same in both runs.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | tile +23.7 ps; top 0 ps at the lockup latches that borrow, +27.1 ps flat beyond them | R025 |
-| Hold at FF | met | tile +8.8 ps, top +14.0 ps, flat +8.9 ps | R025 |
-| Modes | func, shift, capture, mbist closed | slack passes in every mode and corner at both levels and flat | R025 |
-| Evaluations per cycle | at least 128 | 128.0 | R025 (`+test=workload`) |
-| Lone round | at most 10 cycles | 10.0 | R025 (`+test=lone`) |
-| Host input / output delay | 355 / 445 ps | met | R025 |
-| Core-clock skew across both levels | 100 ps | 70.4 ps at SS, 51.9 ps at FF (flat timing); 49.9 ps in release 1.0, 69.9 ps in release 1.2 and 64.1 ps in R022; set by the top's own spread of 47.8 ps at SS (R025 section 6) | R025 |
-| Tile utilization | 52% | 52.09% at the floorplan with the spares (57.3% routed); die 5,131.3 um2 against 4,990 to 5,190 | R025 |
-| Top outline | at most 80,600 um2 | 80,529 um2 (262.548 x 306.720 um) | R025 |
-| Channels between tiles | at most 12 um | 11.664 and 11.880 um | R025 |
-| SLVT share per level | at most 25% | 0% at both levels | R025 |
-| Scan chains | 64, lengths within 2% | 64 of 356 to 357 flip-flops (0.28%), shift simulation passes | R025 |
-| Spare cells | about 1% of the tile, 1.5 to 2% of the top | tile 16 groups, 0.97%, every cell within 13.5 um of a group (20 asked); top 55 groups, 1.86%, within 28.9 um (30 asked) | R025 |
-| Static IR drop, tile | at most 0.5% | VDD 0.289%, VSS 0.309% | R025 |
-| Static IR drop, top | at most 1.8% (the project holds it to 1.62%) | VDD 1.550%, VSS 1.472% | R025 |
-| IR drop of both levels at 1.25 times the load | under 3% | 2.324% | R025 |
-| DRC, LVS | clean | the sign-off's DRC and LVS pass at both levels; the whole-die stage finds 0 violations in the top's 837 windows (R022's layout had 1, M3.S.6) | R025 |
-| Memory BIST from the TAP, routed netlists | every macro passes | 11 of 11 pass; 11 of 11 planted faults caught at their address | R025 |
-| Instances | about 222,000 (estimate) | 187,877 placed cells (8 x 18,838 + 37,173), 140,469 synthesized | R025 |
-| Coverage | 90% lines and branches | top 99.8% / 99.6%, tile 100% / 100% | R025 |
-| Oscillation count | saturates at 65,535, clears with the counters | `+test=oscillation` passes, and fails on a count that wraps | R025 |
-| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20; the seven survivors are proved equivalent under the specified use | R025 |
+| Core clock, setup at SS (0.63 V, 100 C) | 0.8888 ns | tile +23.7 ps; top 0 ps at the lockup latches that borrow, +26.6 ps flat beyond them | R028 |
+| Hold at FF | met | tile +8.8 ps, top +14.0 ps, flat +8.9 ps | R028 |
+| Modes | func, shift, capture, mbist closed | slack passes in every mode and corner at both levels and flat | R028 |
+| Evaluations per cycle | at least 128 | 128.0 | R028 (`+test=workload`) |
+| Lone round | at most 10 cycles | 10.0 | R028 (`+test=lone`) |
+| Host input / output delay | 355 / 445 ps | met | R028 |
+| Core-clock skew across both levels | 100 ps | 70.0 ps at SS, 51.6 ps at FF (flat timing); 49.9 ps in release 1.0, 69.9 ps in release 1.2 and 70.4 ps in release 1.3, which R025 section 6 traces to the top's own spread of 47.8 ps at SS | R028 |
+| Tile utilization | 52% | 52.09% at the floorplan with the spares (57.3% routed); die 5,131.3 um2 against 4,990 to 5,190 | R025, R028 |
+| Top outline | at most 80,600 um2 | 80,529 um2 (262.548 x 306.720 um) | R028 |
+| Channels between tiles | at most 12 um | 11.664 and 11.880 um | R028 |
+| SLVT share per level | at most 25% | 0% at both levels | R028 |
+| Scan chains | 64, lengths within 2% | 64 of 356 to 358 flip-flops (0.56%), shift simulation passes | R028 |
+| Spare cells | about 1% of the tile, 1.5 to 2% of the top | tile 16 groups, 0.97%, every cell within 13.5 um of a group (20 asked); top 55 groups, 1.86%, within 28.9 um (30 asked); release 1.4 uses 25 of the top's | R028 |
+| Metal-only change (release 1.4) | base layers of release 1.3 kept | the sign-off's frozen check passes 11 of 11 items against release 1.3's routed DEF: 0 cells added, removed, moved or resized, 67 nets rerouted; V1, M2 to M7 and V2 to V6 change | R028 |
+| Static IR drop, tile | at most 0.5% | VDD 0.289%, VSS 0.309% | R028 |
+| Static IR drop, top | at most 1.8% (the project holds it to 1.62%) | VDD 1.550%, VSS 1.472% | R028 |
+| IR drop of both levels at 1.25 times the load | under 3% | 2.324% | R028 |
+| DRC, LVS | clean | the sign-off's DRC and LVS pass at both levels; the whole-die stage finds 0 violations in the top's 837 windows (R022's layout had 1, M3.S.6) | R028 |
+| Memory BIST from the TAP, routed netlists | every macro passes | 11 of 11 pass; 11 of 11 planted faults caught at their address; IDCODE 32'h2FB1_0001 | R028 |
+| Instances | about 222,000 (estimate) | 187,877 placed cells (8 x 18,838 + 37,173), 140,425 synthesized from release 1.4's RTL | R028 |
+| Coverage | 90% lines and branches | top 99.8% / 99.6%, tile 100% / 100% | R028 |
+| Oscillation count | saturates at 65,535, clears with the counters | `+test=oscillation` passes (R028), and fails on a count that wraps (CI) | R028 |
+| Mutants | 85% and 70% | top 28/30 and 16/20, tile 29/30 and 20/20; the seven survivors are proved equivalent under the specified use | R028 |
 
 The maps of the top's VDD drop at the power workload's peak, before
 (R016) and after (R018), drawn by `make ir-picture` from the sign-off's
@@ -170,20 +175,23 @@ Open and known limits:
   each draw (168 of the top's 837 in the default draw), and signoff 1.6d
   offers no draw of every window. The whole-die stage `make top-drc-die`
   runs the same deck over every window and stands in for the rest: on
-  R025's layout it found 0 violations, and on R022's it found the M3.S.6
-  marker above, which the sign-off's draw had passed. `signoff/pending`
-  keeps the row `drc_windows` with that reason, which starts with "tool:".
+  R025's and R028's layouts it found 0 violations, and on R022's it found
+  the M3.S.6 marker above, which the sign-off's draw had passed. The
+  sign-off's help was read again for release 1.4 and still offers no draw
+  of every window. `signoff/pending` keeps the row `drc_windows` with that
+  reason, which starts with "tool:".
 - The tile's abstract still merges the tile's shapes into obstructions;
   grown by 2 nm, they keep the top a track away from any wire end that
-  they hide, which R025's whole-die DRC bears out for this layout. A top
+  they hide, which the whole-die DRC of R025 and R028 bears out for these
+  layouts. A top
   laid out against an abstract of another tile layout is judged again by
   that stage.
 - The sign-off refuses `ir_drop_pct` in the `[limits]` of the project's
   configuration, since the locked limits file that it includes sets the
   same key ("limits.ir_drop_pct is already set, to another value, by an
-  included file"), and did so again when tried for release 1.3. The
-  project's 1.62% stands there as a `[[goal]]`, which the sign-off judges
-  in its goals check.
+  included file"), and did so again when tried for releases 1.3 and 1.4
+  (signoff 1.6d). The project's 1.62% stands there as a `[[goal]]`, which
+  the sign-off judges in its goals check.
 - The SRAM timing and power views are typical only, so every figure that
   rests on them (SRAM paths, power, drop) is an estimate.
 - Seven drawn mutants survive the benches, because none changes a
@@ -209,9 +217,6 @@ Open and known limits:
   that a routed wire blocks would not be flagged, and its failing case
   works only by making a group's tie nets special. The top's reach,
   28.85 um against 30 um (R025), has little margin.
-- Release 1.4's ECO layout has been made and checked only in the working
-  build (R027): the clean-checkout `make signoff`, its whole-die DRC and
-  own checks, and the release run are still to be made.
 - The bench's reset step of the status-starvation case was written for
   the rule that counts a result from the cycle in which it is offered.
   With `result_waited`, a hand edit that leaves `last_status` unreset
