@@ -341,12 +341,12 @@ The next packet is chosen at a packet boundary, in the cycle in which its
 header is loaded into the output register. For this choice a result waits
 from the cycle after the result engine offers it until its header is loaded,
 so that the engine's ready signal, which settles late in the cycle, stays out
-of the header select. With no status packet pending, a result's header is
-loaded in the cycle in which the engine offers it. A status packet pending
-in that cycle goes first, whatever the last header, so at an idle output the
-last header never decides: it decides only behind a packet in progress or a
-stalled output. From release 1.4 a pending status packet and a waiting result take turns, as the table
-below gives. The last header is that of the packet whose header was loaded
+of the header select. At an idle output with no status packet pending, a
+result's header is loaded in the cycle in which the engine offers it. A
+status packet pending in that cycle goes first, whatever the last header,
+so at an idle output the last header never decides: it decides only behind
+a packet in progress or a stalled output. From release 1.4 a pending status
+packet and a waiting result take turns, as the table below gives. The last header is that of the packet whose header was loaded
 last before the boundary, however long the output has been idle since.
 
 ==============  ==============  ==============================  ===========
